@@ -1,0 +1,24 @@
+// Simulation model of fakeram7_256x32: a write replaces the row, and read data is unknown unless the previous cycle was a read.
+module fakeram7_256x32 (
+  input              clk,
+  input              ce_in,
+  input              we_in,
+  input  [7:0]       addr_in,
+  input  [31:0]      wd_in,
+  output reg [31:0]  rd_out
+);
+
+  reg [31:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+      rd_out <= {32{1'bx}};
+    end else if (ce_in) begin
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {32{1'bx}};
+    end
+  end
+
+endmodule

@@ -1,0 +1,24 @@
+// Simulation model of fakeram7_64x28: a write replaces the row, and read data is unknown unless the previous cycle was a read.
+module fakeram7_64x28 (
+  input              clk,
+  input              ce_in,
+  input              we_in,
+  input  [5:0]       addr_in,
+  input  [27:0]      wd_in,
+  output reg [27:0]  rd_out
+);
+
+  reg [27:0] mem [0:63];
+
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+      rd_out <= {28{1'bx}};
+    end else if (ce_in) begin
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {28{1'bx}};
+    end
+  end
+
+endmodule
