@@ -1,0 +1,187 @@
+Design review of the architecture plan
+======================================
+
+The plan was checked against concrete failing cases: area and pin counts
+against the floorplan, budgets across boundaries and corners, the clock and
+power plans, and the design's own hazards. Each row below keeps a case that
+broke the plan as first written, its fix, and the test or run that covers it.
+Rows R1 to R10 come from the first review. Rows S1 to S6 come from a review of
+the plan with those fixes in, and each of them failed that version.
+
+Tests are testbench runs named by their plusarg. The two Murphi models run
+with ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Cold cache, busy lines whose entries are pointers. Line reads take all
+       32 merge entries. The first answered waiter needs a chunk read, finds no
+       entry and blocks the chunk input, so nothing completes. Reserving two
+       waiter slots fails the same way.
+     - serious
+     - A waiter keeps its slot until its result leaves and parks in the store
+       until a chunk entry frees. Line reads take an entry only while more
+       than 4 are free.
+     - pipeline model (deadlock); ``+test=misses`` with a cold cache, pointer
+       entries, 40 or more waiters on one line and uncached chunks
+   * - R2
+     - One result FIFO per source, shared by both lanes in one order. With
+       four banks busy both lanes are served 6 cycles in 8, a cap of 1.75
+       lookups a cycle, and two-entry queues against 5 to 6 cycle credit
+       loops cap it lower.
+     - serious
+     - One FIFO per source and lane, credits per lane, every credited queue
+       as deep as its loop, with the depths derived in the specification.
+     - ``+test=workload``, figure ``lookups_per_cycle`` at least 1.8
+   * - R3
+     - A line whose data has returned but still waits for the fill bus is
+       neither in flight nor sent. It follows the invalidate onto the bus and
+       is installed after the bank has cleared it, so new lookups hit old
+       routes after done.
+     - serious
+     - Every in-scope merge entry turns stale, returned or not, and the stale
+       test is made at install (fill bus, CAM set), not at data return.
+     - message model; ``+test=invalidate`` with an invalidate while returned
+       lines queue behind fills for other banks
+   * - R4
+     - Partition ports registered on both sides add two edges each way, so a
+       first-level hit takes 7 of its 7 edges and a chunk hit 12 of 12.
+     - serious
+     - Ports are registered inside the partition only, and the top's centre
+       registers cross the channel in one cycle. Latency is 5 and 10 edges.
+     - ``+test=latency`` on RTL and netlists, ``first_level_latency`` at most
+       7 and ``chunk_latency`` at most 12
+   * - R5
+     - ``csr_clk`` stopped during a core reset. Released together at power-up,
+       the first ``csr_clk`` edge already sees ``csr_rst_n`` high and the
+       register port is never reset, and a core reset alone freezes the
+       port.
+     - serious
+     - Both resets are synchronous to ``clk``, and either reset alone leaves
+       ``csr_clk`` dividing. The power-up case is fixed as in S3.
+     - ``+test=reset_core``, ``+test=reset_csr`` and ``+test=reset_both``,
+       each with an access in the first cycle allowed after the reset; the
+       four-state simulation
+   * - R6
+     - A fixed drain window after a core reset. With 20 chunk bursts in
+       flight the old beats outlast any window, since the memory network has
+       no latency bound, and a new line read takes old data.
+     - serious
+     - The in-flight mask survives a core reset. Each abandoned read's beats
+       are discarded up to RLAST before its ARID is reused. Only
+       ``mem_rst_n`` clears the mask (S4).
+     - ``+test=reset_core`` with chunk bursts in flight and abandoned beats
+       returned late
+   * - R7
+     - Tenant enables only in the tenant macro, which no reset clears and no
+       hit reads. Unwritten tenants read power-up bits, and a tenant disabled
+       with lines cached still gets next hops.
+     - serious
+     - 256 enable flops in the steering, cleared by the core reset and
+       checked for both lanes at acceptance. Disabled lookups never reach a
+       bank.
+     - ``+test=tenants`` with unwritten tenants after reset and tenants
+       disabled while their lines are cached
+   * - R8
+     - A 0 ps minimum at partition ports cannot absorb the skew the clock plan
+       allowed. At FF a path with no added delay holds only while capture is
+       at most 20 ps after launch, and the padding would land in the shared
+       channels.
+     - serious
+     - Port registers on both sides of every boundary within ±20 ps at every
+       corner, a partition minimum of −20 ps, and short boundary paths padded
+       inside a partition or at the top's centre.
+     - flat timing script, hold at FF in both modes with all four bank
+       positions; the clock table of each instance
+   * - R9
+     - A tenant's base or default changes while an old-epoch lookup holds an
+       old pointer, and its chunk miss reads through the new base.
+     - moderate
+     - Host rule: change base and default only while the tenant is disabled,
+       after a TENANT invalidate has reported done, then enable it.
+     - ``+test=tenants``, moving a tenant's base and default by the rule in
+       mid-traffic
+   * - R10
+     - The platform's SRAM models OR a write into the old row and read
+       unknown when not enabled, and ``fakeram7_64x28`` has none, so tag walks
+       and installs cannot be verified.
+     - moderate
+     - Own models for each macro type (plain write, unknown until written),
+       and a stage that can stall registers its read data.
+     - every testbench run on RTL and both netlists with those models; the
+       four-state simulation
+   * - S1
+     - A tenant is moved to new tables. An old-epoch lookup still queued in a
+       bank when the TENANT invalidate reaches the fill engine misses after
+       the bank cleared its tags, allocates a fresh merge entry, reads
+       through the old base and installs an old-table line that outlives
+       done.
+     - serious
+     - A miss from an old-epoch lookup allocates its entry stale: the data
+       answers its waiters and is never installed. The host needs no second
+       invalidate.
+     - message model (tenant move); ``+test=invalidate`` and
+       ``+test=tenants`` with lookups queued behind a tenant walk
+   * - S2
+     - All 64 waiter slots are held by line waiters whose entries are
+       pointers, and a pointer from a bank hit misses in the chunk stage. It
+       finds no slot and blocks the chunk input that the held waiters need,
+       so nothing moves.
+     - serious
+     - A pointer from the top enters the chunk pipeline only with a waiter
+       slot reserved for it. Waiters that hold slots replay through their own
+       input, which such pointers cannot block.
+     - pipeline model (deadlock); ``+test=misses`` with the waiter store full
+       of pointer-line waiters while hits return pointers
+   * - S3
+     - With both resets low the gate was held open, so the host's AXI4-Lite
+       clock ran at 941 ps, twice its rate.
+     - serious
+     - The gate is never held open in ``func``. While both resets are low the
+       divider's phase is held and ``csr_clk`` stops. The register port's
+       reset lasts 4 ``csr_clk`` edges after ``csr_rst_n`` rises.
+     - ``+test=reset_both`` (power-up and both resets together, ``csr_clk``
+       period checked); ``+test=reset_csr``; ``+test=registers``
+   * - S4
+     - Overlapping ``rst_n`` and ``csr_rst_n`` cleared the in-flight ARID mask
+       while the memory network still owed data, so a reused ARID took an old
+       beat.
+     - serious
+     - New input ``mem_rst_n``, the memory network's own AXI reset on
+       ``clk`` at the south edge, is the only reset of the mask. Overlapping
+       block resets leave it intact.
+     - ``+test=reset_both`` with both resets together and reads in flight,
+       memory network not reset
+   * - S5
+     - A core reset dropped ``mem_arvalid`` on an AR that had not been
+       accepted, against the AXI rule.
+     - serious
+     - The AR register (valid and payload) is reset only by ``mem_rst_n``,
+       held until accepted, its mask bit set, and its data discarded as an
+       abandoned read.
+     - ``+test=reset_core`` with an AR held by ``mem_arready`` low across the
+       reset
+   * - S6
+     - A chunk miss reaches the merge file in the cycle the same chunk's read
+       installs. It allocates a new read, the chunk ends up in two slots, and
+       later lookups match two CAM entries.
+     - serious
+     - When a chunk miss allocates an entry the CAM is checked again, an
+       install in that cycle included. On a match the lookup returns to the
+       chunk stage.
+     - pipeline model (double CAM match); ``+test=misses``
+
+Recomputed and found sound: starting utilization (bank 54%, ``chunk_fill``
+52% at about 0.13 um² a cell), the outline of about 740 × 123 um at 6:1, macro
+fit and orientation, pin counts per edge, the SRAM read stage at about 0.8 ns
+of 941 ps (estimate), insertion of about 450 to 500 ps, the top's port budgets,
+the 1% and 2% IR split and about 70 scan chains. The channels beside
+``chunk_fill`` carry up to about 290 wires against about 330 usable tracks,
+which the first global route must confirm.

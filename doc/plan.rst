@@ -1,0 +1,1118 @@
+Route lookup engine: specification
+==================================
+
+The engine answers IPv4 route lookups for one 2 × 400 Gb/s complex of the DPU.
+A lookup carries a tenant (8 bits), a destination address (32 bits) and an ID
+(8 bits). The tenant and address bits 31:8 select a 16-bit first-level entry.
+With its flag clear the entry holds the next hop. With the flag set it holds a
+pointer to a 256-entry chunk, and address bits 7:0 select the next hop there.
+Both levels live in host memory behind an AXI4 read port, and the engine caches
+both. Each of the two request lanes takes one lookup a cycle, and each result
+comes back on the lane of its request, tagged with its ID, in any order.
+
+We build it in ASAP7 at 1.0625 GHz (941 ps) and sign off at SS 0.63 V 100 C
+with 5% OCV, and at FF for hold. Ports, registers, the table format in host
+memory and the result codes are specified in Route lookup engine: interface.
+The figures that only a run can give (cell counts, utilization after placement,
+slack, insertion, IR drop, throughput) are in the runs record, and this
+document does not repeat them.
+
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 10 60
+
+   * - level
+     - module
+     - placed
+     - contents
+   * - top
+     - ``route_lookup``
+     - once
+     - north port registers, lane steering (tenant enables, bank select,
+       epoch), result return, tenant table, register port, invalidate
+       control, reset distribution, ``csr_clk`` divider, scan wiring
+   * - bank partition
+     - ``lookup_bank``
+     - 4 (``u_bank0`` to ``u_bank3``)
+     - first-level cache (4 ways, 256 sets), two lane queues, fill buffer,
+       tag walker
+   * - chunk-and-fill partition
+     - ``chunk_fill``
+     - 1 (``u_chunk_fill``)
+     - chunk stage (CAM and chunk store), miss-merge file with waiter store,
+       fill engine, AXI4 read master
+
+Both partitions are hardened and placed as blocks in the top. Every partition
+port is registered inside the partition next to its pin, with nothing between
+the pin and the register but hold delay, and every partition output comes
+straight from a flop. The top's centre registers drive and capture across the
+channel in one cycle. Links between levels carry valid pulses and credits, one
+bit a cycle per queue, and never a ready. Valid/ready is used only on the
+request lanes, and the AXI ports follow their protocols.
+
+The modes are ``func`` and ``shift``. The sign-off configurations hold one
+level each, and their limits are the specification's.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 44 22
+
+   * - macro (wrapper)
+     - size (um)
+     - use
+     - count
+   * - ``fakeram_256x64`` (``sram_256x64``)
+     - 16.72 × 42.0
+     - one bank data way: 256 sets of one 64-bit line
+     - 4 per bank, 16
+   * - ``fakeram_256x128`` (``sram_256x128``)
+     - 16.72 × 84.0
+     - bank tags: one row per set, four ways of 32 bits
+     - 1 per bank, 4
+   * - ``fakeram_256x64`` (``sram_256x64``)
+     - 16.72 × 42.0
+     - chunk store
+     - 8 in ``chunk_fill``
+   * - ``fakeram7_64x28`` (``sram_64x56`` holds two)
+     - 14.63 × 6.0
+     - waiter store, 64 waiters of 56 bits
+     - 2 in ``chunk_fill``
+   * - ``fakeram7_256x32`` (``sram_256x32``)
+     - 8.36 × 42.0
+     - tenant table (base, default next hop)
+     - 1 in the top
+
+That is 31 macros. All are single-port, without a write mask, with every pin on
+the left edge on M4. They have a typical Liberty view only (0.7 V, 25 C,
+218 ps clock to output, 50 ps setup and hold), which sign-off derates by 10%.
+Every SRAM timing figure in this document is therefore an estimate. We take
+240 ps clock to output and 55 ps setup and hold at every corner.
+
+A read captures address and enable at edge n, and the data is valid from about
+240 ps after edge n (estimate) until edge n+1 only. A stage that can stall
+registers it. A write replaces the whole row. The platform's simulation models
+OR a write into the old row, and ``fakeram7_64x28`` has none, so the testbench
+uses models of our own for all four types: a write replaces the row, read data
+is unknown unless the previous cycle was a read without a write, and a row is
+unknown until written.
+
+Each macro input needs 55 ps of hold at every corner (estimate), so the logic
+facing a macro's pin edge keeps room for hold buffers on its inputs.
+
+
+Lookup flow
+-----------
+
+Steering
+~~~~~~~~
+
+The top checks the tenant's enable bit as the request leaves the north input
+register. The 256 enable bits are flops in the steering, cleared by the core
+reset and written through the register port. A lookup of a disabled tenant
+never reaches a bank. It is answered with status DISABLED (hop 0) through the
+top's own disabled-result FIFO of its lane, so cached lines of a disabled
+tenant are never returned.
+
+An enabled lookup goes to bank ``b = addr[11:10] ^ tenant[1:0]`` with the
+current epoch bit. The lane payload (ID, tenant, address, epoch) is one bus per
+lane from the north input register to all four banks, and only the valid is
+steered.
+
+Banks
+~~~~~
+
+The bank reads set ``s = addr[19:12] ^ tenant`` in the tag macro and all four
+data ways at once and compares the tag ``{tenant, addr[31:20]}`` (20 bits) in
+each way. Way ``w`` of the tag row holds ``{11'b0, tag[19:0], valid}`` in bits
+``[32w+31:32w]``. Data way ``w`` holds the line, and entry ``k = addr[9:8]``
+sits in bits ``[16k+15:16k]``. The fill buffer is compared in parallel and
+serves hits on lines that are not yet in the macros.
+
+- A next hop returns to the top as a result with status HOP.
+- An entry whose parity fails returns status TABLE (hop 0).
+- A pointer returns to the top with the tenant, ``addr[7:0]``, ID, lane and
+  epoch, and the top sends it on to the chunk stage.
+- A miss in tags and fill buffer goes to ``chunk_fill`` as a full request.
+
+Each bank has a queue of ``BANK_QUEUE_DEPTH`` (6) entries per lane. One access
+a cycle goes to the macros, chosen in this order: install and invalidate work,
+the reset walk, then the lane heads in round robin. An empty queue is bypassed,
+so an uncontended lookup reads the macros at the edge after it arrives. A
+lookup is issued only while the bank holds a result credit for its lane and a
+miss credit, so nothing after the macro read ever stalls. A lookup that does
+not miss gives its miss credit back inside the bank at the edge that loads its
+result.
+
+Chunk stage
+~~~~~~~~~~~
+
+Pointers from the top enter ``chunk_fill`` through one input queue per lane
+(``CHUNK_QUEUE_DEPTH``, 6). A 32-entry CAM on ``{valid, tenant, pointer}``
+gives the chunk slot. Slot ``c`` and entry ``e = addr[7:0]`` lie in macro
+``e[4:2]``, row ``{c[4:0], e[7:5]}``, bits ``[16*e[1:0]+15:16*e[1:0]]``. When
+both lanes need the same macro in one cycle, one of them waits a cycle. A chunk
+entry with its flag set or a failed parity returns status TABLE. A CAM miss
+goes to the miss-merge file.
+
+Result return
+~~~~~~~~~~~~~
+
+Each lane has one FIFO per source: one per bank, one for ``chunk_fill`` and the
+disabled-result FIFO. The bank and ``chunk_fill`` FIFOs hold
+``RESULT_FIFO_DEPTH`` (8) entries and the disabled-result FIFO 4. A bank FIFO
+holds results and pointers in arrival order. A result at its head goes to the
+north arbiter of its lane, and a pointer at its head goes to the pointer
+arbiter of its lane, which sends one pointer a cycle to ``chunk_fill`` while it
+holds a chunk credit for that lane. The north arbiter of each lane takes one
+result a cycle from its six FIFOs in round robin. A result for one lane never
+waits behind a result for the other.
+
+The top counts lookups in flight for each epoch. A count rises when a request
+is accepted and falls when its result leaves on ``res0`` or ``res1``. Results
+carry their epoch inside the engine but not on the north port.
+
+
+Pipeline and latency
+--------------------
+
+Edges are counted after the accepting edge (edge 0, where ``req_valid`` and
+``req_ready`` are both high). A result has latency n when the north output
+register that drives ``res_valid`` is loaded at edge n, so the packet cluster
+samples it at edge n+1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - edge
+     - first-level hit
+     - chunk hit
+   * - 0
+     - north input register
+     - same
+   * - 1
+     - bank lane input register (steering in the cycle before)
+     - same
+   * - 2
+     - tag and data macros read, fill buffer compared
+     - same
+   * - 3
+     - bank output register (``hit_``)
+     - same
+   * - 4
+     - top FIFO of bank and lane
+     - same
+   * - 5
+     - north output register (latency 5)
+     - ``chunk_fill`` chunk input register
+   * - 6
+     -
+     - CAM match register
+   * - 7
+     -
+     - chunk macro read
+   * - 8
+     -
+     - chunk output register (``result0_``, ``result1_``)
+   * - 9
+     -
+     - top FIFO of ``chunk_fill`` and lane
+   * - 10
+     -
+     - north output register (latency 10)
+
+The bounds are 7 for a first-level hit and 12 for a chunk hit (figures
+``first_level_latency`` and ``chunk_latency``), which leaves two edges of each
+for pipeline splits that timing may call for. They hold for uncontended
+lookups: one lookup in flight, a warm cache, and no install, invalidate or
+reset walk under way. A disabled lookup goes from the north input register to
+the disabled-result FIFO at edge 1 and to the north output register at edge 2.
+
+
+Queue depths
+------------
+
+Every queue between levels is credited, and only invalidates and their
+acknowledgements, one command at a time, go without credits. The sender keeps a
+counter per queue and sends only while it is above zero. A counter whose sender is the top and whose
+receiver is a partition (lanes to banks, pointers to ``chunk_fill``) starts at
+zero after reset, and the partition grants its full depth, one credit a cycle,
+once its own reset work has ended (for a bank, after its tag walk). Every other
+counter starts full at the sender's reset, equal to the receiver's depth in
+``route_pkg``.
+
+The depth of each queue follows from its credit loop: the cycles from the edge
+at which a credit is spent to the first edge at which the same credit can be
+spent again. A queue as deep as its loop lets the sender send every cycle. We
+count each crossing of the channel as one cycle, because a credit pulse is
+registered at the receiving pin before any logic uses it, and ``req_ready`` is
+a register.
+
+Bank lane queue, 6 entries per lane (credits on ``hit_lane_credit``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - step
+   * - t0
+     - steering loads the bank lane input register, spending the credit
+   * - t1
+     - the lookup leaves the queue (queue bypassed, macros read), and
+       ``hit_lane_credit`` is loaded
+   * - t2
+     - the top's credit counter counts it
+   * - t3
+     - ``req_ready`` rises on it
+   * - t4
+     - a request is accepted into the north input register
+   * - t5
+     - it is loaded into the bank lane input register, spending the credit
+       again
+
+The loop is 5 cycles. The sixth entry covers the cycle a lookup loses to the
+other lane or to an install slot, so one such conflict does not stop the lane.
+
+Result FIFOs, 8 entries per source and lane (credits on ``laneL_result_credit``
+to a bank, ``resultL_credit`` to ``chunk_fill``):
+
+- Bank loop, 5 cycles. The bank spends the credit when it issues (t0, edge 2),
+  its output register is loaded (t1), the FIFO is written (t2), the entry
+  leaves and the credit pulse is loaded (t3), the bank's pin register takes it
+  (t4), and the bank can issue on it (t5).
+- ``chunk_fill`` loop, 6 cycles. The credit is spent when a pointer enters the
+  CAM stage (t0, edge 6), then the macro read (t1), output register (t2), FIFO
+  write (t3), entry leaves and credit pulse (t4), pin register (t5), and the
+  next pointer can enter on it (t6).
+
+The depth of 8 covers the longer loop with two cycles to spare and the bank
+loop with three. The spare entries let a source keep sending while the north
+arbiter serves the lane's other FIFOs first. The disabled-result FIFO is not
+credited. The top counts its free entries when it raises ``req_ready``, and its
+loop (accept, write, leave, ``req_ready`` again) is three cycles, so 4 entries
+let a lane of disabled lookups run at one a cycle with one entry to spare.
+
+Chunk input queue, 6 entries per lane (credits on ``chunkL_credit``). The
+pointer arbiter spends the credit as it loads the chunk input register (t0,
+edge 5), the pointer enters the CAM stage and the credit pulse is loaded (t1),
+the top's counter counts it (t2), and the arbiter sends the next pointer on it
+(t3). The loop is 3 cycles. The other 3 entries keep the lane's pointers moving
+while the chunk stage gives its input to replays, waits for a free waiter slot
+or runs short of result credits. A longer pause holds pointers in the bank
+FIFOs, which is safe.
+
+Miss queue, 4 entries per bank (credits on ``fill_miss_credit``). A bank spends
+a miss credit at every issue, because any lookup may miss.
+
+- A hit returns its credit inside the bank one cycle after issue, so hits need
+  only 2 credits to issue every cycle.
+- A miss is issued (t0, edge 2), loaded into ``miss_`` (t1), taken into the
+  ``chunk_fill`` pin register (t2), taken by the merge stage with the credit
+  pulse loaded (t3), registered at the bank pin (t4), and can be spent again
+  (t5). The loop is 5 cycles.
+
+Four credits leave two for hits at full rate and two for misses waiting in
+``chunk_fill``. The merge stage takes one miss a cycle from all sources, so a
+bank that misses on every lookup gains nothing from more entries.
+
+Fill buffer, 16 entries per bank, accepted range 8 to 24 (credits on
+``miss_fill_credit``). ``chunk_fill`` spends the credit as it loads
+``fill_valid`` (t0). The bank registers the fill (t1), writes the fill-buffer
+entry (t2), reads the tag row in an install slot (t3), registers the tag row
+and chooses the way (t4), writes tag row and data way, frees the entry and
+loads the credit pulse (t5). ``chunk_fill`` registers the pulse (t6) and can
+send on it (t7). The loop is 7 cycles (6 if the write follows the tag read
+directly), so 8 entries keep one line a cycle flowing into one bank, which is
+the bottom of the accepted range. An install takes two macro slots, so a bank
+installs at most one line every two cycles, and a burst of lines returning for
+one bank fills its buffer at twice the rate it drains. With 16 entries a
+16-line burst is taken without holding the fill bus, and the lookups that
+arrive meanwhile hit in the buffer.
+
+Each entry (tenant, line address, 64-bit line, valid, and a 30-bit comparator)
+is the largest part of the bank that the count moves, about 200 cells. The
+count is therefore the bank's size setting. It is set after the first synthesis
+to bring the bank nearest 20,000 cells, and the count in use is in the runs
+record.
+
+Tenant reads, 4 outstanding (``TENANT_READS``). ``chunk_fill`` loads
+``tenant_valid`` (t0), the top registers it (t1), reads the tenant macro (t2),
+registers the entry (t3) and answers on ``tenant_rsp_`` (t4), and the next
+read can go on it (t5). Four reads in a 5-cycle loop allow 0.8 memory reads a
+cycle, more than the read port issues in any sustained run. Extra pipeline
+stages on the way to the west column lengthen this loop, and the answer order
+stays the request order.
+
+
+Throughput
+----------
+
+Both lanes at one lookup a cycle offer 2.0 lookups a cycle. The sustained
+all-hit random run must reach 1.8 (figure ``lookups_per_cycle``, a goal in the
+specification's limits).
+
+- Each bank serves one lookup a cycle. With random addresses each bank gets
+  half a lookup a cycle, so the banks run at 50% and do not set the limit.
+- The lanes meet in one bank in a quarter of the cycles. The loser waits one
+  cycle in its lane queue, which the sixth queue entry covers.
+- A lane stops only when some bank has no lane credit for it. With 6 credits
+  and a 5-cycle loop, that takes 6 of the lane's lookups to one bank within
+  about 5 cycles, against 1.25 on average, so it is rare.
+- On the result side each north lane carries one result a cycle, exactly the
+  rate at which the lane accepts. Bank conflicts only shift results by a cycle
+  or two, and the 8-entry FIFOs hold them while the round-robin arbiter
+  catches up. One FIFO per source and lane keeps one lane's backlog from
+  blocking the other.
+
+The rate a lane can sustain is therefore set by the short stalls of the
+every-bank credit rule and of the result arbiters. They cost a few percent, and
+1.8 leaves 10% for them. The workload run measures the figure, and the measured
+value is in the runs record.
+
+
+Miss path
+---------
+
+Merge file and waiters
+~~~~~~~~~~~~~~~~~~~~~~
+
+The miss-merge file has ``MERGE_ENTRIES`` (32) entries, and the entry number is
+the ARID. An entry's key is a line ``{tenant, addr[31:10]}`` or a chunk
+``{tenant, pointer}``. The merge stage takes one miss a cycle, from the four
+bank miss queues, the chunk misses and the parked waiters.
+
+- A miss whose key matches a live entry that is not stale joins it, and no read
+  is issued.
+- A new-epoch miss never joins a stale entry.
+- An old-epoch miss (its epoch bit differs from the current one) that joins no
+  live entry allocates its entry stale. Its data answers its waiters but is
+  never installed. An old-epoch miss may also join a stale entry of its key.
+  Both outcomes are correct.
+- A line read takes an entry only while more than ``MERGE_CHUNK_RESERVE`` (4)
+  entries are free. A chunk read takes any free entry.
+- When a chunk miss allocates an entry, the CAM is checked again, including an
+  install in that same cycle. On a match the lookup goes back to the chunk
+  stage instead of reading, so one chunk never holds two slots.
+
+The waiter store holds ``WAITERS`` (64) waiters in two ``fakeram7_64x28``
+macros. A waiter's payload is ``{lane, id, tenant, addr[31:0], epoch}``. The
+list pointers, heads and tails are flops. A waiter keeps its slot until its
+result leaves ``chunk_fill``.
+
+Reads
+~~~~~
+
+Each new entry reads the tenant's base and default hop from the top's tenant
+table, then issues its AR. The addresses, burst fields and data placement are
+given in Route lookup engine: interface, section Tables in host memory. The
+read master keeps one bit per ARID in its in-flight mask, so at most one read
+per ARID is outstanding. Read data of different ARIDs may interleave.
+
+Before a line goes on the fill bus, is answered or a chunk is written, each
+entry with flag 0, value 0 and good parity is replaced by the tenant's default
+hop, with its parity recomputed. An RRESP other than OKAY on any beat makes the
+read a memory error. Every waiter of that read gets status MEMORY (hop 0),
+nothing is installed, and the next lookup of that line or chunk misses and
+reads again.
+
+Answers
+~~~~~~~
+
+Line waiters are answered from the returned line, entry ``addr[9:8]``. A next
+hop or a table error becomes a result. A pointer sends the waiter on to the
+chunk stage through the replay input, still holding its slot.
+
+A chunk slot is allocated when the chunk read is issued: first an invalid slot,
+else round robin, among slots that no live entry owns. The slot's CAM entry is
+cleared then. The beats are written into the slot as they arrive, and the CAM
+entry is set valid at install unless the entry is stale. The waiters then
+replay with the slot forced, so a stale chunk still answers them. The slot
+stays owned until the merge entry frees, and a chunk entry frees only after its
+last waiter has read the store. Because there are as many slots as merge
+entries, a chunk read that has an entry always finds a slot. No beat of a new
+read can arrive within the few cycles a matched lookup needs to read its slot,
+because the read first needs its tenant read and a memory round trip.
+
+A waiter that needs a chunk read and finds no free entry is parked in the store
+and retries when an entry frees.
+
+Fill bus and installs
+~~~~~~~~~~~~~~~~~~~~~
+
+The fill bus is one queue in order, shared by all banks: line fills
+(``fill_valid[b]`` with tenant, line address and data) and invalidates
+(``fill_inv`` to every bank). A line goes on it only with a fill credit for its
+bank. The stale test is made as the line enters the queue, and a stale line is
+dropped there. The merge entry of a line frees once its waiters are answered
+and its line has entered the queue or been dropped.
+
+A bank writes each fill into a fill-buffer entry, which serves lookups from
+then on. The install reads the set's tag row, then writes the tag row and the
+data way. A line already present in a way is a duplicate and is dropped without
+a write. The victim is the first invalid way, else the way under a round-robin
+pointer. The fill-buffer entry frees when the write is done or dropped, and
+lookups issued between the two slots still hit in the buffer.
+
+Deadlock rules
+~~~~~~~~~~~~~~
+
+- Line reads leave ``MERGE_CHUNK_RESERVE`` entries to chunk reads, and a chunk
+  read needs nothing but a tenant read and memory to complete. Every waiter
+  that needs a chunk therefore gets one, and every line read completes.
+- A pointer from the top enters the chunk pipeline only after a waiter slot is
+  reserved for it (it may miss) and a result credit is held. Waiters that
+  already hold slots (line waiters whose entry is a pointer, and chunk waiters
+  after their install) enter through the replay input, which has priority and
+  which pointers from the top can never block. When all 64 slots are held,
+  pointers from the top wait in their queues and in the bank FIFOs, and the
+  waiters that hold slots still complete and free them.
+- Nothing after a bank's macro read waits. The bank holds a result credit and a
+  miss credit at issue.
+- The ``chunk_fill`` result FIFOs drain at the north port, which has no ready,
+  so results always leave ``chunk_fill``.
+
+
+Invalidates
+-----------
+
+The host writes a command to ``INV_CMD`` with a scope: one line, one chunk, one
+tenant, or all. A command goes through these steps.
+
+1. The top holds ``req_ready`` low on both lanes. This is the invalidate point.
+   Lookups accepted before it belong to the old epoch, and the epoch bit flips.
+   The write response of ``INV_CMD`` is sent after this point.
+2. The top sends the command to ``chunk_fill`` (``inv_valid``). It marks every
+   in-scope merge entry stale, whether its data is still outstanding or has
+   returned and waits for the fill bus. It clears the in-scope CAM entries
+   (TENANT by tenant, CHUNK by tenant and pointer, ALL every entry, LINE
+   none), puts the invalidate on the fill bus behind every fill already queued
+   and pulses ``inv_ack``.
+3. Each bank takes the invalidate in bus order, after every earlier fill. It
+   drops the in-scope fill-buffer entries at once, an entry that is being
+   installed included (its write is suppressed). It then clears the in-scope
+   tags: LINE is one read-modify-write of set ``addr[19:12] ^ tenant`` in the
+   bank that owns the line, TENANT is a walk of all 256 sets that clears the
+   ways of that tenant, ALL is 256 writes of zero, and CHUNK clears nothing.
+   Lookups may interleave with the walk. Then it pulses ``hit_inv_ack``.
+4. When ``inv_ack`` and all four ``hit_inv_ack`` have arrived, the lanes open.
+5. The command reports done (``INV_BUSY`` falls, ``INV_DONE`` rises) when the
+   old-epoch count is zero and ``inv_stale_busy`` is low. The top samples
+   ``inv_stale_busy`` no earlier than 2 cycles after ``inv_ack``.
+
+A command written while one is busy, or before ``STATUS.READY`` is set after a
+core reset, gets SLVERR and is ignored.
+
+Epochs and the stale rule
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stale test is made at install: when a line enters the fill bus queue and
+when a chunk's CAM entry is set valid. It is not made when data returns.
+Stale data is still given to the waiters already attached to it, which are all
+old-epoch lookups. A line
+already in the fill bus queue at step 2 reaches its bank before the
+invalidate, so the bank clears it.
+
+An old-epoch lookup can still miss after its bank has cleared its tags, for
+example while it waits in a lane queue behind a tenant walk. Its miss
+allocates a stale entry, so the line it reads answers it but never reaches a
+bank. No second invalidate is needed.
+
+``chunk_fill`` keeps its own copy of the epoch, which flips at each
+``inv_valid``. Lanes are closed from the invalidate point until the acks, so
+no new-epoch lookup reaches ``chunk_fill`` before its epoch has flipped.
+
+Every lookup therefore uses one version of the tables. A lookup accepted after
+the write response of a command sees the tables as they were in memory when the
+command was written, or later.
+
+Host update rules
+~~~~~~~~~~~~~~~~~
+
+The engine is coherent only while the host keeps these rules.
+
+- Every change to a table entry in memory is complete before the command that
+  covers it is written: LINE for a first-level entry, CHUNK for a chunk entry,
+  or a wider scope.
+- New chunk: write it in memory, invalidate it (CHUNK), then publish the
+  pointer by writing the first-level entry, and invalidate that line (LINE).
+- An old chunk is freed or reused only after the invalidate that unpublished
+  it has reported done.
+- Tenant base or default change: disable the tenant, issue a TENANT
+  invalidate, wait for done, write the tenant table entry, then enable the
+  tenant. The table entry is never written while the tenant is enabled.
+- A tenant is enabled only after its table entry has been written, because the
+  tenant macro is not reset.
+
+
+Model checking
+--------------
+
+The invalidate protocol and the miss pipeline are model-checked in Murphi
+(``make model``), outside CI.
+
+- The message model covers the invalidate protocol from the host to every
+  cached copy: the two host procedures above (publishing a chunk, moving a
+  tenant), epochs, stale marks, the fill bus order, the bank's fill buffer and
+  one set of tags, and the CAM. It runs with 2 lookups, 2 merge entries, a fill
+  bus of 2 places (one line fill and one invalidate) and table versions up to
+  3, for the scopes LINE, CHUNK and TENANT. It checks that no cached copy is
+  older than the last done, that a flushed tenant has nothing cached, and that
+  every lookup is answered and every command completes.
+- The pipeline model steps ``chunk_fill`` cycle by cycle with its tables: merge
+  file, waiter slots and lists, CAM and chunk slots, the replay input and the
+  CAM check at allocation. It runs with 3 lookups, 2 waiter slots, 2 merge
+  entries with a reserve of 1, 2 chunk slots, 2 lines and 2 chunks, and an
+  invalidate of scope ALL. It checks for deadlock, a double CAM match, lost or
+  doubled lookups and waiter slots, and new-epoch waiters on stale entries.
+
+Together they cover rows R1, R3, S1, S2 and S6 of Design review of the
+architecture plan. The message model has a switch for the fix of S1, and the
+pipeline model one each for S2 and S6, so that each failing case can be shown
+again. Neither model has resets or memory errors. Their runs, with any
+counterexample and the testbench case made from it, are in the runs record.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 22 28
+
+   * - clock
+     - source
+     - period
+     - use
+   * - ``clk``
+     - input pin, south mid-edge
+     - 941 ps (func), 10 ns (shift)
+     - everything but the register port
+   * - ``csr_clk``
+     - clock gate on ``clk`` in the west column, enabled by the toggle flop
+       ``csr_phase``
+     - 1882 ps (func), 10 ns (shift)
+     - register port (AXI4-Lite)
+   * - ``csr_clk_out``
+     - ``csr_clk`` forwarded through a buffer to output pin ``csr_clk``, west
+       edge
+     - 1882 ps
+     - host side of AXI4-Lite
+
+Nothing is asynchronous. ``csr_clk`` rises on every other rising edge of
+``clk`` and is high for one high phase of ``clk`` (470.5 ps), so its duty cycle
+is 25%. AXI4-Lite ports are timed against the forwarded clock at its pin. In
+``shift`` the gate's test enable (``scan_en``) is high and ``csr_clk`` equals
+``clk``. In ``func`` the gate is never held open.
+
+
+Resets
+------
+
+All resets are synchronous, active low and timed on ``clk`` by the chip's reset
+controller. Only control state is reset. Data registers and macro contents are
+not.
+
+``rst_n`` (south, beside ``clk``) resets the core. It is registered near the
+pin (``rst_pin_q``). The north port registers sample ``rst_pin_q`` directly,
+and the top's own logic is reset by one more register stage. The top drives
+each partition's ``rst_n`` from a further register, and each partition
+registers it once more before use, so the partitions enter and leave reset two
+cycles after the top's own logic, all at the same edges.
+
+- A handshake at the edge where ``rst_n`` is first sampled low, or the one
+  after, is discarded with every lookup in flight.
+- After release, each bank writes zero to its 256 tag rows and then grants its
+  lane credits, one a cycle. ``req_ready`` stays low until every bank has
+  granted at least one credit for that lane, about 264 cycles after release.
+  ``STATUS.READY`` is set when every bank has ended its walk.
+- Tenant enables, ``INV_ARG``, the epoch, the in-flight counts and the
+  invalidate state are cleared. The tenant table is not.
+- During a core reset ``mem_rready`` is low. Afterwards the read master accepts
+  and discards the beats of each abandoned read up to its RLAST before it
+  reuses that ARID, so old data never lands in a new read.
+- An AR that is pending at a core reset stays valid, with its payload, until
+  accepted. Its mask bit is set and its data is discarded as an abandoned read.
+
+``csr_rst_n`` (west) resets only the register port. ``mem_rst_n`` (south) is
+the memory network's own AXI reset, synchronous to ``clk``. It alone resets the
+read master's in-flight mask and its AR output register (valid and payload).
+
+Reset of each domain
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - case
+     - behaviour
+   * - ``rst_n`` alone
+     - The core and every partition reset as above. ``csr_clk`` keeps
+       dividing, and the register port keeps running with its readies low. An
+       access in progress when the reset arrives may be answered SLVERR. The
+       in-flight mask and a pending AR survive.
+   * - ``csr_rst_n`` alone
+     - The register port resets and drops any response it owed. ``csr_clk``
+       keeps dividing. The core runs on, lookups included, and a command in
+       progress completes and sets ``INV_DONE``.
+   * - both low together
+     - While both are low the divider's phase is held, so ``csr_clk`` stops
+       low. This is the power-up case.
+   * - ``mem_rst_n``
+     - Asserted only while ``rst_n`` is low, with the memory network's reset.
+       It clears the in-flight mask and the AR register, and ``mem_arvalid``
+       stays low until the first edge after it rises. Overlapping ``rst_n``
+       and ``csr_rst_n`` pulses leave the mask alone.
+
+The register port's own reset is generated in the ``clk`` domain. A counter,
+cleared while ``csr_rst_n`` is low, counts ``csr_clk`` rising edges after it
+rises, and the port stays in reset until four have passed. The port's flops
+therefore see reset edges even when ``csr_clk`` was stopped by a reset of both
+domains. Its readies are low while either reset is active. While ``csr_clk`` is
+stopped its flops see no edge at all, so the three readies and ``csr_bvalid``
+and ``csr_rvalid`` are gated at the pins by the port's reset, which is a
+``clk`` register. The host then sees them low, as AXI requires during reset.
+
+
+Modes
+-----
+
+``scan_en`` high selects ``shift``. It opens every clock gate through its test
+enable, and every flop shifts on ``clk`` at 100 MHz. In ``func`` ``scan_en`` is
+held low.
+
+
+Floorplan
+---------
+
+Size estimate
+~~~~~~~~~~~~~
+
+We take about 0.13 um² a cell until synthesis gives real areas. The cell
+estimates of the requirements are 20,000 for a bank, 20,000 for ``chunk_fill``
+and 12,000 for the top's own logic, 112,000 placed cells in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - level
+     - cells (um²)
+     - macros (um²)
+     - starting utilization
+     - core (um)
+     - outline (um)
+   * - bank
+     - 2,600
+     - 4,213
+     - 54%
+     - 129.8 × 97.2
+     - 132.0 × 99.4
+   * - ``chunk_fill``
+     - 2,600
+     - 5,793
+     - 52%
+     - 166.1 × 97.2
+     - 168.3 × 99.4
+   * - top
+     - 1,560
+     - 351
+     - 8.5% of its own area
+     -
+     - 742.2 × 123.4
+
+Starting utilization is cell and macro area at the floorplan over core area.
+The bank's macros are four ways (702 um² each) and the tag macro (1,404 um²).
+``chunk_fill`` has eight ways and two waiter macros (88 um² each). The cell
+areas after synthesis and placement are in the runs record, and the
+floorplan scripts size each core from the synthesized netlist at these
+utilizations.
+
+Outline
+~~~~~~~
+
+Every partition is 99.36 um tall (368 rows of 0.27 um): a core of 360 rows
+(97.2 um) and a margin of 1.08 um on each side. The core holds the macro
+columns (85 um: two ways of 42 um and a 1 um gap) with about 6 um above and
+below them for the port registers. A partition's width follows from its area
+at the starting utilization, snapped to the 0.054 um site.
+
+The top is one row of partitions between a north and a south channel of 12 um
+each, so the die is 99.36 + 24 = 123.36 um tall. From west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - region
+     - x from (um)
+     - x to (um)
+     - width (um)
+   * - west column (register port, tenant table, ``csr_clk`` gate)
+     - 0
+     - 16.0
+     - 16.0
+   * - ``u_bank0`` (R0)
+     - 16.0
+     - 148.0
+     - 132.0
+   * - gap
+     - 148.0
+     - 154.0
+     - 6.0
+   * - ``u_bank1`` (R0)
+     - 154.0
+     - 286.0
+     - 132.0
+   * - gap
+     - 286.0
+     - 292.0
+     - 6.0
+   * - ``u_chunk_fill`` (R0)
+     - 292.0
+     - 460.2
+     - 168.3
+   * - gap
+     - 460.2
+     - 466.2
+     - 6.0
+   * - ``u_bank2`` (MY)
+     - 466.2
+     - 598.2
+     - 132.0
+   * - gap
+     - 598.2
+     - 604.2
+     - 6.0
+   * - ``u_bank3`` (MY)
+     - 604.2
+     - 736.2
+     - 132.0
+   * - east strip (scan fan-out)
+     - 736.2
+     - 742.2
+     - 6.0
+
+The die is about 742 × 123 um, a 6.0:1 strip. The partitions sit 12 um above
+the south die edge. The gaps between partitions carry no signals, because the
+top's buses run in the two channels and its vertical wires cross the partitions
+on M7. A gap holds the 2 um halos of its neighbours and the top's power
+straps, so 6 um is enough, against the 12 um that the specification allows. The west column is 16 um wide for the
+tenant macro (8.36 um) with its halo and a strip of logic beside it. The east
+strip gives the scan pins room to turn into the channels.
+
+Inside the partitions
+~~~~~~~~~~~~~~~~~~~~~
+
+As placed for ``u_bank0`` and ``u_bank1``, a bank has three macro columns on its
+west side: data ways 0 and 1, data ways 2 and 3, then the tag macro next to
+the hit logic. All are MY, so the pins on their left edge face east, toward the
+logic. The columns stand 4 um apart without rows. The lane queues, fill buffer,
+arbiter and port registers fill the east part, with the lane and result pins
+on the north edge and the miss and fill pins on the south edge, both clustered
+at the east end, which faces ``chunk_fill``. ``u_bank2`` and ``u_bank3`` are
+mirrored (MY), so their clusters face west toward it.
+
+``chunk_fill`` holds its eight ways as four stacks of two: two stacks on the
+west side in MY and two on the east side in R0, 4 um apart within each side, so
+every pin edge faces the logic in the middle. The chunk stage (input queues,
+CAM, read select) lies toward the north edge, and the miss-merge file, fill
+engine and read master toward the south. The two waiter macros stand side by
+side (R0) beside the merge file.
+
+Macros stay R0 or MY. Partitions route to M6 and the top to M7. The top's grid
+adds M8 and M9. M7 runs vertically, so the top's horizontal buses stay in the
+channels.
+
+Pins
+~~~~
+
+Partition pins are on M5 on north and south edges at a pitch of 0.192 um or
+more. Die pins are on M5 on the north and south edges and on M4 on the west and
+east edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - edge
+     - pins
+     - place
+   * - north
+     - 150: ``req0_*``, ``req1_*``, ``res0_*``, ``res1_*``
+     - centred on ``chunk_fill`` (x about 376), above the steering and result
+       return
+   * - south
+     - 208: ``clk``, ``rst_n``, ``mem_rst_n``, ``mem_ar*``, ``mem_r*``
+     - ``clk`` at mid-edge (x about 371) with ``rst_n`` and ``mem_rst_n``
+       beside it, the AXI pins under ``chunk_fill``'s ``mem_`` pins
+   * - west
+     - 114: ``csr_clk``, ``csr_rst_n``, ``csr_*``
+     - beside the register port
+   * - east
+     - 141: ``scan_en``, ``scan_in[69:0]``, ``scan_out[69:0]``
+     - bank chains (``scan_in[57:10]``, ``scan_out[57:10]``) in the south
+       channel's span of the edge, the rest in the north channel's span
+
+A bank has 327 pins: 149 on its north edge (``lane0_``, ``lane1_``, ``hit_``),
+``clk`` and ``rst_n`` at the middle of the north edge, 151 on its south edge
+(``miss_``, ``fill_``) and its scan pins at the west end of the south edge.
+``chunk_fill`` has 755 pins. On its north edge lie ``chunk0_``, ``chunk1_``,
+``result0_``, ``result1_``, ``inv_``, ``clk``, ``rst_n`` and its scan pins. On
+its south edge lie ``miss0_`` and ``miss1_`` at the west end, ``tenant_`` and
+``fill_`` west of the middle, the ``mem_`` pins in the middle and ``miss2_``
+and ``miss3_`` at the east end.
+
+Channels and tracks
+~~~~~~~~~~~~~~~~~~~
+
+A 12 um channel has 250 M4 tracks (48 nm pitch) and 187 M6 tracks (64 nm),
+437 in all. The rails' via stacks, the top's straps and detours take about a
+quarter, which leaves about 330 usable horizontal tracks in each channel. We
+count the wires that cross each gap between partitions. The lane payload and
+the fill bus are one bus each, shared by all banks. The register port reaches
+the core registers at the centre through a bus of about 70 wires (write select
+and data, read data and response). Bank scan wires run in the south channel,
+and the chains of ``chunk_fill`` and of the top in the north channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - gap
+     - north channel
+     - south channel
+   * - bank0 to bank1 (x 151)
+     - 228: bank0 lanes and results 149, register bus 70, top chains 4,
+       clock, resets and ``scan_en`` 5
+     - 213: bank0 misses and fills 151, tenant reads 38, bank0 chains 24
+   * - bank1 to ``chunk_fill`` (x 289)
+     - 280: lane payloads 98, valids and credits 8, results 94, register
+       bus 70, top chains 4, clock, resets and ``scan_en`` 6
+     - 291: misses 104, fill bus 101, tenant reads 38, bank chains 48
+   * - ``chunk_fill`` to bank2 (x 463)
+     - 250: lanes and results 200, ``chunk_fill`` and top chains 44, clock,
+       resets and ``scan_en`` 6
+     - 253: misses and fill bus 205, bank0 and bank1 chains 48
+   * - bank2 to bank3 (x 601)
+     - 198: bank3 lanes and results 149, chains 44, clock, reset and
+       ``scan_en`` 5
+     - 223: bank3 misses and fills 151, chains of bank0 to bank2 72
+
+The gap between bank1 and ``chunk_fill`` is the tightest, at 85% and 89% of
+the usable tracks. The first global route must confirm it. If it overflows,
+the register bus is the first to narrow: a read-back copy of the enable words
+in the west column removes its 32 read-data wires.
+
+
+Clock distribution
+------------------
+
+The root buffer sits at the ``clk`` pin in the south channel. A trunk rises on
+M7 over ``chunk_fill`` to the middle of the north channel, and a balanced spine
+with double width and spacing runs east and west to each partition's clock pin
+(middle of its north edge) and to the top's register groups. SRAM clock pins
+join the register tree of their level, never a separate macro tree, and the
+top's spine and the partitions' trees use the same buffer cells and layers, so
+that their delays scale alike between corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - target
+     - value
+   * - insertion, pin to any register, both levels
+     - at most 595 ps (714 ps on ``csr_clk``)
+   * - skew across both levels
+     - at most 100 ps
+   * - port registers on the two sides of a boundary
+     - within ±20 ps of each other, at every corner
+   * - clock slew at register pins (typical)
+     - the specification's limit
+
+The top balances each partition's pin arrival against that partition's own
+latency from its clock pin to its port registers, as the partition's clock
+table gives it at each corner: the top delivers the clock to partition p at
+``T − L(p)``, where T is the arrival at the top's centre port registers and
+``L(p)`` the partition's mean internal latency. The end banks, about 300 um
+from the trunk, set T. Nearer partitions get the same delay through added
+buffers. We estimate about 450 ps of insertion to the end banks. The clock
+table of each instance (port insertion, latest internal arrival) is a hand-off
+view, and its figures are in the runs record.
+
+``csr_clk`` branches from the west end of the spine to its gate in the west
+column, which drives the register port's flops and the ``csr_clk`` pin buffer.
+
+
+Timing budgets
+--------------
+
+Setup uncertainty is 25 ps and hold uncertainty 10 ps in both modes. Budgets
+count from the mean clock arrival at the registers, except AXI4-Lite, which
+counts from the forwarded clock at its pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - ports
+     - max (outside share)
+     - min
+     - reference
+   * - north: ``req*``, ``res*``
+     - 380 ps
+     - 0
+     - mean ``clk`` arrival
+   * - south: ``mem_*``, ``rst_n``, ``mem_rst_n``, and ``csr_rst_n`` (west
+       edge)
+     - 470 ps
+     - 0
+     - mean ``clk`` arrival
+   * - west: AXI4-Lite ``csr_*``
+     - 940 ps
+     - 0
+     - ``csr_clk`` at its pin
+   * - east: ``scan_*`` in ``func``
+     - 470 ps
+     - 0
+     - mean ``clk`` arrival
+   * - every port in ``shift``
+     - 4 ns
+     - 0
+     - mean ``clk`` arrival
+   * - partition ports, every level and bank position
+     - 600 ps
+     - −20 ps
+     - the partition's mean ``clk`` arrival
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The outside share of 600 ps leaves 941 − 600 − 25 = 316 ps inside, and after
+the flop's setup, the port register's offset from the mean and the derate,
+about 240 ps from the pin to the first register (or from the last register to
+the pin). That is why every partition port is registered at its pin. The
+longest outside path runs from the top's north input register through the
+steering (enable lookup, bank select, credit check) and about 300 um of
+repeated channel wire to an end bank. We estimate 50 ps clock to output,
+250 ps of steering and 150 ps of wire, about 450 ps of the 600. These are
+estimates until the first global route.
+
+Boundary hold
+~~~~~~~~~~~~~
+
+Hold across a boundary is met by clock alignment, not by delay cells in the
+channels, where the request, result and fill buses share tracks with their
+repeaters. A register-to-register path with no added delay meets hold at FF
+only while capture is at most about 20 ps later than launch: 40 ps clock to
+output, less 10 ps of hold and 10 ps of uncertainty. Hence the rule that the
+port registers on both sides of every boundary lie within ±20 ps at every
+corner, and the partition minimum of −20 ps. Every partition input is padded
+inside the partition so that data arriving 20 ps before its mean clock still
+meets hold. Partition outputs change no earlier than a clock to output after
+the mean, so the top's capture side needs padding only on short paths. These
+short boundary paths get their delay at the top's centre:
+
+- ``result0_*``, ``result1_*``, ``chunk0_credit``, ``chunk1_credit``,
+  ``inv_ack`` and ``inv_stale_busy`` from ``chunk_fill`` into the top's centre,
+  which lies right above it.
+- ``hit_*`` from ``u_bank1`` and ``u_bank2``, whose clusters face the centre,
+  wherever the flat hold run at FF shows that the wire alone does not cover
+  the requirement.
+
+Paths between partitions (the ``miss_`` and ``fill_`` links of ``u_bank1`` and
+``u_bank2`` to ``chunk_fill``, a few tens of um at most) and from the die's AXI pins into
+``chunk_fill`` are covered by the partitions' own padding. The budgets must hold
+for every bank position, and the flat timing run checks them with all four
+banks placed. Hold buffers stay under 10% of cell area, and SLVT cells under
+25% of cells.
+
+The SRAM read stage is the longest inside a partition: 240 ps to the macro
+output, about 12 gate levels of compare and select, wire and setup, about
+0.8 ns of 941 (estimate).
+
+
+Power
+-----
+
+Partitions have M1 and M2 rails and M5 and M6 straps, with supply pins on M6.
+SRAMs take their supply from M4 bars across the macro, reached from the M5
+straps that pass over them. The top adds M7 straps, joined to the partitions'
+M6, and M8 and M9 straps fed at bump points on M9.
+
+The static drop limit of 3% per rail is split between the levels, because
+their drops add: 1% inside a partition and 2% at the top. SRAM power is taken
+as 3 mW per 256x128, 2 mW per 256x64 and 1 mW for the others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - level
+     - SRAM power
+     - drop limit
+   * - bank (each)
+     - 11 mW
+     - 1%
+   * - ``chunk_fill``
+     - 18 mW
+     - 1%
+   * - top's own
+     - 1 mW
+     - 2%
+
+The SRAMs add 63 mW. The cell power comes from the activity of the sustained
+workload run, and the drop figures are in the runs record.
+
+
+Scan
+----
+
+Chains hold at most 300 flops and are stitched at each level after the first
+global placement, by location. Each level declares its chains as ``scan_in``
+and ``scan_out`` buses in its RTL. The top brings every chain of every level to
+its own east-edge port, without joining chains across levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 25 30
+
+   * - level
+     - chains
+     - top ports
+     - flop capacity
+   * - top's own
+     - 10
+     - ``[9:0]``
+     - 3,000
+   * - ``u_bank0`` to ``u_bank3``
+     - 12 each
+     - ``[21:10]``, ``[33:22]``, ``[45:34]``, ``[57:46]``
+     - 3,600 each
+   * - ``u_chunk_fill``
+     - 12
+     - ``[69:58]``
+     - 3,600
+
+That is 70 chains and ``scan_en`` on the east edge. In ``shift`` every flop
+takes ``clk`` (``csr_clk`` equals ``clk`` then), so no chain crosses clocks and
+no lockup latch is needed. ASAP7's scan flop has only an inverted output, so
+each chain inverts at every flop.
+
+Our flop estimates are about 2,700 for a bank (the fill buffer is 1,500 of
+them), about 5,500 for ``chunk_fill`` (merge file, CAM, queues and waiter
+lists) and about 4,000 for the top's own logic (mostly the result FIFOs). The
+bank fits its chains even at 24 fill-buffer entries. ``chunk_fill`` and the
+top are over their capacity on these estimates, so their chain counts are
+confirmed or raised once the first synthesis gives real flop counts, which are
+in the runs record. More chains mean more east-edge ports.
