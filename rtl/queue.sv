@@ -15,14 +15,17 @@ module queue #(
 );
 
   localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam int SLOTS        = 1 << POINTER_BITS;
 
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
-  logic [WIDTH-1:0]        rows [DEPTH];
+  logic [WIDTH-1:0]        rows [SLOTS];
+  logic [$clog2(DEPTH+1)-1:0] count_next;
 
   // STORAGE
   for (genvar row = 0; row < DEPTH; row++) begin : g_row
-    logic row_clk;
+    logic             row_clk;
+    logic [WIDTH-1:0] row_data;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -32,8 +35,15 @@ module queue #(
     );
 
     always_ff @(posedge row_clk) begin
-      rows[row] <= push_data;
+      row_data <= push_data;
     end
+
+    assign rows[row] = row_data;
+  end
+
+  // Pointers never reach the spare slots of a depth that is not a power of two.
+  for (genvar spare = DEPTH; spare < SLOTS; spare++) begin : g_spare
+    assign rows[spare] = '0;
   end
 
   // POINTERS
@@ -49,7 +59,16 @@ module queue #(
       if (pop) begin
         read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
-      count <= count + (push ? 1'b1 : 1'b0) - (pop ? 1'b1 : 1'b0);
+      count <= count_next;
+    end
+  end
+
+  always_comb begin
+    count_next = count;
+    if (push && !pop) begin
+      count_next = count + 1'b1;
+    end else if (pop && !push) begin
+      count_next = count - 1'b1;
     end
   end
 
