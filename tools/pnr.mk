@@ -1,0 +1,8 @@
+# LAYOUT TOOLS
+# The router runs every layout stage, with a fixed thread count so that runs repeat exactly.
+PNR_THREADS ?= 8
+PNR_RUN     := laypnr -exit -no_splash -threads $(PNR_THREADS)
+
+# OpenROAD reads the DEF for the floorplan check and draws the pictures.
+LAYOUT_CHECK_RUN := openroad -exit -no_splash -threads 1
+PICTURE_RUN      := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 1
