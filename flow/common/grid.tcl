@@ -1,0 +1,46 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# STANDARD CELL GRID
+# Partitions end on M6, whose straps are their supply pins. The top adds M7 to M9, fed at bumps on M9.
+define_pdn_grid -name core -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 4.32 -offset 0.96
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.6 -pitch 4.32 -offset 0.96
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+if {$grid_kind eq "top"} {
+  # V6 cuts at 0.078 and V8 cuts at 0.114 keep the deck's via spacing.
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.6 -pitch 8.64 -offset 2.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 17.28 -offset 3.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 17.28 -offset 3.0
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+}
+
+# SRAMS
+# Their supply pins are M4 bars across the whole macro, reached from the M5 straps that pass over it.
+set sram_masters {}
+foreach master $memory_masters {
+  if {[llength [instances_of $master]] > 0} {
+    lappend sram_masters $master
+  }
+}
+if {[llength $sram_masters] > 0} {
+  define_pdn_grid -name sram -macro -cells $sram_masters -halo [lrepeat 4 $macro_halo] -grid_over_boundary
+  add_pdn_connect -grid sram -layers {M4 M5}
+}
+
+# PARTITIONS
+if {[llength $partition_masters] > 0} {
+  define_pdn_grid -name partition -macro -cells $partition_masters -halo [lrepeat 4 $macro_halo] -grid_over_boundary
+  add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+}
+
+pdngen

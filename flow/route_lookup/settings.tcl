@@ -1,0 +1,30 @@
+# DESIGN
+set vt_flavors {R L}
+set memory_masters {fakeram7_256x32}
+set partition_masters {lookup_bank chunk_fill}
+
+# FLOORPLAN
+set site asap7sc7p5t
+set core_margin 1.08
+set channel_rows 40              ;# 10.8 um north and south of the partitions
+set partition_gap 4.32           ;# taken up by the two halos, so no row is left between partitions
+set east_margin 8.64             ;# room for the scan wires from the east pins, no rows
+set west_column_width 36.0       ;# register port and tenant table
+set macro_halo 2.16
+
+# PINS
+set pin_layer_horizontal_edge M5
+set pin_layer_vertical_edge M4
+
+# POWER
+set grid_kind top
+set supply_pin_layer M9
+
+# PLACEMENT
+set place_density 0.6
+set min_routing_layer M2
+set max_routing_layer M7
+
+# SCAN
+set scan_chains 16
+set scan_chain_limit 300
