@@ -28,7 +28,7 @@ package route_pkg;
   // BANK SIZES
   localparam int SETS                = 256;
   localparam int WAYS                = 4;
-  localparam int FILL_BUFFER_ENTRIES = 16;   // sizing parameter, 8 to 24
+  localparam int FILL_BUFFER_ENTRIES = 24;   // sizing parameter, 8 to 24
   localparam int BANK_QUEUE_DEPTH    = 6;    // per lane, credited by the top
 
   // CHUNK AND FILL SIZES
@@ -45,8 +45,8 @@ package route_pkg;
 
   // SCAN CHAINS
   localparam int BANK_SCAN_CHAINS  = 12;
-  localparam int CHUNK_SCAN_CHAINS = 12;
-  localparam int TOP_OWN_SCAN_CHAINS = 10;
+  localparam int CHUNK_SCAN_CHAINS = 24;
+  localparam int TOP_OWN_SCAN_CHAINS = 16;
   localparam int TOP_SCAN_CHAINS   = TOP_OWN_SCAN_CHAINS + BANKS * BANK_SCAN_CHAINS + CHUNK_SCAN_CHAINS;
 
 endpackage
