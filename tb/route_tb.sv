@@ -1,0 +1,1624 @@
+// Self-checking top-level testbench of the route lookup engine.
+`timescale 1ns/1ps
+
+module route_tb;
+
+  import route_pkg::*;
+  import route_model_pkg::*;
+
+  // REGISTER OFFSETS
+  localparam logic [11:0] STATUS       = 12'h000;
+  localparam logic [11:0] INV_ARG      = 12'h004;
+  localparam logic [11:0] INV_CMD      = 12'h008;
+  localparam logic [11:0] ENABLE_BASE  = 12'h040;
+  localparam logic [11:0] TABLE_BASE   = 12'h400;
+  localparam logic [1:0]  OKAY         = 2'b00;
+  localparam logic [1:0]  SLVERR       = 2'b10;
+
+  // Cycles a reset must have been sampled low before a port is judged: north ports, partitions, register port.
+  localparam int NORTH_RESET_EDGES     = 3;
+  localparam int PARTITION_RESET_EDGES = 6;
+  localparam int CSR_RESET_EDGES       = 7;
+
+  // CLOCK
+  real         period_ns;
+  int unsigned period_ps;
+  int unsigned high_ps;
+  logic        clk;
+
+  initial begin
+    period_ns = 0.941;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    high_ps = period_ps / 2;
+    clk = 1'b0;
+    forever begin
+      #((period_ps - high_ps) / 1000.0);
+      clk = 1'b1;
+      #(high_ps / 1000.0);
+      clk = 1'b0;
+    end
+  end
+
+  longint unsigned cycle = 0;
+
+  always @(negedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // DESIGN PORTS
+  logic                   rst_n;
+  logic                   csr_rst_n;
+  logic                   mem_rst_n;
+  logic [1:0]             req_valid;
+  logic [1:0]             req_ready;
+  logic [TENANT_BITS-1:0] req_tenant [2];
+  logic [ADDR_BITS-1:0]   req_addr [2];
+  logic [ID_BITS-1:0]     req_id [2];
+  logic [1:0]             res_valid;
+  logic [ID_BITS-1:0]     res_id [2];
+  logic [HOP_BITS-1:0]    res_hop [2];
+  logic [1:0]             res_status [2];
+
+  logic                   mem_arvalid;
+  logic                   mem_arready;
+  logic [39:0]            mem_araddr;
+  logic [4:0]             mem_arid;
+  logic [7:0]             mem_arlen;
+  logic [2:0]             mem_arsize;
+  logic [1:0]             mem_arburst;
+  logic [3:0]             mem_arcache;
+  logic [2:0]             mem_arprot;
+  logic                   mem_rvalid;
+  logic                   mem_rready;
+  logic [127:0]           mem_rdata;
+  logic [4:0]             mem_rid;
+  logic [1:0]             mem_rresp;
+  logic                   mem_rlast;
+
+  logic                   csr_clk;
+  logic                   csr_awvalid;
+  logic                   csr_awready;
+  logic [11:0]            csr_awaddr;
+  logic                   csr_wvalid;
+  logic                   csr_wready;
+  logic [31:0]            csr_wdata;
+  logic [3:0]             csr_wstrb;
+  logic                   csr_bvalid;
+  logic                   csr_bready;
+  logic [1:0]             csr_bresp;
+  logic                   csr_arvalid;
+  logic                   csr_arready;
+  logic [11:0]            csr_araddr;
+  logic                   csr_rvalid;
+  logic                   csr_rready;
+  logic [31:0]            csr_rdata;
+  logic [1:0]             csr_rresp;
+
+  logic [TOP_SCAN_CHAINS-1:0] scan_out;
+
+  // DESIGN
+  route_lookup dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .mem_rst_n    (mem_rst_n),
+    .req0_valid   (req_valid[0]),
+    .req0_ready   (req_ready[0]),
+    .req0_tenant  (req_tenant[0]),
+    .req0_addr    (req_addr[0]),
+    .req0_id      (req_id[0]),
+    .req1_valid   (req_valid[1]),
+    .req1_ready   (req_ready[1]),
+    .req1_tenant  (req_tenant[1]),
+    .req1_addr    (req_addr[1]),
+    .req1_id      (req_id[1]),
+    .res0_valid   (res_valid[0]),
+    .res0_id      (res_id[0]),
+    .res0_hop     (res_hop[0]),
+    .res0_status  (res_status[0]),
+    .res1_valid   (res_valid[1]),
+    .res1_id      (res_id[1]),
+    .res1_hop     (res_hop[1]),
+    .res1_status  (res_status[1]),
+    .mem_arvalid  (mem_arvalid),
+    .mem_arready  (mem_arready),
+    .mem_araddr   (mem_araddr),
+    .mem_arid     (mem_arid),
+    .mem_arlen    (mem_arlen),
+    .mem_arsize   (mem_arsize),
+    .mem_arburst  (mem_arburst),
+    .mem_arcache  (mem_arcache),
+    .mem_arprot   (mem_arprot),
+    .mem_rvalid   (mem_rvalid),
+    .mem_rready   (mem_rready),
+    .mem_rdata    (mem_rdata),
+    .mem_rid      (mem_rid),
+    .mem_rresp    (mem_rresp),
+    .mem_rlast    (mem_rlast),
+    .csr_clk      (csr_clk),
+    .csr_rst_n    (csr_rst_n),
+    .csr_awvalid  (csr_awvalid),
+    .csr_awready  (csr_awready),
+    .csr_awaddr   (csr_awaddr),
+    .csr_awprot   (3'b000),
+    .csr_wvalid   (csr_wvalid),
+    .csr_wready   (csr_wready),
+    .csr_wdata    (csr_wdata),
+    .csr_wstrb    (csr_wstrb),
+    .csr_bvalid   (csr_bvalid),
+    .csr_bready   (csr_bready),
+    .csr_bresp    (csr_bresp),
+    .csr_arvalid  (csr_arvalid),
+    .csr_arready  (csr_arready),
+    .csr_araddr   (csr_araddr),
+    .csr_arprot   (3'b000),
+    .csr_rvalid   (csr_rvalid),
+    .csr_rready   (csr_rready),
+    .csr_rdata    (csr_rdata),
+    .csr_rresp    (csr_rresp),
+    .scan_en      (1'b0),
+    .scan_in      ('0),
+    .scan_out     (scan_out)
+  );
+
+  // MEMORY NETWORK
+  bit          checks_on = 1'b0;
+  int unsigned core_resets = 0;
+
+  memory_slave u_memory (
+    .clk          (clk),
+    .mem_rst_n    (mem_rst_n),
+    .mem_arvalid  (mem_arvalid),
+    .mem_arready  (mem_arready),
+    .mem_araddr   (mem_araddr),
+    .mem_arid     (mem_arid),
+    .mem_arlen    (mem_arlen),
+    .mem_arsize   (mem_arsize),
+    .mem_arburst  (mem_arburst),
+    .mem_arcache  (mem_arcache),
+    .mem_arprot   (mem_arprot),
+    .mem_rvalid   (mem_rvalid),
+    .mem_rready   (mem_rready),
+    .mem_rdata    (mem_rdata),
+    .mem_rid      (mem_rid),
+    .mem_rresp    (mem_rresp),
+    .mem_rlast    (mem_rlast),
+    .checks_on    (checks_on),
+    .core_resets  (core_resets),
+    .core_running (rst_n)
+  );
+
+  // DESIGN OUTPUTS AS SAMPLED AT THE LAST RISING EDGE
+  // The bench runs at the falling edge, to stay clear of the design's gated clocks. A snapshot taken at
+  // one falling edge holds what the design presents at the next rising edge. Inputs are driven with
+  // nonblocking assignments at the falling edge.
+  logic [1:0]             seen_req_ready;
+  logic [1:0]             seen_res_valid;
+  logic [ID_BITS-1:0]     seen_res_id [2];
+  logic [HOP_BITS-1:0]    seen_res_hop [2];
+  logic [1:0]             seen_res_status [2];
+  logic                   seen_mem_arvalid;
+  logic                   seen_mem_rready;
+  logic                   seen_awready;
+  logic                   seen_wready;
+  logic                   seen_bvalid;
+  logic [1:0]             seen_bresp;
+  logic                   seen_arready;
+  logic                   seen_rvalid;
+  logic [31:0]            seen_rdata;
+  logic [1:0]             seen_rresp;
+
+  always @(negedge clk) begin
+    seen_req_ready <= req_ready;
+    seen_res_valid <= res_valid;
+    seen_res_id <= res_id;
+    seen_res_hop <= res_hop;
+    seen_res_status <= res_status;
+    seen_mem_arvalid <= mem_arvalid;
+    seen_mem_rready <= mem_rready;
+    seen_awready <= csr_awready;
+    seen_wready <= csr_wready;
+    seen_bvalid <= csr_bvalid;
+    seen_bresp <= csr_bresp;
+    seen_arready <= csr_arready;
+    seen_rvalid <= csr_rvalid;
+    seen_rdata <= csr_rdata;
+    seen_rresp <= csr_rresp;
+  end
+
+  // INPUTS DRIVEN BY TASKS
+  // Tasks write these with blocking assignments and this block applies them at the falling edge,
+  // because nonblocking assignments inside suspended tasks are not committed at once.
+  logic        drive_rst_n;
+  logic        drive_csr_rst_n;
+  logic        drive_mem_rst_n;
+  logic        drive_awvalid;
+  logic [11:0] drive_awaddr;
+  logic        drive_wvalid;
+  logic [31:0] drive_wdata;
+  logic [3:0]  drive_wstrb;
+  logic        drive_bready;
+  logic        drive_arvalid;
+  logic [11:0] drive_araddr;
+  logic        drive_rready;
+
+  always @(negedge clk) begin
+    rst_n <= drive_rst_n;
+    csr_rst_n <= drive_csr_rst_n;
+    mem_rst_n <= drive_mem_rst_n;
+    csr_awvalid <= drive_awvalid;
+    csr_awaddr <= drive_awaddr;
+    csr_wvalid <= drive_wvalid;
+    csr_wdata <= drive_wdata;
+    csr_wstrb <= drive_wstrb;
+    csr_bready <= drive_bready;
+    csr_arvalid <= drive_arvalid;
+    csr_araddr <= drive_araddr;
+    csr_rready <= drive_rready;
+  end
+
+  // RESET BOOKKEEPING
+  // Each count is the number of consecutive earlier edges at which the reset was sampled low.
+  int unsigned rst_low_edges = 0;
+  int unsigned csr_rst_low_edges = 0;
+  int unsigned mem_rst_low_edges = 0;
+
+  always @(negedge clk) begin
+    rst_low_edges <= rst_n ? 0 : rst_low_edges + 1;
+    csr_rst_low_edges <= csr_rst_n ? 0 : csr_rst_low_edges + 1;
+    mem_rst_low_edges <= mem_rst_n ? 0 : mem_rst_low_edges + 1;
+  end
+
+  // PORT RULES IN RESET
+  always @(negedge clk) begin
+    if (checks_on) begin
+      if (rst_low_edges >= NORTH_RESET_EDGES && (seen_req_ready != 2'b00 || seen_res_valid != 2'b00)) begin
+        fail($sformatf("req_ready %b or res_valid %b high in core reset", seen_req_ready, seen_res_valid));
+      end
+      if (rst_low_edges >= PARTITION_RESET_EDGES && seen_mem_rready) begin
+        fail("mem_rready high in core reset");
+      end
+      if (mem_rst_low_edges >= PARTITION_RESET_EDGES && seen_mem_arvalid) begin
+        fail("mem_arvalid high in memory reset");
+      end
+    end
+  end
+
+  // REGISTER CLOCK RULES
+  // csr_clk must never rise twice within two clk periods, and must stop while both resets are low.
+  realtime     last_csr_edge = 0.0;
+  bit          csr_edge_seen = 1'b0;
+  int unsigned csr_edges = 0;
+  int unsigned csr_edges_done = 0;
+
+  always @(posedge csr_clk) begin
+    csr_edges = csr_edges + 1;
+    if (checks_on) begin
+      if (csr_edge_seen && ($realtime - last_csr_edge) < (2.0 * period_ps - 2.0) / 1000.0) begin
+        fail($sformatf("csr_clk edges %0.3f ns apart", $realtime - last_csr_edge));
+      end
+      if (rst_low_edges >= PARTITION_RESET_EDGES && csr_rst_low_edges >= PARTITION_RESET_EDGES) begin
+        fail("csr_clk runs while both resets are low");
+      end
+    end
+    csr_edge_seen = checks_on;
+    last_csr_edge = $realtime;
+  end
+
+  // REGISTER PORT RULES
+  bit              write_open = 1'b0;
+  bit              read_open = 1'b0;
+  bit              csr_checks_on = 1'b0;
+  bit              csr_busy = 1'b0;
+  longint unsigned csr_start = 0;
+
+  // The port reset is held for four csr_clk edges after csr_rst_n rises, so the readies must also be
+  // low at the first two of them.
+  int unsigned csr_edges_since_reset = 0;
+  bit          csr_reset_long = 1'b0;
+
+  always @(negedge clk) begin
+    if (!csr_rst_n) begin
+      csr_edges_since_reset <= 0;
+      csr_reset_long <= csr_rst_low_edges >= CSR_RESET_EDGES;
+    end else if (csr_edges != csr_edges_done) begin
+      csr_edges_since_reset <= csr_edges_since_reset + 1;
+    end
+    if (csr_edges != csr_edges_done) begin
+      csr_edges_done <= csr_edges;
+      if (checks_on && (rst_low_edges >= CSR_RESET_EDGES || csr_rst_low_edges >= CSR_RESET_EDGES
+                        || (csr_rst_n && csr_reset_long && csr_edges_since_reset < 2))
+          && (seen_awready || seen_wready || seen_arready)) begin
+        fail($sformatf("register port ready (aw %b w %b ar %b) while a reset is active",
+                       seen_awready, seen_wready, seen_arready));
+      end
+      if (csr_checks_on && seen_bvalid && !write_open && !csr_bready) begin
+        fail("csr_bvalid without a write");
+      end
+      if (csr_checks_on && seen_rvalid && !read_open && !csr_rready) begin
+        fail("csr_rvalid without a read");
+      end
+    end
+  end
+
+  // TRAFFIC SOURCES
+  bit                     traffic_on = 1'b0;
+  int unsigned            rate_percent = 100;
+  int unsigned            cold_percent = 0;
+  int                     cold_bank = -1;
+  int unsigned            any_tenant_percent = 0;
+  logic [TENANT_BITS-1:0] work_tenant [$];
+  logic [ADDR_BITS-1:0]   work_line [$];
+  logic [TENANT_BITS-1:0] cold_tenant [$];
+  logic [39:0]            probes [2][$];
+
+  // SCOREBOARD
+  lookup_t                inflight [2][256];
+  logic [ID_BITS-1:0]     free_ids [2][$];
+  int unsigned            inflight_count = 0;
+  longint unsigned        accepted [2] = '{0, 0};
+  longint unsigned        results = 0;
+  longint unsigned        status_count [4] = '{0, 0, 0, 0};
+  longint unsigned        last_progress = 0;
+  bit                     in_core_reset = 1'b0;
+  int unsigned            discarded = 0;
+
+  // LATENCY
+  bit                     measure_latency = 1'b0;
+  int unsigned            first_level_max = 0;
+  int unsigned            chunk_max = 0;
+  int unsigned            first_level_samples = 0;
+  int unsigned            chunk_samples = 0;
+
+  initial begin
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int id = 0; id < 256; id++) begin
+        inflight[lane][id].active = 1'b0;
+        inflight[lane][id].discard = 1'b0;
+      end
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int id = 0; id < 256; id++) begin
+        free_ids[lane].push_back(ID_BITS'(id));
+      end
+      free_ids[lane].shuffle();
+    end
+  end
+
+  function automatic void pick_request(int lane, output logic [TENANT_BITS-1:0] tenant, output logic [ADDR_BITS-1:0] address);
+    int pick;
+    if (probes[lane].size() > 0) begin
+      {tenant, address} = probes[lane].pop_front();
+      return;
+    end
+    if ($urandom_range(99) < any_tenant_percent) begin
+      tenant = TENANT_BITS'($urandom());
+      address = $urandom();
+      return;
+    end
+    if (cold_tenant.size() > 0 && $urandom_range(99) < cold_percent) begin
+      tenant = cold_tenant[$urandom_range(cold_tenant.size() - 1)];
+      address = $urandom();
+      if (cold_bank >= 0) begin
+        address[11:10] = 2'(cold_bank) ^ tenant[1:0];
+      end
+      return;
+    end
+    pick = $urandom_range(work_line.size() - 1);
+    tenant = work_tenant[pick];
+    address = work_line[pick] | ADDR_BITS'($urandom_range(1023));
+  endfunction
+
+  // REQUEST LANES
+  always @(negedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (req_valid[lane] && seen_req_ready[lane] && checks_on) begin
+        lookup_t lookup;
+        lookup.active = 1'b1;
+        lookup.discard = !rst_n;
+        lookup.tenant = req_tenant[lane];
+        lookup.address = req_addr[lane];
+        lookup.accept_cycle = cycle;
+        lookup.version_low = model.done_version;
+        model.enable_state(int'(req_tenant[lane]), cycle, lookup.may_be_enabled, lookup.may_be_disabled);
+        if (inflight[lane][req_id[lane]].active) begin
+          fail($sformatf("bench: lane %0d ID %0d issued twice", lane, req_id[lane]));
+        end
+        inflight[lane][req_id[lane]] = lookup;
+        inflight_count++;
+        accepted[lane]++;
+      end
+      if (!req_valid[lane] || seen_req_ready[lane]) begin
+        logic [TENANT_BITS-1:0] tenant;
+        logic [ADDR_BITS-1:0]   address;
+        if (free_ids[lane].size() > 0 && (probes[lane].size() > 0
+            || (traffic_on && work_line.size() > 0 && $urandom_range(99) < rate_percent))) begin
+          pick_request(lane, tenant, address);
+          req_valid[lane] <= 1'b1;
+          req_tenant[lane] <= tenant;
+          req_addr[lane] <= address;
+          req_id[lane] <= free_ids[lane].pop_front();
+        end else begin
+          req_valid[lane] <= 1'b0;
+          req_tenant[lane] <= TENANT_BITS'($urandom());
+          req_addr[lane] <= $urandom();
+          req_id[lane] <= ID_BITS'($urandom());
+        end
+      end
+    end
+
+    // lookups in flight at a core reset may be lost; they are dropped once the reset ends
+    if (!rst_n && !in_core_reset) begin
+      in_core_reset = 1'b1;
+      core_resets <= core_resets + 1;
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int id = 0; id < 256; id++) begin
+          inflight[lane][id].discard = 1'b1;
+        end
+      end
+      model.enable_reset();
+    end else if (rst_n && in_core_reset) begin
+      in_core_reset = 1'b0;
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int id = 0; id < 256; id++) begin
+          if (inflight[lane][id].active && inflight[lane][id].discard) begin
+            inflight[lane][id].active = 1'b0;
+            free_ids[lane].push_back(ID_BITS'(id));
+            inflight_count--;
+            discarded++;
+          end
+        end
+      end
+      last_progress = cycle;
+    end
+  end
+
+  // RESULT LANES
+  always @(negedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (seen_res_valid[lane] && checks_on) begin
+        result_t seen;
+        string   allowed;
+        bit      chunk_level;
+        int      latency;
+        seen.status = seen_res_status[lane];
+        seen.hop = seen_res_hop[lane];
+        if (!inflight[lane][seen_res_id[lane]].active) begin
+          fail($sformatf("lane %0d result for ID %0d that is not in flight (%s)", lane, seen_res_id[lane], result_text(seen)));
+        end else begin
+          lookup_t lookup;
+          lookup = inflight[lane][seen_res_id[lane]];
+          if (!model.accepts(lookup, seen, chunk_level, allowed)) begin
+            fail($sformatf("lane %0d ID %0d tenant %0d address %h accepted at cycle %0d: got %s, allowed%s",
+                           lane, seen_res_id[lane], lookup.tenant, lookup.address, lookup.accept_cycle,
+                           result_text(seen), allowed));
+          end
+          latency = int'(cycle - lookup.accept_cycle) - 1;
+          if (measure_latency && seen.status == STATUS_HOP) begin
+            if (chunk_level) begin
+              chunk_samples++;
+              if (latency > chunk_max) chunk_max = latency;
+            end else begin
+              first_level_samples++;
+              if (latency > first_level_max) first_level_max = latency;
+            end
+          end
+          inflight[lane][seen_res_id[lane]].active = 1'b0;
+          free_ids[lane].push_back(seen_res_id[lane]);
+          inflight_count--;
+          results++;
+          status_count[seen.status]++;
+          last_progress = cycle;
+        end
+      end
+    end
+  end
+
+  // REGISTER PORT DRIVER
+  task automatic csr_claim();
+    while (csr_busy) begin
+      @(negedge clk);
+    end
+    csr_busy = 1'b1;
+    csr_start = cycle;
+  endtask
+
+  // Waits for the falling clk edge after the next csr_clk edge; the snapshot then holds the register
+  // port outputs as sampled at that csr_clk edge.
+  task automatic csr_edge();
+    int unsigned start;
+    start = csr_edges;
+    do begin
+      @(negedge clk);
+    end while (csr_edges == start);
+  endtask
+
+  task automatic csr_write(input logic [11:0] address, input logic [31:0] data, output logic [1:0] response);
+    int          order;
+    bit          address_done;
+    bit          data_done;
+    bit          waiting;
+    logic [1:0]  held;
+    csr_claim();
+    order = $urandom_range(3);
+    drive_awaddr = address;
+    drive_wdata = data;
+    drive_wstrb = 4'($urandom());
+    drive_awvalid = (order != 3);
+    drive_wvalid = (order != 2);
+    write_open = 1'b1;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    while (!(address_done && data_done)) begin
+      csr_edge();
+      if (seen_bvalid) begin
+        fail($sformatf("csr_bvalid before write %h was accepted", address));
+      end
+      if (csr_awvalid && seen_awready) begin
+        address_done = 1'b1;
+        drive_awvalid = 1'b0;
+      end
+      if (csr_wvalid && seen_wready) begin
+        data_done = 1'b1;
+        drive_wvalid = 1'b0;
+      end
+      if (address_done && !data_done && !drive_wvalid) begin
+        drive_wvalid = 1'b1;
+      end
+      if (data_done && !address_done && !drive_awvalid) begin
+        drive_awvalid = 1'b1;
+      end
+    end
+    drive_bready = ($urandom_range(3) != 0);
+    waiting = 1'b0;
+    held = '0;
+    forever begin
+      csr_edge();
+      if (waiting && (!seen_bvalid || seen_bresp != held)) begin
+        fail("csr_bvalid or csr_bresp changed before csr_bready");
+      end
+      if (seen_bvalid && csr_bready) begin
+        response = seen_bresp;
+        break;
+      end
+      waiting = seen_bvalid;
+      held = seen_bresp;
+      drive_bready = ($urandom_range(3) != 0);
+    end
+    drive_bready = 1'b0;
+    write_open = 1'b0;
+    csr_busy = 1'b0;
+  endtask
+
+  task automatic csr_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    bit          waiting;
+    logic [33:0] held;
+    csr_claim();
+    drive_araddr = address;
+    drive_arvalid = 1'b1;
+    read_open = 1'b1;
+    forever begin
+      csr_edge();
+      if (seen_rvalid) begin
+        fail($sformatf("csr_rvalid before read %h was accepted", address));
+      end
+      if (csr_arvalid && seen_arready) begin
+        break;
+      end
+    end
+    drive_arvalid = 1'b0;
+    drive_rready = ($urandom_range(3) != 0);
+    waiting = 1'b0;
+    held = '0;
+    forever begin
+      csr_edge();
+      if (waiting && (!seen_rvalid || {seen_rresp, seen_rdata} != held)) begin
+        fail("csr_rvalid, csr_rdata or csr_rresp changed before csr_rready");
+      end
+      if (seen_rvalid && csr_rready) begin
+        data = seen_rdata;
+        response = seen_rresp;
+        break;
+      end
+      waiting = seen_rvalid;
+      held = {seen_rresp, seen_rdata};
+      drive_rready = ($urandom_range(3) != 0);
+    end
+    drive_rready = 1'b0;
+    read_open = 1'b0;
+    csr_busy = 1'b0;
+  endtask
+
+  task automatic write_expect(input logic [11:0] address, input logic [31:0] data, input logic [1:0] expected);
+    logic [1:0] response;
+    csr_write(address, data, response);
+    if (response != expected) begin
+      fail($sformatf("write %h to %h: response %b, expected %b", data, address, response, expected));
+    end
+  endtask
+
+  task automatic read_expect(input logic [11:0] address, input logic [31:0] expected_data, input logic [1:0] expected);
+    logic [31:0] data;
+    logic [1:0]  response;
+    csr_read(address, data, response);
+    if (response != expected || data != expected_data) begin
+      fail($sformatf("read %h: %h response %b, expected %h response %b", address, data, response, expected_data, expected));
+    end
+  endtask
+
+  // HOST OPERATIONS
+  logic [31:0] enable_words [8] = '{default: '0};
+  logic [13:0] tenant_base [256];
+  logic [13:0] tenant_default [256];
+  int          tenant_of_base [int];
+
+  task automatic write_enables(int word, logic [31:0] bits);
+    logic [1:0] response;
+    model.enable_write_start(word, bits);
+    csr_write(ENABLE_BASE + 12'(4 * word), bits, response);
+    if (response != OKAY) begin
+      fail($sformatf("TENANT_ENABLE%0d write: response %b", word, response));
+    end
+    model.enable_write_end(word, bits, cycle);
+    enable_words[word] = bits;
+  endtask
+
+  task automatic set_enable(int tenant, bit value);
+    logic [31:0] bits;
+    bits = enable_words[tenant / 32];
+    bits[tenant % 32] = value;
+    write_enables(tenant / 32, bits);
+  endtask
+
+  task automatic configure_tenant(int tenant, logic [13:0] base, logic [13:0] default_hop);
+    model.open_change();
+    write_expect(TABLE_BASE + 12'(4 * tenant), {2'b0, base, 2'b0, default_hop}, OKAY);
+    model.write_tenant(tenant, base, default_hop);
+    model.close_change();
+    tenant_base[tenant] = base;
+    tenant_default[tenant] = default_hop;
+    tenant_of_base[int'(base)] = tenant;
+  endtask
+
+  task automatic wait_invalidate_done();
+    logic [31:0] data;
+    logic [1:0]  response;
+    forever begin
+      csr_read(STATUS, data, response);
+      if (response != OKAY) begin
+        fail($sformatf("STATUS read: response %b", response));
+      end
+      if (data[2] && !data[1]) begin
+        break;
+      end
+      repeat ($urandom_range(8)) @(negedge clk);
+    end
+  endtask
+
+  // The table change that the command covers must already be open; it closes at done.
+  task automatic invalidate(logic [1:0] scope, int tenant, logic [21:0] argument);
+    write_expect(INV_ARG, {10'b0, argument}, OKAY);
+    write_expect(INV_CMD, {16'b0, 8'(tenant), 6'b0, scope}, OKAY);
+    wait_invalidate_done();
+    model.close_change();
+  endtask
+
+  task automatic wait_ready();
+    logic [31:0] data;
+    logic [1:0]  response;
+    forever begin
+      csr_read(STATUS, data, response);
+      if (response == OKAY && data[0]) begin
+        break;
+      end
+      repeat (16) @(negedge clk);
+    end
+  endtask
+
+  // RESETS
+  task automatic power_up();
+    repeat (12) @(negedge clk);
+    checks_on = 1'b1;
+    repeat (12) @(negedge clk);
+    drive_mem_rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+    drive_rst_n = 1'b1;
+    drive_csr_rst_n = 1'b1;
+    fork
+      begin
+        repeat (16) @(negedge clk);
+        csr_checks_on = 1'b1;
+      end
+    join_none
+    wait_ready();
+  endtask
+
+  task automatic core_reset(int edges);
+    @(negedge clk);
+    drive_rst_n = 1'b0;
+    repeat (edges) @(negedge clk);
+    drive_rst_n = 1'b1;
+  endtask
+
+  task automatic configure_all();
+    for (int word = 0; word < 8; word++) begin
+      enable_words[word] = '0;
+    end
+    foreach (tenant_of_base[base]) begin
+      configure_tenant(tenant_of_base[base], 14'(base), tenant_default[tenant_of_base[base]]);
+    end
+  endtask
+
+  // ADDRESS HELPERS
+  function automatic logic [13:0] home_base(int tenant);
+    return 14'(tenant * 53 + 7);
+  endfunction
+
+  task automatic add_work_lines(int tenant, int count);
+    logic [11:0] upper;
+    bit          used [int];
+    logic [9:0]  middle;
+    upper = 12'($urandom());
+    while (used.size() < count) begin
+      middle = 10'($urandom());
+      if (!used.exists(int'(middle))) begin
+        used[int'(middle)] = 1'b1;
+        work_tenant.push_back(TENANT_BITS'(tenant));
+        work_line.push_back({upper, middle, 10'b0});
+      end
+    end
+  endtask
+
+  function automatic logic [39:0] probe_of(int tenant, logic [31:0] line, int entry);
+    return {8'(tenant), line[31:10], 2'(entry), 8'($urandom())};
+  endfunction
+
+  task automatic push_probe(logic [39:0] probe);
+    int lane;
+    lane = (probes[0].size() <= probes[1].size()) ? 0 : 1;
+    probes[lane].push_back(probe);
+  endtask
+
+  task automatic warm_work_lines();
+    for (int i = 0; i < work_line.size(); i++) begin
+      for (int entry = 0; entry < 4; entry++) begin
+        push_probe(probe_of(work_tenant[i], work_line[i], entry));
+      end
+    end
+    wait_probes();
+  endtask
+
+  task automatic wait_probes();
+    while (probes[0].size() > 0 || probes[1].size() > 0) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_idle();
+    wait_probes();
+    while (inflight_count > 0 || req_valid != 2'b00) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_reads_quiet(int edges);
+    int unsigned reads;
+    int          quiet;
+    quiet = 0;
+    while (quiet < edges) begin
+      reads = u_memory.line_reads + u_memory.chunk_reads;
+      @(negedge clk);
+      quiet = (reads == u_memory.line_reads + u_memory.chunk_reads) ? quiet + 1 : 0;
+    end
+  endtask
+
+  task automatic wait_chunk_reads(int count, int limit);
+    int edges;
+    edges = 0;
+    while (u_memory.chunks_outstanding < count && edges < limit) begin
+      @(negedge clk);
+      edges++;
+    end
+  endtask
+
+  // Returns a new random value for a first-level entry of the tenant.
+  function automatic logic [15:0] new_line_entry(int tenant);
+    table_profile profile;
+    int pick;
+    profile = memory.profile_at({tenant_base[tenant], 26'b0});
+    pick = $urandom_range(99);
+    if (pick < 45) return hop_entry(14'($urandom_range(16383, 1)));
+    if (pick < 55) return hop_entry(14'd0);
+    if (pick < 90) return flagged_entry(14'(profile.pointer_first + $urandom_range(profile.pointer_count - 1)));
+    return hop_entry(14'($urandom_range(16383, 1))) ^ 16'h0002;
+  endfunction
+
+  // Rewrites the four entries of a line and queues probes of it for after the change.
+  task automatic rewrite_line(int tenant, logic [31:0] line, ref logic [39:0] later [$]);
+    for (int entry = 0; entry < 4; entry++) begin
+      model.write_entry(model.entry_address(tenant, {line[31:10], 2'(entry), 8'b0}, model.version), new_line_entry(tenant));
+      later.push_back(probe_of(tenant, line, entry));
+    end
+  endtask
+
+  // RUN CONTROL
+  longint unsigned max_cycles = 200000;
+  longint unsigned hang_cycles = 6000;
+  longint unsigned release_hold_at = 0;
+  longint unsigned hold_limit = 0;
+  string           test_name;
+
+  always @(negedge clk) begin
+    if (release_hold_at != 0 && cycle >= release_hold_at) begin
+      settings.r_hold = 1'b0;
+      release_hold_at = 0;
+    end
+    if (settings.r_hold && cycle > hold_limit) begin
+      settings.r_hold = 1'b0;
+    end
+    if (cycle > max_cycles) begin
+      end_run($sformatf("watchdog: run still going at cycle %0d", cycle));
+    end
+    if (checks_on && inflight_count > 0 && cycle > last_progress + hang_cycles) begin
+      end_run($sformatf("no result for %0d cycles with %0d lookups in flight", hang_cycles, inflight_count));
+    end
+    if (csr_busy && cycle > csr_start + 3000) begin
+      end_run("a register access was not answered within 3000 cycles");
+    end
+    if (error_count >= error_print_limit) begin
+      end_run("too many errors");
+    end
+  end
+
+  function automatic void end_run(string reason);
+    $display("run %s: %0d cycles, %0d results (HOP %0d DISABLED %0d MEMORY %0d TABLE %0d), %0d discarded by resets",
+             test_name, cycle, results, status_count[0], status_count[1], status_count[2], status_count[3], discarded);
+    $display("memory: %0d line reads, %0d chunk reads, %0d with errors, %0d outstanding, hold %b%b",
+             u_memory.line_reads, u_memory.chunk_reads, u_memory.error_reads, u_memory.outstanding,
+             settings.ar_hold, settings.r_hold);
+    $display("reads abandoned by a core reset: %0d beats taken after the reset", u_memory.late_beats);
+    $display("lanes: %0d and %0d accepted, %0d in flight, valid %b ready %b", accepted[0], accepted[1], inflight_count,
+             req_valid, seen_req_ready);
+    $display("register port: %0d csr_clk edges, valid aw %b w %b ar %b, ready aw %b w %b ar %b, bvalid %b rvalid %b",
+             csr_edges, csr_awvalid, csr_wvalid, csr_arvalid, seen_awready, seen_wready, seen_arready, seen_bvalid, seen_rvalid);
+    if (reason != "") begin
+      $display("BENCH FAIL: %s", reason);
+    end else if (error_count > 0) begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endfunction
+
+  task automatic finish_run();
+    traffic_on = 1'b0;
+    wait_idle();
+    repeat (50) @(negedge clk);
+    if (inflight_count != 0) begin
+      fail($sformatf("%0d lookups never returned", inflight_count));
+    end
+    end_run("");
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    longint unsigned start_cycle;
+    longint unsigned start_accepted;
+    longint unsigned start_reads;
+    real             start_ns;
+    int unsigned     window;
+    window = 20000;
+    void'($value$plusargs("window=%d", window));
+    settings.latency_min = 10;
+    settings.latency_max = 40;
+    power_up();
+    for (int tenant = 5; tenant <= 6; tenant++) begin
+      configure_tenant(tenant, home_base(tenant), 14'(100 + tenant));
+      set_enable(tenant, 1'b1);
+      add_work_lines(tenant, 128);
+    end
+
+    // warm both levels
+    warm_work_lines();
+    traffic_on = 1'b1;
+    wait_reads_quiet(400);
+
+    // measure
+    start_cycle = cycle;
+    start_ns = $realtime;
+    start_accepted = accepted[0] + accepted[1];
+    start_reads = u_memory.line_reads + u_memory.chunk_reads;
+    repeat (window) @(negedge clk);
+    $display("FIGURE window_start_ns %0.1f", start_ns);
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+    $display("FIGURE lookups_per_cycle %0.3f", real'(accepted[0] + accepted[1] - start_accepted) / real'(cycle - start_cycle));
+    if (u_memory.line_reads + u_memory.chunk_reads != start_reads) begin
+      $display("note: %0d reads inside the window", u_memory.line_reads + u_memory.chunk_reads - start_reads);
+    end
+    finish_run();
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    int unsigned reads;
+    power_up();
+    configure_tenant(7, home_base(7), 14'd77);
+    set_enable(7, 1'b1);
+    add_work_lines(7, 16);
+    warm_work_lines();
+    wait_idle();
+    wait_reads_quiet(50);
+    reads = u_memory.line_reads + u_memory.chunk_reads;
+    measure_latency = 1'b1;
+    for (int i = 0; i < 256; i++) begin
+      int pick;
+      pick = $urandom_range(work_line.size() - 1);
+      probes[i % 2].push_back(probe_of(work_tenant[pick], work_line[pick], $urandom_range(3)));
+      wait_idle();
+      repeat (2) @(negedge clk);
+    end
+    measure_latency = 1'b0;
+    if (u_memory.line_reads + u_memory.chunk_reads != reads) begin
+      fail("a warmed line or chunk was read again during the latency measurement");
+    end
+    if (first_level_samples == 0 || chunk_samples == 0) begin
+      fail($sformatf("latency samples: %0d first level, %0d chunk", first_level_samples, chunk_samples));
+    end
+    $display("FIGURE first_level_latency %0d", first_level_max);
+    $display("FIGURE chunk_latency %0d", chunk_max);
+    finish_run();
+  endtask
+
+  // MISSES AND MERGES
+  task automatic test_misses();
+    table_profile storm;
+    table_profile mixed;
+    table_profile few;
+    logic [31:0]  hot;
+    settings.check_merge = 1'b1;
+    settings.latency_min = 20;
+    settings.latency_max = 200;
+    settings.ar_stall_percent = 15;
+    settings.ar_stall_max = 12;
+    settings.r_idle_percent = 20;
+    storm = new();
+    storm.pointer_percent = 100;
+    storm.pointer_first = 100;
+    storm.pointer_count = 64;
+    storm.chunk_parity_percent = 2;
+    mixed = new();
+    mixed.pointer_percent = 40;
+    mixed.pointer_first = 300;
+    mixed.pointer_count = 48;
+    mixed.zero_percent = 10;
+    few = new();
+    few.pointer_percent = 70;
+    few.pointer_first = 700;
+    few.pointer_count = 16;
+    memory.use_profile(home_base(9), memory.add_profile(storm));
+    memory.use_profile(home_base(10), memory.add_profile(mixed));
+    memory.use_profile(home_base(11), memory.add_profile(few));
+    power_up();
+    configure_tenant(9, home_base(9), 14'd909);
+    configure_tenant(10, home_base(10), 14'd1010);
+    configure_tenant(11, home_base(11), 14'd1111);
+    set_enable(9, 1'b1);
+    set_enable(10, 1'b1);
+    set_enable(11, 1'b1);
+
+    // more than 40 waiters on one cold line, every entry a pointer to an uncached chunk
+    hold_data(2000);
+    hot = {$urandom()} & 32'hffff_fc00;
+    for (int i = 0; i < 48; i++) begin
+      probes[i % 2].push_back({8'd9, hot[31:10], 10'($urandom())});
+    end
+    wait_probes();
+    repeat (100) @(negedge clk);
+    settings.r_hold = 1'b0;
+    wait_idle();
+
+    // every waiter slot held by line misses with pointer entries while bank hits bring more pointers
+    work_tenant.delete();
+    work_line.delete();
+    add_work_lines(9, 24);
+    for (int i = 0; i < work_line.size(); i++) begin
+      work_line[i][11:10] = ((i < 8) ? 2'(1 + 2 * (i % 2)) : 2'(2 * (i % 2))) ^ 2'd1;
+    end
+    for (int i = 0; i < 8; i++) begin
+      for (int entry = 0; entry < 4; entry++) begin
+        push_probe(probe_of(work_tenant[i], work_line[i], entry));
+      end
+    end
+    wait_idle();
+    hold_data(800);
+    traffic_on = 1'b1;
+    repeat (800) @(negedge clk);
+    settings.r_hold = 1'b0;
+    repeat (2000) @(negedge clk);
+    traffic_on = 1'b0;
+    wait_idle();
+
+    // more chunks than slots, with lookups meeting chunks as they are filled
+    work_tenant.delete();
+    work_line.delete();
+    add_work_lines(9, 24);
+    add_work_lines(10, 40);
+    cold_tenant.push_back(8'd9);
+    cold_tenant.push_back(8'd10);
+    cold_percent = 10;
+    settings.latency_min = 4;
+    settings.latency_max = 60;
+    traffic_on = 1'b1;
+    repeat (8000) @(negedge clk);
+
+    // cold misses without backpressure
+    settings.ar_stall_percent = 0;
+    settings.r_idle_percent = 0;
+    settings.interleave = 1'b0;
+    cold_percent = 60;
+    repeat (3000) @(negedge clk);
+    traffic_on = 1'b0;
+    wait_idle();
+
+    // sixteen chunks met by lookups while their reads complete; none may be read twice
+    work_tenant.delete();
+    work_line.delete();
+    cold_tenant.delete();
+    add_work_lines(11, 32);
+    settings.latency_min = 10;
+    settings.latency_max = 80;
+    settings.interleave = 1'b1;
+    u_memory.read_count.delete();
+    traffic_on = 1'b1;
+    repeat (3000) @(negedge clk);
+    traffic_on = 1'b0;
+    wait_idle();
+    foreach (u_memory.read_count[key]) begin
+      if (key[25] && u_memory.read_count[key] > 1) begin
+        fail($sformatf("chunk at %h read %0d times while it stayed cached", 40'(key), u_memory.read_count[key]));
+      end
+    end
+    finish_run();
+  endtask
+
+  // ERRORS
+  task automatic test_errors();
+    table_profile faulty;
+    faulty = new();
+    faulty.pointer_percent = 30;
+    faulty.pointer_first = 40;
+    faulty.pointer_count = 24;
+    faulty.zero_percent = 10;
+    faulty.parity_percent = 8;
+    faulty.chunk_flag_percent = 5;
+    faulty.chunk_zero_percent = 10;
+    faulty.chunk_parity_percent = 8;
+    faulty.line_error_permille = 60;
+    faulty.chunk_error_permille = 100;
+    memory.use_profile(home_base(12), memory.add_profile(faulty));
+    settings.latency_min = 10;
+    settings.latency_max = 120;
+    settings.ar_stall_percent = 30;
+    settings.ar_stall_max = 20;
+    settings.r_idle_percent = 30;
+    power_up();
+    configure_tenant(12, home_base(12), 14'd1212);
+    configure_tenant(13, home_base(13), 14'd0);
+    set_enable(12, 1'b1);
+    set_enable(13, 1'b1);
+    add_work_lines(12, 64);
+    add_work_lines(13, 32);
+    cold_tenant.push_back(8'd12);
+    cold_tenant.push_back(8'd13);
+    cold_percent = 20;
+    rate_percent = 90;
+    traffic_on = 1'b1;
+    repeat (12000) @(negedge clk);
+    traffic_on = 1'b0;
+    wait_idle();
+    if (status_count[STATUS_MEMORY] == 0 || status_count[STATUS_TABLE] == 0 || status_count[STATUS_HOP] == 0) begin
+      fail("the error run saw no memory error, table error or next hop");
+    end
+    finish_run();
+  endtask
+
+  // INVALIDATES
+  int unsigned move_count = 0;
+
+  // Lines whose reads the memory network holds, for one tenant or for all (tenant -1).
+  task automatic held_lines(int tenant, ref int tenants [$], ref logic [31:0] lines [$]);
+    foreach (reads_in_flight[key]) begin
+      logic [39:0] address;
+      address = 40'(key);
+      if (!address[25] && tenant_of_base.exists(int'(address[39:26]))) begin
+        int owner;
+        owner = tenant_of_base[int'(address[39:26])];
+        if ((tenant < 0 || owner == tenant) && tenant_base[owner] == address[39:26]) begin
+          tenants.push_back(owner);
+          lines.push_back({address[24:3], 10'b0});
+        end
+      end
+    end
+  endtask
+
+  task automatic recycle_chunk(int tenant, logic [31:0] line, logic [13:0] pointer);
+    logic [39:0] entry;
+    logic [39:0] chunk;
+    entry = model.entry_address(tenant, line, model.version);
+
+    // unpublish
+    model.open_change();
+    model.write_entry(entry, hop_entry(14'($urandom_range(16383, 1))));
+    invalidate(SCOPE_LINE, tenant, line[31:10]);
+    repeat ($urandom_range(200)) @(negedge clk);
+
+    // rewrite the chunk while no line points to it
+    model.open_change();
+    chunk = model.chunk_address(tenant, pointer, model.version);
+    for (int e = 0; e < 256; e++) begin
+      int pick;
+      pick = $urandom_range(99);
+      model.write_entry(chunk + 40'(2 * e), (pick < 80) ? hop_entry(14'($urandom())) :
+                                            (pick < 90) ? hop_entry(14'd0) : flagged_entry(14'($urandom())));
+    end
+    invalidate(SCOPE_CHUNK, tenant, {8'b0, pointer});
+
+    // publish again
+    model.open_change();
+    model.write_entry(entry, flagged_entry(pointer));
+    invalidate(SCOPE_LINE, tenant, line[31:10]);
+    for (int i = 0; i < 8; i++) begin
+      push_probe({8'(tenant), line[31:8], 8'($urandom())});
+    end
+  endtask
+
+  // Holds returned read data for at most the given number of cycles.
+  task automatic hold_data(int edges);
+    settings.r_hold = 1'b1;
+    hold_limit = cycle + edges;
+  endtask
+
+  task automatic move_tenant(int tenant);
+    logic [31:0] lines [$];
+    logic [13:0] base;
+
+    // lookups accepted before the disable wait in the memory network when the invalidate arrives
+    hold_data(600);
+    for (int i = 0; i < 12; i++) begin
+      lines.push_back($urandom() & 32'hffff_fc00);
+      push_probe({8'(tenant), lines[i][31:10], 10'($urandom())});
+    end
+    repeat (60) @(negedge clk);
+    set_enable(tenant, 1'b0);
+    model.open_change();
+    release_hold_at = cycle + $urandom_range(120);
+    invalidate(SCOPE_TENANT, tenant, '0);
+
+    // new tables
+    move_count++;
+    base = 14'h3f00 + 14'(move_count);
+    tenant_of_base.delete(int'(tenant_base[tenant]));
+    configure_tenant(tenant, base, 14'($urandom_range(16383)));
+    set_enable(tenant, 1'b1);
+    foreach (lines[i]) begin
+      push_probe({8'(tenant), lines[i][31:10], 10'($urandom())});
+    end
+  endtask
+
+  task automatic test_invalidate();
+    int          rounds;
+    int          explicit_tenant;
+    logic [31:0] explicit_line [4];
+    rounds = 30;
+    void'($value$plusargs("rounds=%d", rounds));
+    settings.latency_min = 20;
+    settings.latency_max = 150;
+    settings.ar_stall_percent = 10;
+    settings.r_idle_percent = 10;
+    power_up();
+    for (int tenant = 20; tenant <= 23; tenant++) begin
+      configure_tenant(tenant, home_base(tenant), 14'(2000 + tenant));
+      add_work_lines(tenant, 48);
+      cold_tenant.push_back(8'(tenant));
+    end
+
+    // explicit chunks 9000 to 9003 of tenant 20, each published by one working line
+    explicit_tenant = 20;
+    model.open_change();
+    for (int i = 0; i < 4; i++) begin
+      explicit_line[i] = work_line[i];
+      model.write_entry(model.entry_address(explicit_tenant, explicit_line[i], model.version), flagged_entry(14'(9000 + i)));
+    end
+    model.close_change();
+    for (int tenant = 20; tenant <= 23; tenant++) begin
+      set_enable(tenant, 1'b1);
+    end
+
+    warm_work_lines();
+    cold_bank = 0;
+    cold_percent = 15;
+    rate_percent = 80;
+    traffic_on = 1'b1;
+
+    for (int round = 0; round < rounds; round++) begin
+      logic [39:0] later [$];
+      int          tenants [$];
+      logic [31:0] lines [$];
+      int          scope;
+      int          tenant;
+      scope = round % 6;
+      tenant = 20 + $urandom_range(3);
+      $display("cycle %0d: invalidate round %0d", cycle, round);
+      if (scope == 4) begin
+        move_tenant(21 + (round / 6) % 3);
+      end else if (scope == 1) begin
+        int slot;
+        slot = $urandom_range(3);
+        recycle_chunk(explicit_tenant, explicit_line[slot], 14'(9000 + slot));
+      end else begin
+        // hold returned data so that fills queue behind each other as the command arrives
+        if ($urandom_range(3) != 0) begin
+          hold_data(600);
+          repeat ($urandom_range(120, 30)) @(negedge clk);
+        end
+        model.open_change();
+        if (scope == 0 || scope == 5) begin
+          held_lines(tenant, tenants, lines);
+          if (lines.size() == 0) begin
+            int pick;
+            pick = $urandom_range(work_line.size() - 1);
+            tenants.push_back(work_tenant[pick]);
+            lines.push_back(work_line[pick]);
+          end
+          tenant = tenants[0];
+          rewrite_line(tenant, lines[0], later);
+          release_hold_at = cycle + $urandom_range(80);
+          invalidate(SCOPE_LINE, tenant, lines[0][31:10]);
+        end else begin
+          held_lines((scope == 2) ? tenant : -1, tenants, lines);
+          for (int i = 0; i < 6; i++) begin
+            int pick;
+            pick = $urandom_range(work_line.size() - 1);
+            if (scope == 3 || work_tenant[pick] == tenant) begin
+              tenants.push_back(work_tenant[pick]);
+              lines.push_back(work_line[pick]);
+            end
+          end
+          foreach (lines[i]) begin
+            rewrite_line(tenants[i], lines[i], later);
+          end
+          release_hold_at = cycle + $urandom_range(80);
+          invalidate((scope == 2) ? SCOPE_TENANT : SCOPE_ALL, tenant, '0);
+        end
+        release_hold_at = 0;
+        settings.r_hold = 1'b0;
+        foreach (later[i]) begin
+          push_probe(later[i]);
+        end
+      end
+      repeat ($urandom_range(300, 50)) @(negedge clk);
+    end
+    finish_run();
+  endtask
+
+  // RESETS IN TRAFFIC
+  task automatic start_reset_traffic();
+    table_profile heavy;
+    heavy = new();
+    heavy.pointer_percent = 60;
+    heavy.pointer_first = 500;
+    heavy.pointer_count = 64;
+    memory.use_profile(home_base(40), memory.add_profile(heavy));
+    settings.latency_min = 20;
+    settings.latency_max = 120;
+    settings.long_percent = 30;
+    settings.latency_long_min = 300;
+    settings.latency_long_max = 900;
+    settings.ar_stall_percent = 10;
+    power_up();
+    configure_tenant(40, home_base(40), 14'd4040);
+    configure_tenant(41, home_base(41), 14'd4141);
+    set_enable(40, 1'b1);
+    set_enable(41, 1'b1);
+    add_work_lines(40, 48);
+    add_work_lines(41, 48);
+    cold_tenant.push_back(8'd40);
+    cold_percent = 30;
+    traffic_on = 1'b1;
+  endtask
+
+  task automatic reenable_after_core_reset();
+    read_expect(ENABLE_BASE + 12'(4 * 1), '0, OKAY);
+    configure_all();
+    set_enable(40, 1'b1);
+    set_enable(41, 1'b1);
+  endtask
+
+  task automatic test_reset_core();
+    start_reset_traffic();
+    for (int round = 0; round < 3; round++) begin
+      int          edges;
+      int unsigned csr_before;
+      repeat (1500) @(negedge clk);
+      wait_chunk_reads(3, 3000);
+
+      // an address request held by the memory network across the reset
+      if (round == 1) begin
+        settings.ar_hold = 1'b1;
+        while (!mem_arvalid) begin
+          @(negedge clk);
+        end
+        repeat (3) @(negedge clk);
+      end
+      edges = $urandom_range(40, 8);
+      csr_before = csr_edges;
+      core_reset(edges);
+      if (csr_edges - csr_before < edges / 2 - 2) begin
+        fail($sformatf("csr_clk gave %0d edges in a core reset of %0d cycles", csr_edges - csr_before, edges));
+      end
+      if (round == 1) begin
+        fork
+          begin
+            repeat (30) @(negedge clk);
+            settings.ar_hold = 1'b0;
+          end
+        join_none
+      end
+      reenable_after_core_reset();
+    end
+    repeat (1500) @(negedge clk);
+    if (u_memory.late_beats == 0) begin
+      fail("no beat of an abandoned read came after a core reset");
+    end
+    finish_run();
+  endtask
+
+  task automatic test_reset_csr();
+    start_reset_traffic();
+    for (int round = 0; round < 3; round++) begin
+      int          edges;
+      int unsigned csr_before;
+      logic [39:0] later [$];
+      repeat (1200) @(negedge clk);
+      edges = $urandom_range(30, 6);
+      csr_before = csr_edges;
+      @(negedge clk);
+      drive_csr_rst_n = 1'b0;
+      repeat (edges) @(negedge clk);
+      drive_csr_rst_n = 1'b1;
+      if (csr_edges - csr_before < edges / 2 - 2) begin
+        fail($sformatf("csr_clk gave %0d edges in a register port reset of %0d cycles", csr_edges - csr_before, edges));
+      end
+      read_expect(ENABLE_BASE + 12'(4 * 1), enable_words[1], OKAY);
+      read_expect(TABLE_BASE + 12'(4 * 40), {2'b0, tenant_base[40], 2'b0, tenant_default[40]}, OKAY);
+      model.open_change();
+      invalidate(SCOPE_TENANT, 41, '0);
+    end
+    repeat (1000) @(negedge clk);
+    finish_run();
+  endtask
+
+  task automatic test_reset_both();
+    start_reset_traffic();
+    for (int round = 0; round < 4; round++) begin
+      repeat (1500) @(negedge clk);
+      wait_chunk_reads(3, 3000);
+      $display("cycle %0d: reset round %0d with %0d reads outstanding", cycle, round, u_memory.outstanding);
+      @(negedge clk);
+      if (round % 2 == 0) begin
+        // core and register port together, memory network not reset
+        drive_rst_n = 1'b0;
+        drive_csr_rst_n = 1'b0;
+        repeat ($urandom_range(60, 10)) @(negedge clk);
+        drive_rst_n = 1'b1;
+        drive_csr_rst_n = 1'b1;
+      end else begin
+        // memory network reset inside a core reset
+        drive_rst_n = 1'b0;
+        repeat ($urandom_range(10, 3)) @(negedge clk);
+        drive_mem_rst_n = 1'b0;
+        repeat ($urandom_range(12, 2)) @(negedge clk);
+        drive_mem_rst_n = 1'b1;
+        repeat ($urandom_range(10, 0)) @(negedge clk);
+        drive_rst_n = 1'b1;
+      end
+      reenable_after_core_reset();
+    end
+    repeat (1500) @(negedge clk);
+    if (u_memory.late_beats == 0) begin
+      fail("no beat of an abandoned read came after a core reset");
+    end
+    finish_run();
+  endtask
+
+  // TENANTS
+  task automatic test_tenants();
+    power_up();
+    for (int tenant = 40; tenant <= 47; tenant++) begin
+      configure_tenant(tenant, home_base(tenant), 14'(3000 + tenant));
+      add_work_lines(tenant, 24);
+    end
+
+    // every lookup comes back disabled while no tenant is enabled
+    any_tenant_percent = 100;
+    traffic_on = 1'b1;
+    repeat (1500) @(negedge clk);
+
+    write_enables(1, 32'h0000_ff00);
+    read_expect(ENABLE_BASE + 12'(4 * 1), 32'h0000_ff00, OKAY);
+    any_tenant_percent = 30;
+    repeat (2000) @(negedge clk);
+
+    // disable and enable tenants whose lines are cached
+    for (int round = 0; round < 12; round++) begin
+      logic [31:0] bits;
+      bits = enable_words[1];
+      bits[8 + $urandom_range(7)] = 1'b0;
+      if (round % 3 == 0) begin
+        bits[8 + $urandom_range(7)] = 1'b0;
+      end
+      write_enables(1, bits);
+      read_expect(ENABLE_BASE + 12'(4 * 1), bits, OKAY);
+      repeat ($urandom_range(600, 100)) @(negedge clk);
+      write_enables(1, 32'h0000_ff00);
+      repeat ($urandom_range(600, 100)) @(negedge clk);
+    end
+    finish_run();
+  endtask
+
+  // REGISTERS
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [1:0]  response;
+    logic [11:0] unmapped [$];
+    power_up();
+    read_expect(STATUS, 32'h0000_0001, OKAY);
+
+    // read and write registers
+    for (int i = 0; i < 6; i++) begin
+      data = $urandom();
+      write_expect(INV_ARG, data, OKAY);
+      read_expect(INV_ARG, data & 32'h003f_ffff, OKAY);
+    end
+    read_expect(INV_CMD, '0, OKAY);
+    write_expect(STATUS, 32'h0000_0007, SLVERR);
+    read_expect(STATUS, 32'h0000_0001, OKAY);
+
+    // address bits 1:0 are ignored
+    data = $urandom();
+    write_expect(INV_ARG | 12'($urandom_range(3, 1)), data, OKAY);
+    read_expect(INV_ARG | 12'($urandom_range(3, 1)), data & 32'h003f_ffff, OKAY);
+    for (int word = 0; word < 8; word++) begin
+      data = $urandom();
+      write_enables(word, data);
+      read_expect(ENABLE_BASE + 12'(4 * word), data, OKAY);
+    end
+    for (int word = 0; word < 8; word++) begin
+      write_enables(word, '0);
+    end
+    for (int i = 0; i < 24; i++) begin
+      int tenant;
+      tenant = (i < 2) ? 255 * i : $urandom_range(255);
+      data = $urandom();
+      write_expect(TABLE_BASE + 12'(4 * tenant), data, OKAY);
+      read_expect(TABLE_BASE + 12'(4 * tenant), data & 32'h3fff_3fff, OKAY);
+    end
+
+    // unmapped offsets answer SLVERR and read as zero
+    unmapped = '{12'h00c, 12'h010, 12'h020, 12'h03c, 12'h060, 12'h07c, 12'h100, 12'h3fc, 12'h800, 12'hffc};
+    for (int i = 0; i < 6; i++) begin
+      unmapped.push_back(12'h060 + 12'(4 * $urandom_range(231)));
+      unmapped.push_back(12'h800 + 12'(4 * $urandom_range(511)));
+    end
+    foreach (unmapped[i]) begin
+      read_expect(unmapped[i], '0, SLVERR);
+      write_expect(unmapped[i], $urandom(), SLVERR);
+    end
+    read_expect(ENABLE_BASE, '0, OKAY);
+
+    // a tenant with traffic for the rest of the run
+    configure_tenant(50, home_base(50), 14'd5050);
+    set_enable(50, 1'b1);
+    add_work_lines(50, 32);
+    traffic_on = 1'b1;
+    rate_percent = 50;
+
+    // a command while one is busy is refused and ignored
+    model.open_change();
+    write_expect(INV_CMD, {16'b0, 8'd50, 6'b0, SCOPE_ALL}, OKAY);
+    write_expect(INV_CMD, {16'b0, 8'd50, 6'b0, SCOPE_TENANT}, SLVERR);
+    csr_read(STATUS, data, response);
+    if (response != OKAY || data[2:1] != 2'b01) begin
+      fail($sformatf("STATUS %h during a command, expected INV_BUSY without INV_DONE", data));
+    end
+    wait_invalidate_done();
+    model.close_change();
+    model.open_change();
+    write_expect(INV_CMD, {16'b0, 8'd50, 6'b0, SCOPE_ALL}, OKAY);
+    csr_read(STATUS, data, response);
+    if (data[2]) begin
+      fail("INV_DONE still set after a new command");
+    end
+    wait_invalidate_done();
+    model.close_change();
+
+    // accesses around a core reset
+    repeat (500) @(negedge clk);
+    fork
+      core_reset(30);
+      begin
+        csr_read(STATUS, data, response);
+        if (response != OKAY && response != SLVERR) begin
+          fail($sformatf("STATUS read at a core reset: response %b", response));
+        end
+      end
+    join
+    fork
+      core_reset(30);
+      begin
+        repeat (12) @(negedge clk);
+        csr_read(ENABLE_BASE + 12'(4 * 1), data, response);
+        if (response != OKAY || data != '0) begin
+          fail($sformatf("TENANT_ENABLE1 read during a core reset: %h response %b", data, response));
+        end
+      end
+    join
+
+    // a command before the banks have finished their reset walk is refused
+    write_expect(INV_CMD, {16'b0, 8'd50, 6'b0, SCOPE_ALL}, SLVERR);
+    read_expect(STATUS, 32'h0000_0000, OKAY);
+    wait_ready();
+    configure_all();
+    set_enable(50, 1'b1);
+    repeat (1500) @(negedge clk);
+    finish_run();
+  endtask
+
+  // RUN SELECTION
+  initial begin
+    int unsigned seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    memory = new(seed);
+    model = new(memory);
+    settings = new();
+    rst_n = 1'b0;
+    csr_rst_n = 1'b0;
+    mem_rst_n = 1'b0;
+    drive_rst_n = 1'b0;
+    drive_csr_rst_n = 1'b0;
+    drive_mem_rst_n = 1'b0;
+    {drive_awvalid, drive_wvalid, drive_bready, drive_arvalid, drive_rready} = '0;
+    {drive_awaddr, drive_wdata, drive_wstrb, drive_araddr} = '0;
+    req_valid = '0;
+    case (test_name)
+      "workload":   max_cycles = 60000;
+      "latency":    max_cycles = 20000;
+      "misses":     max_cycles = 50000;
+      "errors":     max_cycles = 40000;
+      "invalidate": max_cycles = 100000;
+      "registers":  max_cycles = 20000;
+      default:      max_cycles = 40000;
+    endcase
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    case (test_name)
+      "workload":   test_workload();
+      "latency":    test_latency();
+      "misses":     test_misses();
+      "errors":     test_errors();
+      "invalidate": test_invalidate();
+      "reset_core": test_reset_core();
+      "reset_csr":  test_reset_csr();
+      "reset_both": test_reset_both();
+      "tenants":    test_tenants();
+      "registers":  test_registers();
+      default:      end_run($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+endmodule
