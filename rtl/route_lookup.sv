@@ -78,6 +78,7 @@ module route_lookup
 
   localparam int DISABLED_FIFO_DEPTH = 4;   // covers its three-cycle reservation loop
   localparam int DISABLED_COUNT_BITS = $clog2(DISABLED_FIFO_DEPTH + 1);
+  localparam int ENABLE_WORDS = (1 << TENANT_BITS) / 32;
 
   // RESETS AND CLOCKS
   logic                                rst_pin_q;
@@ -91,13 +92,14 @@ module route_lookup
   logic                                port_rst_n;
 
   // REQUEST LANES
-  logic [LANES-1:0][TENANT_BITS-1:0]   req_tenant;
   logic [LANES-1:0]                    tenant_enabled;
   logic [LANES-1:0][BANKS-1:0]         lane_bank_valid;
   logic [LANES-1:0]                    lane_disabled_valid;
   logic [LANES-1:0]                    lane_accepted;
   logic [LANES-1:0][ID_BITS-1:0]       lane_id;
   logic [LANES-1:0][TENANT_BITS-1:0]   lane_tenant;
+  logic [LANES-1:0][ENABLE_WORDS-1:0]  lane_tenant_word;
+  logic [LANES-1:0][31:0]              lane_tenant_bit;
   logic [LANES-1:0][ADDR_BITS-1:0]     lane_addr;
   logic [LANES-1:0]                    lane_epoch;
   logic [LANES-1:0][BANKS-1:0]         lane_bank_credit;
@@ -178,6 +180,7 @@ module route_lookup
   logic                                banks_ready;
   logic                                inv_busy;
   logic                                inv_done;
+  logic                                inv_closed;
   logic                                inv_start;
   logic [1:0]                          inv_start_scope;
   logic [TENANT_BITS-1:0]              inv_start_tenant;
@@ -233,9 +236,6 @@ module route_lookup
   assign csr_clk = csr_gated_clk;
 
   // NORTH PORTS
-  assign req_tenant[0] = req0_tenant;
-  assign req_tenant[1] = req1_tenant;
-
   for (genvar b = 0; b < BANKS; b++) begin : g_lane_credit
     assign lane_bank_credit[0][b] = hit_lane_credit[b][0];
     assign lane_bank_credit[1][b] = hit_lane_credit[b][1];
@@ -244,55 +244,59 @@ module route_lookup
   top_north_port #(
     .DISABLED_FIFO_DEPTH (DISABLED_FIFO_DEPTH)
   ) u_north_port0 (
-    .clk            (clk),
-    .rst_pin_n      (rst_pin_q),
-    .rst_n          (rst_top_q),
-    .scan_en        (scan_en),
-    .req_valid      (req0_valid),
-    .req_ready      (req0_ready),
-    .req_tenant     (req0_tenant),
-    .req_addr       (req0_addr),
-    .req_id         (req0_id),
-    .tenant_enabled (tenant_enabled[0]),
-    .epoch          (epoch),
-    .lane_open      (lane_open),
-    .bank_credit    (lane_bank_credit[0]),
-    .disabled_count (disabled_count[0]),
-    .bank_valid     (lane_bank_valid[0]),
-    .disabled_valid (lane_disabled_valid[0]),
-    .accepted       (lane_accepted[0]),
-    .lane_id        (lane_id[0]),
-    .lane_tenant    (lane_tenant[0]),
-    .lane_addr      (lane_addr[0]),
-    .lane_epoch     (lane_epoch[0]),
-    .bank_credit_q  (lane_bank_credit_q[0])
+    .clk              (clk),
+    .rst_pin_n        (rst_pin_q),
+    .rst_n            (rst_top_q),
+    .scan_en          (scan_en),
+    .req_valid        (req0_valid),
+    .req_ready        (req0_ready),
+    .req_tenant       (req0_tenant),
+    .req_addr         (req0_addr),
+    .req_id           (req0_id),
+    .tenant_enabled   (tenant_enabled[0]),
+    .epoch            (epoch),
+    .lane_open        (lane_open),
+    .bank_credit      (lane_bank_credit[0]),
+    .disabled_count   (disabled_count[0]),
+    .bank_valid       (lane_bank_valid[0]),
+    .disabled_valid   (lane_disabled_valid[0]),
+    .accepted         (lane_accepted[0]),
+    .lane_id          (lane_id[0]),
+    .lane_tenant      (lane_tenant[0]),
+    .lane_tenant_word (lane_tenant_word[0]),
+    .lane_tenant_bit  (lane_tenant_bit[0]),
+    .lane_addr        (lane_addr[0]),
+    .lane_epoch       (lane_epoch[0]),
+    .bank_credit_q    (lane_bank_credit_q[0])
   );
 
   top_north_port #(
     .DISABLED_FIFO_DEPTH (DISABLED_FIFO_DEPTH)
   ) u_north_port1 (
-    .clk            (clk),
-    .rst_pin_n      (rst_pin_q),
-    .rst_n          (rst_top_q),
-    .scan_en        (scan_en),
-    .req_valid      (req1_valid),
-    .req_ready      (req1_ready),
-    .req_tenant     (req1_tenant),
-    .req_addr       (req1_addr),
-    .req_id         (req1_id),
-    .tenant_enabled (tenant_enabled[1]),
-    .epoch          (epoch),
-    .lane_open      (lane_open),
-    .bank_credit    (lane_bank_credit[1]),
-    .disabled_count (disabled_count[1]),
-    .bank_valid     (lane_bank_valid[1]),
-    .disabled_valid (lane_disabled_valid[1]),
-    .accepted       (lane_accepted[1]),
-    .lane_id        (lane_id[1]),
-    .lane_tenant    (lane_tenant[1]),
-    .lane_addr      (lane_addr[1]),
-    .lane_epoch     (lane_epoch[1]),
-    .bank_credit_q  (lane_bank_credit_q[1])
+    .clk              (clk),
+    .rst_pin_n        (rst_pin_q),
+    .rst_n            (rst_top_q),
+    .scan_en          (scan_en),
+    .req_valid        (req1_valid),
+    .req_ready        (req1_ready),
+    .req_tenant       (req1_tenant),
+    .req_addr         (req1_addr),
+    .req_id           (req1_id),
+    .tenant_enabled   (tenant_enabled[1]),
+    .epoch            (epoch),
+    .lane_open        (lane_open),
+    .bank_credit      (lane_bank_credit[1]),
+    .disabled_count   (disabled_count[1]),
+    .bank_valid       (lane_bank_valid[1]),
+    .disabled_valid   (lane_disabled_valid[1]),
+    .accepted         (lane_accepted[1]),
+    .lane_id          (lane_id[1]),
+    .lane_tenant      (lane_tenant[1]),
+    .lane_tenant_word (lane_tenant_word[1]),
+    .lane_tenant_bit  (lane_tenant_bit[1]),
+    .lane_addr        (lane_addr[1]),
+    .lane_epoch       (lane_epoch[1]),
+    .bank_credit_q    (lane_bank_credit_q[1])
   );
 
   // TENANT ENABLES
@@ -304,7 +308,8 @@ module route_lookup
     .word           (enable_word),
     .write_data     (enable_data),
     .read_data      (enable_read_data),
-    .lookup_tenant  (req_tenant),
+    .lookup_word    (lane_tenant_word),
+    .lookup_bit     (lane_tenant_bit),
     .lookup_enabled (tenant_enabled)
   );
 
@@ -411,6 +416,7 @@ module route_lookup
     .start_arg      (inv_start_arg),
     .busy           (inv_busy),
     .done           (inv_done),
+    .closed         (inv_closed),
     .bank_credit    (lane_bank_credit_q[0] | lane_bank_credit_q[1]),
     .banks_ready    (banks_ready),
     .lane_open      (lane_open),
@@ -495,6 +501,7 @@ module route_lookup
     .banks_ready      (banks_ready),
     .inv_busy         (inv_busy),
     .inv_done         (inv_done),
+    .inv_closed       (inv_closed),
     .inv_start        (inv_start),
     .inv_start_scope  (inv_start_scope),
     .inv_start_tenant (inv_start_tenant),

@@ -13,6 +13,7 @@ module top_invalidate_control
   input  logic [LINE_BITS-1:0]   start_arg,
   output logic                   busy,
   output logic                   done,
+  output logic                   closed,          // both lanes closed, epoch flips on the next edge
 
   // LANES
   input  logic [BANKS-1:0]       bank_credit,     // lane credits from each bank, either lane
@@ -39,7 +40,6 @@ module top_invalidate_control
 
   typedef enum logic [2:0] {
     STATE_IDLE,
-    STATE_WAIT_READY,
     STATE_CLOSE,
     STATE_SEND,
     STATE_WAIT_ACK,
@@ -92,6 +92,8 @@ module top_invalidate_control
     end
   end
 
+  assign closed = state == STATE_SEND;
+
   assign old_epoch_empty = epoch ? (in_flight[0] == '0) : (in_flight[1] == '0);
 
   // ACKNOWLEDGE INPUTS
@@ -122,9 +124,10 @@ module top_invalidate_control
   end
 
   // SEQUENCER
-  // Lanes close one edge before the epoch flips, because a request can still be taken on the
-  // edge where the ready register falls. inv_stale_busy is used only from four cycles after
-  // inv_ack, which is later than chunk_fill needs to show every stale read it has marked.
+  // The register file starts a command only when the banks are ready. Lanes close one edge
+  // before the epoch flips, because a request can still be taken on the edge where the ready
+  // register falls. inv_stale_busy is used only from four cycles after inv_ack, which is later
+  // than chunk_fill needs to show every stale read it has marked.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
@@ -149,12 +152,6 @@ module top_invalidate_control
           if (start) begin
             busy <= 1'b1;
             done <= 1'b0;
-            state <= STATE_WAIT_READY;
-          end
-        end
-
-        STATE_WAIT_READY: begin
-          if (banks_ready) begin
             lane_open <= 1'b0;
             state <= STATE_CLOSE;
           end

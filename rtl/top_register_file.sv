@@ -20,6 +20,7 @@ module top_register_file
   input  logic                   banks_ready,
   input  logic                   inv_busy,
   input  logic                   inv_done,
+  input  logic                   inv_closed,        // both lanes closed for the new command
 
   // INVALIDATE COMMAND
   output logic                   inv_start,
@@ -54,7 +55,8 @@ module top_register_file
   typedef enum logic [1:0] {
     STATE_IDLE,
     STATE_TABLE_ACCESS,
-    STATE_TABLE_READ
+    STATE_TABLE_READ,
+    STATE_COMMAND
   } state_t;
 
   state_t      state;
@@ -84,6 +86,8 @@ module top_register_file
 
   // DECODE
   // Every register lives in the core, so an access answers SLVERR while the core is in reset.
+  // A command that starts is answered once both lanes have closed for it, so that every lookup
+  // taken after the response is in the new epoch.
   always_comb begin
     respond = 1'b0;
     error = 1'b0;
@@ -107,6 +111,13 @@ module top_register_file
       end else if (table_grant && request_write) begin
         respond = 1'b1;
       end
+    end else if (state == STATE_COMMAND) begin
+      if (!rst_n) begin
+        respond = 1'b1;
+        error = 1'b1;
+      end else if (inv_closed) begin
+        respond = 1'b1;
+      end
     end else if (pending) begin
       respond = 1'b1;
       if (!rst_n) begin
@@ -118,8 +129,9 @@ module top_register_file
         arg_write = request_write;
         data = 32'(inv_arg);
       end else if (request_address == WORD_INV_CMD) begin
-        error = request_write && inv_busy;
-        inv_start = request_write && !inv_busy;
+        error = request_write && (inv_busy || !banks_ready);
+        inv_start = request_write && !inv_busy && banks_ready;
+        respond = !inv_start;
       end else if (request_address[9:3] == WORDS_ENABLE) begin
         enable_write = request_write;
         data = enable_read_data;
@@ -148,6 +160,8 @@ module top_register_file
         state <= STATE_IDLE;
       end else if (table_start) begin
         state <= STATE_TABLE_ACCESS;
+      end else if (inv_start) begin
+        state <= STATE_COMMAND;
       end else if ((state == STATE_TABLE_ACCESS) && table_grant) begin
         state <= STATE_TABLE_READ;
       end

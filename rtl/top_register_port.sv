@@ -1,7 +1,7 @@
 // AXI4-Lite register port on csr_clk, handing each access to the core clock domain.
 module top_register_port (
   input  logic        clk,               // csr_clk
-  input  logic        rst_n,             // stretched register port reset
+  input  logic        rst_n,             // stretched register port reset, a clk register
   input  logic        scan_en,
   input  logic        rst_pin_q,         // registered core reset pin
   input  logic        csr_rst_pin_q,     // registered register port reset pin
@@ -37,6 +37,11 @@ module top_register_port (
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
+  logic       awready_q;
+  logic       wready_q;
+  logic       arready_q;
+  logic       bvalid_q;
+  logic       rvalid_q;
   logic       aw_held;
   logic       w_held;
   logic       ar_held;
@@ -60,6 +65,15 @@ module top_register_port (
   logic       ar_clk;
   logic       rdata_clk;
 
+  // CONTROL OUTPUTS
+  // csr_clk stops while both resets are low, so these flops can hold any value then. The outputs
+  // are gated by the port reset itself, which is also low at every csr_clk edge that resets the port.
+  assign csr_awready = awready_q && rst_n;
+  assign csr_wready = wready_q && rst_n;
+  assign csr_arready = arready_q && rst_n;
+  assign csr_bvalid = bvalid_q && rst_n;
+  assign csr_rvalid = rvalid_q && rst_n;
+
   // HANDSHAKES
   assign aw_take = csr_awvalid && csr_awready;
   assign w_take = csr_wvalid && csr_wready;
@@ -71,8 +85,8 @@ module top_register_port (
   assign response_arrived = busy && (response_toggle == request_toggle);
   assign write_done = response_arrived && request_write;
   assign read_done = response_arrived && !request_write;
-  assign issue_write = !busy && aw_held && w_held && !csr_bvalid;
-  assign issue_read = !busy && ar_held && !csr_rvalid && !issue_write;
+  assign issue_write = !busy && aw_held && w_held && !bvalid_q;
+  assign issue_read = !busy && ar_held && !rvalid_q && !issue_write;
   assign request_address = request_write ? aw_address : ar_address;
 
   // READIES
@@ -85,16 +99,16 @@ module top_register_port (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      csr_awready <= 1'b0;
-      csr_wready <= 1'b0;
-      csr_arready <= 1'b0;
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
+      arready_q <= 1'b0;
       aw_held <= 1'b0;
       w_held <= 1'b0;
       ar_held <= 1'b0;
     end else begin
-      csr_awready <= port_open && !aw_held_next;
-      csr_wready <= port_open && !w_held_next;
-      csr_arready <= port_open && !ar_held_next;
+      awready_q <= port_open && !aw_held_next;
+      wready_q <= port_open && !w_held_next;
+      arready_q <= port_open && !ar_held_next;
       aw_held <= aw_held_next;
       w_held <= w_held_next;
       ar_held <= ar_held_next;
@@ -153,23 +167,23 @@ module top_register_port (
   // RESPONSES
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      csr_bvalid <= 1'b0;
+      bvalid_q <= 1'b0;
       csr_bresp <= RESP_OKAY;
-      csr_rvalid <= 1'b0;
+      rvalid_q <= 1'b0;
       csr_rresp <= RESP_OKAY;
     end else begin
       if (write_done) begin
-        csr_bvalid <= 1'b1;
+        bvalid_q <= 1'b1;
         csr_bresp <= response_error ? RESP_SLVERR : RESP_OKAY;
       end else if (csr_bready) begin
-        csr_bvalid <= 1'b0;
+        bvalid_q <= 1'b0;
       end
 
       if (read_done) begin
-        csr_rvalid <= 1'b1;
+        rvalid_q <= 1'b1;
         csr_rresp <= response_error ? RESP_SLVERR : RESP_OKAY;
       end else if (csr_rready) begin
-        csr_rvalid <= 1'b0;
+        rvalid_q <= 1'b0;
       end
     end
   end

@@ -1,7 +1,9 @@
-// Tenant enable registers, checked for both lanes as a request is accepted.
+// Tenant enable registers, checked for both lanes in the cycle after a request is accepted.
 module top_tenant_enables
   import route_pkg::*;
-(
+#(
+  parameter int WORDS = (1 << TENANT_BITS) / 32
+) (
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              scan_en,
@@ -13,11 +15,10 @@ module top_tenant_enables
   output logic [31:0]                       read_data,
 
   // LANE LOOKUP
-  input  logic [LANES-1:0][TENANT_BITS-1:0] lookup_tenant,
+  input  logic [LANES-1:0][WORDS-1:0]       lookup_word,      // one-hot tenant[7:5]
+  input  logic [LANES-1:0][31:0]            lookup_bit,       // one-hot tenant[4:0]
   output logic [LANES-1:0]                  lookup_enabled
 );
-
-  localparam int WORDS = (1 << TENANT_BITS) / 32;
 
   logic [WORDS-1:0][31:0] enables;
 
@@ -50,7 +51,13 @@ module top_tenant_enables
 
   // LOOKUP
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    assign lookup_enabled[lane] = enables[lookup_tenant[lane][TENANT_BITS-1:5]][lookup_tenant[lane][4:0]];
+    logic [WORDS-1:0] word_hit;
+
+    for (genvar k = 0; k < WORDS; k++) begin : g_word
+      assign word_hit[k] = |(enables[k] & lookup_bit[lane]);
+    end
+
+    assign lookup_enabled[lane] = |(word_hit & lookup_word[lane]);
   end
 
 endmodule
