@@ -1,7 +1,10 @@
 # LAYOUT TOOLS
-# The router runs every layout stage, with a fixed thread count so that runs repeat exactly.
-PNR_THREADS ?= 8
-PNR_RUN     := laypnr -exit -no_splash -threads $(PNR_THREADS)
+# The router runs every layout stage with a fixed thread count, so that runs repeat exactly. Global
+# and detailed routing get more threads than the other stages.
+PNR_THREADS   ?= 4
+ROUTE_THREADS ?= 8
+PNR_RUN       := laypnr -exit -no_splash -no_init -threads $(PNR_THREADS)
+ROUTE_RUN     := laypnr -exit -no_splash -no_init -threads $(ROUTE_THREADS)
 
 # OpenROAD reads the DEF for the floorplan check and draws the pictures.
 LAYOUT_CHECK_RUN := openroad -exit -no_splash -threads 1
