@@ -1,0 +1,43 @@
+include = "signoff/lookup_bank.limits.toml"
+design = "designs/lookup_bank.json"
+
+[files]
+synth = "build/lookup_bank/synth/netlist.v"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lookup_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lookup_bank_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [-0.020, 0.600]
+output_ns = [-0.020, 0.600]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [-0.020, 4.0]
+output_ns = [-0.020, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0

@@ -1,0 +1,49 @@
+include = "signoff/route_lookup.limits.toml"
+design = "designs/route_lookup.json"
+
+[files]
+synth = "build/route_lookup/synth/netlist.v"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "lookup_bank"
+
+[[macro]]
+name = "chunk_fill"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/route_lookup_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/route_lookup_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0

@@ -1,0 +1,1 @@
+s/assign port_update = csr_phase ||/assign port_update = !csr_phase ||/
