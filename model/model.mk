@@ -1,6 +1,6 @@
 # MODEL CHECKING
 MODEL_DIR    := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
-MODEL_BUILD  ?= /var/cache/route_lookup/scratch/model
+MODEL_BUILD  ?= $(BUILD)/model
 RUMUR        ?= rumur
 RUMUR_FLAGS  ?= --threads 2
 MODEL_CC     ?= cc
