@@ -8,8 +8,14 @@ broke the plan as first written, its fix, and the test or run that covers it.
 Rows R1 to R10 come from the first review. Rows S1 to S6 come from a review of
 the plan with those fixes in, and each of them failed that version.
 
-Tests are testbench runs named by their plusarg. The two Murphi models run
-with ``make model``.
+Tests are testbench runs named by their plusarg: ``+test=workload``,
+``latency``, ``misses``, ``errors``, ``invalidate``, ``reset_core``,
+``reset_csr``, ``reset_both``, ``tenants`` and ``registers``. The
+``invalidate`` and ``reset_core`` runs are made with seeds 1 and 2. The two
+Murphi models (the message model and the pipeline model of Route lookup
+engine: specification, section Model checking) run with ``make model``, and
+``make model-fixes-off`` shows the failing case of each model-checked row
+again.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +34,9 @@ with ``make model``.
      - serious
      - A waiter keeps its slot until its result leaves and parks in the store
        until a chunk entry frees. Line reads take an entry only while more
-       than 4 are free.
+       than 4 are free. The pipeline model shows that parking is what
+       prevents the deadlock (it passes with a reserve of 0), and the reserve
+       keeps chunk reads moving under load.
      - pipeline model (deadlock); ``+test=misses`` with a cold cache, pointer
        entries, 40 or more waiters on one line and uncached chunks
    * - R2
@@ -68,7 +76,7 @@ with ``make model``.
        ``csr_clk`` dividing. The power-up case is fixed as in S3.
      - ``+test=reset_core``, ``+test=reset_csr`` and ``+test=reset_both``,
        each with an access in the first cycle allowed after the reset; the
-       four-state simulation
+       four-state check
    * - R6
      - A fixed drain window after a core reset. With 20 chunk bursts in
        flight the old beats outlast any window, since the memory network has
@@ -99,14 +107,14 @@ with ``make model``.
        corner, a partition minimum of −20 ps, and short boundary paths padded
        inside a partition or at the top's centre.
      - flat timing script, hold at FF in both modes with all four bank
-       positions; the clock table of each instance
+       positions, and the clock table of each instance; not yet run
    * - R9
      - A tenant's base or default changes while an old-epoch lookup holds an
        old pointer, and its chunk miss reads through the new base.
      - moderate
      - Host rule: change base and default only while the tenant is disabled,
        after a TENANT invalidate has reported done, then enable it.
-     - ``+test=tenants``, moving a tenant's base and default by the rule in
+     - ``+test=invalidate``, moving a tenant's base and default by the rule in
        mid-traffic
    * - R10
      - The platform's SRAM models OR a write into the old row and read
@@ -116,7 +124,7 @@ with ``make model``.
      - Own models for each macro type (plain write, unknown until written),
        and a stage that can stall registers its read data.
      - every testbench run on RTL and both netlists with those models; the
-       four-state simulation
+       four-state check
    * - S1
      - A tenant is moved to new tables. An old-epoch lookup still queued in a
        bank when the TENANT invalidate reaches the fill engine misses after
@@ -127,8 +135,8 @@ with ``make model``.
      - A miss from an old-epoch lookup allocates its entry stale: the data
        answers its waiters and is never installed. The host needs no second
        invalidate.
-     - message model (tenant move); ``+test=invalidate`` and
-       ``+test=tenants`` with lookups queued behind a tenant walk
+     - message model (tenant move); ``+test=invalidate`` with lookups queued
+       behind a tenant walk
    * - S2
      - All 64 waiter slots are held by line waiters whose entries are
        pointers, and a pointer from a bank hit misses in the chunk stage. It
@@ -148,7 +156,7 @@ with ``make model``.
        divider's phase is held and ``csr_clk`` stops. The register port's
        reset lasts 4 ``csr_clk`` edges after ``csr_rst_n`` rises.
      - ``+test=reset_both`` (power-up and both resets together, ``csr_clk``
-       period checked); ``+test=reset_csr``; ``+test=registers``
+       period checked); ``+test=reset_csr``
    * - S4
      - Overlapping ``rst_n`` and ``csr_rst_n`` cleared the in-flight ARID mask
        while the memory network still owed data, so a reused ARID took an old
@@ -185,3 +193,9 @@ of 941 ps (estimate), insertion of about 450 to 500 ps, the top's port budgets,
 the 1% and 2% IR split and about 70 scan chains. The channels beside
 ``chunk_fill`` carry up to about 290 wires against about 330 usable tracks,
 which the first global route must confirm.
+
+The first synthesis and placement have since replaced three of these
+estimates (Route lookup engine: specification, sections Floorplan and Scan).
+The die is 682.4 × 123.1 um with 10.8 um channels, there are 88 scan chains,
+and the channels beside ``chunk_fill`` now come to 95 to 99% of about 295
+usable tracks.

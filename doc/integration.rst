@@ -2,14 +2,14 @@ Route lookup engine: integration notes
 ======================================
 
 ``route_lookup`` is one IPv4 route lookup engine, one per 2 × 400 Gb/s complex
-of the DPU. It is a strip of about 742 × 123 um in ASAP7, placed between the
-packet cluster to the north and the memory network to the south, and it runs
-at 1.0625 GHz. It holds four hardened ``lookup_bank`` partitions and one
-``chunk_fill`` partition in a row, 31 SRAM macros in all, and routes to M7 with
-its power grid on M8 and M9. These notes cover what the chip needs in order to
-place, clock, reset and drive it. The ports and registers are specified in
-Route lookup engine: interface, and the design in Route lookup engine:
-specification.
+of the DPU. It is a strip in ASAP7, 682.4 × 123.1 um in the first placed run,
+placed between the packet cluster to the north and the memory network to the
+south, and it runs at 1.0625 GHz. It holds four hardened ``lookup_bank``
+partitions and one ``chunk_fill`` partition in a row, 31 SRAM macros in all,
+and routes to M7 with its power grid on M8 and M9. These notes cover what the
+chip needs in order to place, clock, reset and drive it. The ports and
+registers are specified in Route lookup engine: interface, and the design in
+Route lookup engine: specification.
 
 
 Ports and budgets
@@ -40,11 +40,14 @@ Ports and budgets
      - 940 ps; ``csr_rst_n`` 470 ps on ``clk``
      - ``csr_clk`` at its pin
    * - east
-     - ``scan_en``, ``scan_in[69:0]``, ``scan_out[69:0]``
-     - 470 ps; 4 ns in ``shift``
+     - ``scan_en``, ``scan_in[87:0]``, ``scan_out[87:0]``
+     - 0 ps; 4 ns in ``shift``
      - mean ``clk`` arrival
 
-Every minimum (hold) budget is 0 ps. The budgets assume a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load at each port.
+Every minimum (hold) budget is 0 ps. The budgets assume a
+``BUFx4_ASAP7_75t_R`` driver and a 10 fF load at each port. The scan ports
+leave the whole ``func`` cycle to the block, because the test controller
+samples ``scan_out`` only in shift.
 The result lanes have no ready: the packet cluster takes every result and never
 reuses an ID that is in flight on the same lane. The AXI4 master keeps one read
 per ARID, holds an AR stable until it is accepted and takes interleaved read
@@ -116,7 +119,7 @@ To publish a new chunk:
 1. Write the chunk in memory.
 2. Invalidate it (CHUNK) and wait for INV_DONE.
 3. Write the first-level entry that points to it.
-4. Invalidate that line (LINE).
+4. Invalidate that line (LINE) and wait for INV_DONE.
 
 An old chunk is freed only after the invalidate that removed its last pointer
 has reported done.
@@ -128,18 +131,20 @@ To move a tenant to a new base or give it a new default next hop:
 3. Write its TENANT_TABLE entry.
 4. Set its enable bit again.
 
-One command runs at a time. A command written while INV_BUSY is set, or before
-STATUS.READY, is answered SLVERR and ignored, so the host polls STATUS between
-commands. Lookups accepted after the write response of a command see the
-tables as they were in memory when the command was written.
+One command runs at a time, and the host waits for INV_DONE after every command
+of these procedures. A command written while INV_BUSY is set, or before
+STATUS.READY, is answered SLVERR and ignored. A core reset while the write of
+INV_CMD waits for its response also answers it SLVERR. Lookups accepted after
+the write response of a command see the tables as they were in memory when the
+command was written.
 
 
 Scan
 ----
 
-The block has 70 chains of at most 300 flops, each brought to its own port on
-the east edge, and ``scan_en``. Bits 9:0 are the top's own chains, bits 57:10
-the banks' (12 each, ``u_bank0`` first), and bits 69:58 those of
+The block has 88 chains of at most 300 flops, each brought to its own port on
+the east edge, and ``scan_en``. Bits 15:0 are the top's own chains, bits 63:16
+the banks' (12 each, ``u_bank0`` first), and bits 87:64 those of
 ``chunk_fill``. ``scan_en`` high selects shift, opens every clock gate and
 makes ``csr_clk`` equal ``clk``. Shift runs at 100 MHz on ``clk``, with 4 ns
 budgets on every port. Each chain inverts at every flop, because ASAP7's scan
@@ -175,8 +180,10 @@ README. Until every level gives SIGNOFF PASS, the views handed over come from
 the best routed database, and the README says that the block is not signed
 off.
 
-Two sizes wait for the first synthesis and global route. The scan chain counts
-of ``chunk_fill`` and of the top rest on flop estimates that are above their
-capacity, and the channels beside ``chunk_fill`` are at 85 to 90% of their
-usable tracks. Either may change the east-edge port count or the register
-bus.
+The scan chain counts are set from the first synthesis. The channels beside
+``chunk_fill`` are at 95 to 99% of their usable tracks with the 10.8 um
+channels of the first placed run, and the first global route must confirm
+them. The first placed run had 16 fill-buffer entries per bank, against 24
+now, so the banks and the die come out a few um wider. An overflow may also
+narrow the register bus or change the floorplan, and with it the outline
+given here.

@@ -19,8 +19,10 @@ Top ports
 Budgets are the specification's outside shares in ``func`` and count from the
 mean arrival of ``clk`` at the registers, except for AXI4-Lite, which counts
 from ``csr_clk`` at its pin. Every input may change from 0 ps on (minimum 0),
-and every port has a budget of 4 ns in ``shift``. Drivers are taken as
-``BUFx4_ASAP7_75t_R`` and loads as 10 fF.
+and every port has a budget of 4 ns in ``shift``. The scan ports have an
+outside share of 0 ps in ``func``, because the test controller samples
+``scan_out`` only in ``shift``. Drivers are taken as ``BUFx4_ASAP7_75t_R`` and
+loads as 10 fF.
 
 Request and result lanes (north, ``clk``, 380 ps):
 
@@ -287,7 +289,7 @@ Register port (west, ``csr_clk``, 940 ps against the ``csr_clk`` pin, except
      - 2
      - OKAY (0) or SLVERR (2)
 
-Scan (east, ``clk``, 4 ns in ``shift``, 470 ps in ``func``):
+Scan (east, ``clk``, 4 ns in ``shift``, 0 ps in ``func``):
 
 .. list-table::
    :header-rows: 1
@@ -304,12 +306,12 @@ Scan (east, ``clk``, 4 ns in ``shift``, 470 ps in ``func``):
        ``func``
    * - ``scan_in``
      - in
-     - 70
+     - 88
      - chain inputs, mapped to levels as in Route lookup engine:
        specification, section Scan
    * - ``scan_out``
      - out
-     - 70
+     - 88
      - chain outputs, same map; each chain inverts at every flop
 
 
@@ -473,11 +475,14 @@ port alone changes no register.
      - region base of tenant t, address bits 39:26
 
 Writing INV_CMD starts a command, which takes INV_ARG as it stands at that
-write. Its OKAY response is sent only after both lanes have closed for it. The write is answered SLVERR and ignored while INV_BUSY is set or READY
-is clear. A read of INV_CMD returns 0 with OKAY. A write to STATUS, and any
-access to an offset not in the table, is answered SLVERR and has no effect,
-and such a read returns 0. After an OKAY response to INV_CMD, STATUS shows
-INV_BUSY or INV_DONE set until the next command.
+write. Its OKAY response is sent only after both lanes have closed for it, so
+every lookup accepted after the response is new-epoch. A core reset while the
+response waits answers the write SLVERR. The write is answered SLVERR and
+ignored while INV_BUSY is set or READY is clear. A read of INV_CMD returns 0
+with OKAY. A write to STATUS, and any access to an offset not in the table, is
+answered SLVERR and has no effect, and such a read returns 0. After an OKAY
+response to INV_CMD, STATUS shows INV_BUSY or INV_DONE set until the next
+command.
 
 TENANT_TABLE lives in the tenant macro, which shares one access a cycle between
 the register port and the fill engine's tenant reads. Its contents are unknown
@@ -509,9 +514,13 @@ AXI4 read master
   too.
 - Read data of different ARIDs may interleave. The beats of one read come in
   order and the last carries RLAST.
+- The master issues at most one AR every two cycles, because the AR register
+  is loaded from ``mem_arready`` through one multiplexer and is never
+  reloaded at the edge that takes the previous AR.
 - ``mem_rready`` may be low in any cycle, and the memory network holds the beat
-  then. Every beat of every read issued is taken in the end, those of
-  abandoned reads included.
+  then. It falls when the return queue has no room for the beats that may
+  already be on their way. Every beat of every read issued is taken in the
+  end, those of abandoned reads included.
 - ``mem_arvalid`` is low from the first edge after ``mem_rst_n`` is sampled low
   until at least the first edge after it is sampled high again.
 - The master never writes.
@@ -528,6 +537,12 @@ AXI4-Lite register port
   together may be served in either order.
 - ``csr_awready``, ``csr_wready`` and ``csr_arready`` are low while either
   reset is active.
+- These three readies and ``csr_bvalid`` and ``csr_rvalid`` are gated by the
+  port's reset state, a ``clk`` register that changes only at a ``clk`` edge
+  where ``csr_clk`` rises, or while ``csr_clk`` is stopped. Its paths to the
+  five outputs have two ``clk`` periods, the one multicycle path of the
+  constraints, and a formal proof backs it (Route lookup engine:
+  specification, section Resets).
 
 Links between levels
 ~~~~~~~~~~~~~~~~~~~~
@@ -569,7 +584,8 @@ Core reset (``rst_n``), with R and H counted on ``clk``:
        high again (if nothing else holds them) no later than H+8
    * - ``csr_bvalid``, ``csr_rvalid``
      - keep working; an access in progress at R, or taken up to R+3, is
-       answered OKAY or SLVERR, and a read answered SLVERR returns 0
+       answered OKAY or SLVERR, and a read answered SLVERR returns 0; an
+       INV_CMD write still waiting for the lanes to close is answered SLVERR
    * - ``csr_clk``
      - keeps dividing
    * - registers
@@ -633,18 +649,29 @@ Where requests meet
        a command lies between their acceptance
    * - a lookup and the fill or install of its line
      - a lookup issued after the line has entered the bank's fill buffer hits;
-       one issued earlier or in the same cycle may miss, and then joins the
-       line's read or reads the line again; the second copy is dropped at
-       install as a duplicate; the result is correct in every case
+       one issued earlier, or in the cycle the line reaches the buffer, does
+       not see it and misses, and then joins the line's read or reads the line
+       again; the duplicate install is dropped; the result is correct in every
+       case
+   * - a lookup's credits at its outcome
+     - the bank holds a result credit and a miss credit from issue; the one
+       its outcome does not use returns one edge after the outcome (a hit
+       returns its miss credit, a miss its result credit)
+   * - fills during an invalidate's tag work
+     - they wait in the fill buffer, which serves hits on them, and are
+       installed when the work ends
    * - two misses on one line or one chunk
      - the later joins the earlier's read while that read is live and not
-       stale; while INV_BUSY is low there is at most one outstanding read per
+       stale, also after its data has returned, and is answered from that
+       data; while INV_BUSY is low there is at most one outstanding read per
        ``{tenant, line}`` and per ``{tenant, pointer}``, abandoned reads after
        a core reset aside
    * - a new-epoch miss and a stale read of the same line or chunk
      - the miss issues its own read, and the two may be outstanding together
    * - an old-epoch miss and a stale read of the same line or chunk
-     - the miss either joins it or issues its own stale read; both are correct
+     - the miss may join it, or a read of its key that is not stale, which
+       it prefers when both are live; if it joins neither it issues its own
+       stale read; every outcome is correct
    * - a chunk miss in the cycle the same chunk's read completes
      - the lookup returns to the chunk stage and hits; no second read is
        issued, and the chunk holds one slot
@@ -661,6 +688,12 @@ Where requests meet
        command remains in any bank or in the CAM
    * - an invalidate and the install of an in-scope line
      - the fill-buffer entry is dropped and the write suppressed
+   * - a LINE invalidate and the other banks
+     - a bank has no bank number, being one partition placed four times, so
+       every bank applies the command as a read-modify-write of its set
+       ``addr[19:12] ^ tenant``; it may also drop the lines of the other three
+       banks that share the line's address bits 31:12 and tenant, which are
+       read again on their next miss
    * - a register write and a fill-engine read of the tenant table in one cycle
      - either order; the read returns the entry before or after the write
    * - a TENANT_TABLE write while the tenant is enabled
@@ -963,7 +996,8 @@ pulses.
      - out
      - 1, 8
      - south
-     - a tenant table read, at most ``TENANT_READS`` outstanding
+     - a tenant table read, at most ``TENANT_READS`` outstanding; a read's
+       slot is freed when its AR register loads
    * - ``tenant_rsp_valid``, ``tenant_rsp_base``, ``tenant_rsp_default``
      - in
      - 1, 14, 14
@@ -991,6 +1025,6 @@ pulses.
      - the AXI4 read master, above the die's pins
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 12, 12
+     - 1, 24, 24
      - north
      - scan

@@ -14,8 +14,9 @@ We build it in ASAP7 at 1.0625 GHz (941 ps) and sign off at SS 0.63 V 100 C
 with 5% OCV, and at FF for hold. Ports, registers, the table format in host
 memory and the result codes are specified in Route lookup engine: interface.
 The figures that only a run can give (cell counts, utilization after placement,
-slack, insertion, IR drop, throughput) are in the runs record, and this
-document does not repeat them.
+slack, insertion, IR drop, throughput) are in the runs record. This document
+repeats only those of the first synthesis and placement that fixed a size or
+the floorplan.
 
 
 Levels
@@ -134,7 +135,9 @@ data ways at once and compares the tag ``{tenant, addr[31:20]}`` (20 bits) in
 each way. Way ``w`` of the tag row holds ``{11'b0, tag[19:0], valid}`` in bits
 ``[32w+31:32w]``. Data way ``w`` holds the line, and entry ``k = addr[9:8]``
 sits in bits ``[16k+15:16k]``. The fill buffer is compared in parallel and
-serves hits on lines that are not yet in the macros.
+serves hits on lines that are not yet in the macros. When both the buffer and
+a way hit, the buffer's line is used. A line written into the buffer in the
+cycle a lookup of it is issued is not seen by that lookup, which misses.
 
 - A next hop returns to the top as a result with status HOP.
 - An entry whose parity fails returns status TABLE (hop 0).
@@ -147,9 +150,10 @@ a cycle goes to the macros, chosen in this order: install and invalidate work,
 the reset walk, then the lane heads in round robin. An empty queue is bypassed,
 so an uncontended lookup reads the macros at the edge after it arrives. A
 lookup is issued only while the bank holds a result credit for its lane and a
-miss credit, so nothing after the macro read ever stalls. A lookup that does
-not miss gives its miss credit back inside the bank at the edge that loads its
-result.
+miss credit, so nothing after the macro read ever stalls. The credit that its
+outcome does not use comes back inside the bank one edge after the outcome is
+loaded into the output register: a hit returns its miss credit and a miss its
+result credit.
 
 Chunk stage
 ~~~~~~~~~~~
@@ -161,6 +165,12 @@ gives the chunk slot. Slot ``c`` and entry ``e = addr[7:0]`` lie in macro
 both lanes need the same macro in one cycle, one of them waits a cycle. A chunk
 entry with its flag set or a failed parity returns status TABLE. A CAM miss
 goes to the miss-merge file.
+
+The CAM compare sees the CAM as it stood after the last clock edge, so a CAM
+entry set valid in a cycle serves lookups from the next cycle on. Within a
+cycle the chunk store is read before it is written, so a lookup that reads a
+slot in the cycle a beat is written into it sees the slot as it was before
+the write.
 
 Result return
 ~~~~~~~~~~~~~
@@ -313,8 +323,9 @@ FIFOs, which is safe.
 Miss queue, 4 entries per bank (credits on ``fill_miss_credit``). A bank spends
 a miss credit at every issue, because any lookup may miss.
 
-- A hit returns its credit inside the bank one cycle after issue, so hits need
-  only 2 credits to issue every cycle.
+- A hit is issued (t0), loaded into the output register (t1), and its miss
+  credit is back in the counter and can be spent (t2), so hits need only 2
+  credits to issue every cycle.
 - A miss is issued (t0, edge 2), loaded into ``miss_`` (t1), taken into the
   ``chunk_fill`` pin register (t2), taken by the merge stage with the credit
   pulse loaded (t3), registered at the bank pin (t4), and can be spent again
@@ -324,7 +335,7 @@ Four credits leave two for hits at full rate and two for misses waiting in
 ``chunk_fill``. The merge stage takes one miss a cycle from all sources, so a
 bank that misses on every lookup gains nothing from more entries.
 
-Fill buffer, 16 entries per bank, accepted range 8 to 24 (credits on
+Fill buffer, 24 entries per bank, accepted range 8 to 24 (credits on
 ``miss_fill_credit``). ``chunk_fill`` spends the credit as it loads
 ``fill_valid`` (t0). The bank registers the fill (t1), writes the fill-buffer
 entry (t2), reads the tag row in an install slot (t3), registers the tag row
@@ -334,23 +345,47 @@ send on it (t7). The loop is 7 cycles (6 if the write follows the tag read
 directly), so 8 entries keep one line a cycle flowing into one bank, which is
 the bottom of the accepted range. An install takes two macro slots, so a bank
 installs at most one line every two cycles, and a burst of lines returning for
-one bank fills its buffer at twice the rate it drains. With 16 entries a
-16-line burst is taken without holding the fill bus, and the lookups that
-arrive meanwhile hit in the buffer.
+one bank fills its buffer at twice the rate it drains. With 24 entries a
+24-line burst is taken without holding the fill bus, and the lookups that
+arrive meanwhile hit in the buffer. Fills that arrive while the bank works
+through an invalidate's tags wait in the buffer, serving hits, and are
+installed when the work ends. During a TENANT or ALL walk the buffer can fill
+up, and the fill credits then hold the fill bus.
 
 Each entry (tenant, line address, 64-bit line, valid, and a 30-bit comparator)
-is the largest part of the bank that the count moves, about 200 cells. The
-count is therefore the bank's size setting. It is set after the first synthesis
-to bring the bank nearest 20,000 cells, and the count in use is in the runs
-record.
+is the largest part of the bank that the count moves, so the count is the
+bank's size setting. The first synthesis gives about 250 cells and 97 flops
+an entry:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``FILL_BUFFER_ENTRIES``
+     - bank cells
+     - cells per added entry
+   * - 8
+     - 4,923
+     -
+   * - 16
+     - 7,048
+     - 266
+   * - 24
+     - 8,953
+     - 238
+
+Even at 24 entries the bank has under half of the 20,000 cells of the
+estimate, so we set the count to 24, the value of the accepted range nearest
+the estimate. No logic is added only to reach a size.
 
 Tenant reads, 4 outstanding (``TENANT_READS``). ``chunk_fill`` loads
 ``tenant_valid`` (t0), the top registers it (t1), reads the tenant macro (t2),
-registers the entry (t3) and answers on ``tenant_rsp_`` (t4), and the next
-read can go on it (t5). Four reads in a 5-cycle loop allow 0.8 memory reads a
-cycle, more than the read port issues in any sustained run. Extra pipeline
-stages on the way to the west column lengthen this loop, and the answer order
-stays the request order.
+registers the entry (t3) and answers on ``tenant_rsp_`` (t4). The read's slot
+is freed only when the answered read loads the AR register, a cycle or two
+later, so the loop is about 6 to 7 cycles. Four reads in it allow about 0.6
+memory reads a cycle, still more than the one AR every two cycles that the
+read master can issue. Extra pipeline stages on the way to the west column
+lengthen this loop, and the answer order stays the request order.
 
 
 Throughput
@@ -390,18 +425,21 @@ the ARID. An entry's key is a line ``{tenant, addr[31:10]}`` or a chunk
 ``{tenant, pointer}``. The merge stage takes one miss a cycle, from the four
 bank miss queues, the chunk misses and the parked waiters.
 
-- A miss whose key matches a live entry that is not stale joins it, and no read
-  is issued.
-- A new-epoch miss never joins a stale entry.
-- An old-epoch miss (its epoch bit differs from the current one) that joins no
-  live entry allocates its entry stale. Its data answers its waiters but is
-  never installed. An old-epoch miss may also join a stale entry of its key.
-  Both outcomes are correct.
+- A new-epoch miss whose key matches a live entry that is not stale joins it,
+  and no read is issued. It never joins a stale entry.
+- An old-epoch miss (section Epochs and the stale rule) may join a live entry
+  of its key, stale or not. When a stale and a non-stale entry both match, it
+  joins the non-stale one.
+- A miss may join an entry whose data has already returned, and it is answered
+  from the data that the entry holds.
+- An old-epoch miss that joins no entry allocates its entry stale, whatever the
+  scope of the command. Its data answers its waiters but is never installed.
 - A line read takes an entry only while more than ``MERGE_CHUNK_RESERVE`` (4)
   entries are free. A chunk read takes any free entry.
-- When a chunk miss allocates an entry, the CAM is checked again, including an
-  install in that same cycle. On a match the lookup goes back to the chunk
-  stage instead of reading, so one chunk never holds two slots.
+- When a chunk miss allocates an entry, the CAM is checked again. Unlike the
+  compare of the chunk stage, this check also sees an install made in the same
+  cycle. On a match the lookup goes back to the chunk stage instead of
+  reading, so one chunk never holds two slots.
 
 The waiter store holds ``WAITERS`` (64) waiters in two ``fakeram7_64x28``
 macros. A waiter's payload is ``{lane, id, tenant, addr[31:0], epoch}``. The
@@ -436,11 +474,17 @@ else round robin, among slots that no live entry owns. The slot's CAM entry is
 cleared then. The beats are written into the slot as they arrive, and the CAM
 entry is set valid at install unless the entry is stale. The waiters then
 replay with the slot forced, so a stale chunk still answers them. The slot
-stays owned until the merge entry frees, and a chunk entry frees only after its
-last waiter has read the store. Because there are as many slots as merge
-entries, a chunk read that has an entry always finds a slot. No beat of a new
-read can arrive within the few cycles a matched lookup needs to read its slot,
-because the read first needs its tenant read and a memory round trip.
+stays owned until the merge entry frees, which happens once the waiter walk
+has sent the entry's last waiter on, before that waiter has read the store.
+Because there are as many slots as merge entries, a chunk read that has an
+entry always finds a slot.
+
+Reuse of a freed slot is therefore safe only by latency. A slot freed with its
+merge entry can be written no sooner than 4 edges after a new read chooses it,
+and a replay reads the store at most 2 edges after it leaves the walk. Both
+bounds must hold through every change to the pipeline, and a change that
+brings them closer needs the slot to stay owned until the last replay has
+read it.
 
 A waiter that needs a chunk read and finds no free entry is parked in the store
 and retries when an entry frees.
@@ -453,7 +497,8 @@ The fill bus is one queue in order, shared by all banks: line fills
 (``fill_inv`` to every bank). A line goes on it only with a fill credit for its
 bank. The stale test is made as the line enters the queue, and a stale line is
 dropped there. The merge entry of a line frees once its waiters are answered
-and its line has entered the queue or been dropped.
+and its line has entered the queue or been dropped. Dropping a stale line
+needs no fill credit.
 
 A bank writes each fill into a fill-buffer entry, which serves lookups from
 then on. The install reads the set's tag row, then writes the tag row and the
@@ -465,9 +510,11 @@ lookups issued between the two slots still hit in the buffer.
 Deadlock rules
 ~~~~~~~~~~~~~~
 
-- Line reads leave ``MERGE_CHUNK_RESERVE`` entries to chunk reads, and a chunk
-  read needs nothing but a tenant read and memory to complete. Every waiter
-  that needs a chunk therefore gets one, and every line read completes.
+- A waiter that needs a chunk read and finds no free entry parks in the store
+  and keeps its slot, and a chunk read needs nothing but a tenant read and
+  memory to complete. Parking is what prevents deadlock: the pipeline model
+  passes with a reserve of 0. Line reads leave ``MERGE_CHUNK_RESERVE`` entries
+  to chunk reads so that chunk reads keep moving under load.
 - A pointer from the top enters the chunk pipeline only after a waiter slot is
   reserved for it (it may miss) and a result credit is held. Waiters that
   already hold slots (line waiters whose entry is a pointer, and chunk waiters
@@ -489,7 +536,9 @@ tenant, or all. A command goes through these steps.
 
 1. The top holds ``req_ready`` low on both lanes. This is the invalidate point.
    Lookups accepted before it belong to the old epoch, and the epoch bit flips.
-   The write response of ``INV_CMD`` is sent after this point.
+   The OKAY response of ``INV_CMD`` is sent only after both lanes have closed,
+   so every lookup accepted after the response is new-epoch. A core reset
+   while the response waits answers it SLVERR.
 2. The top sends the command to ``chunk_fill`` (``inv_valid``). It marks every
    in-scope merge entry stale, whether its data is still outstanding or has
    returned and waits for the fill bus. It clears the in-scope CAM entries
@@ -499,10 +548,17 @@ tenant, or all. A command goes through these steps.
 3. Each bank takes the invalidate in bus order, after every earlier fill. It
    drops the in-scope fill-buffer entries at once, an entry that is being
    installed included (its write is suppressed). It then clears the in-scope
-   tags: LINE is one read-modify-write of set ``addr[19:12] ^ tenant`` in the
-   bank that owns the line, TENANT is a walk of all 256 sets that clears the
-   ways of that tenant, ALL is 256 writes of zero, and CHUNK clears nothing.
-   Lookups may interleave with the walk. Then it pulses ``hit_inv_ack``.
+   tags: LINE is one read-modify-write of set ``addr[19:12] ^ tenant``,
+   TENANT is a walk of all 256 sets that clears the ways of that tenant, ALL
+   is 256 writes of zero, and CHUNK clears nothing. Lookups may interleave
+   with the walk. Then it pulses ``hit_inv_ack``.
+
+   A bank has no bank number, because it is one partition placed four times,
+   so every bank applies a LINE command to its set. The tag it compares
+   (tenant and address bits 31:20) also matches the lines of the other three
+   banks that share the line's address bits 31:12 and tenant, so a LINE
+   command may drop up to three neighbouring lines, which are read again on
+   their next miss.
 4. When ``inv_ack`` and all four ``hit_inv_ack`` have arrived, the lanes open.
 5. The command reports done (``INV_BUSY`` falls, ``INV_DONE`` rises) when the
    old-epoch count is zero and ``inv_stale_busy`` is low. The top samples
@@ -521,14 +577,18 @@ old-epoch lookups. A line
 already in the fill bus queue at step 2 reaches its bank before the
 invalidate, so the bank clears it.
 
-An old-epoch lookup can still miss after its bank has cleared its tags, for
-example while it waits in a lane queue behind a tenant walk. Its miss
-allocates a stale entry, so the line it reads answers it but never reaches a
-bank. No second invalidate is needed.
+``chunk_fill`` keeps its own epoch bit, which flips at each ``inv_valid``. A
+miss is old-epoch when its epoch bit differs from that bit. Lanes are closed
+from the invalidate point until the acks, so no new-epoch lookup reaches
+``chunk_fill`` before its epoch has flipped.
 
-``chunk_fill`` keeps its own copy of the epoch, which flips at each
-``inv_valid``. Lanes are closed from the invalidate point until the acks, so
-no new-epoch lookup reaches ``chunk_fill`` before its epoch has flipped.
+An old-epoch lookup can still miss after its bank has cleared its tags, for
+example while it waits in a lane queue behind a tenant walk. It can also hit
+an old line that holds a pointer and then miss in the cleared CAM after the
+lanes have reopened. Its miss allocates a stale entry, so the line or chunk it
+reads answers it but is never installed. No second invalidate is needed. The
+rule holds whatever the command's scope, and a stale read of a line or chunk
+outside the scope costs only a later miss.
 
 Every lookup therefore uses one version of the tables. A lookup accepted after
 the write response of a command sees the tables as they were in memory when the
@@ -544,6 +604,8 @@ The engine is coherent only while the host keeps these rules.
   or a wider scope.
 - New chunk: write it in memory, invalidate it (CHUNK), then publish the
   pointer by writing the first-level entry, and invalidate that line (LINE).
+- The host waits for done after every command of these rules, the CHUNK
+  invalidate before publishing included.
 - An old chunk is freed or reused only after the invalidate that unpublished
   it has reported done.
 - Tenant base or default change: disable the tenant, issue a TENANT
@@ -557,28 +619,112 @@ Model checking
 --------------
 
 The invalidate protocol and the miss pipeline are model-checked in Murphi
-(``make model``), outside CI.
+(``make model``), outside CI. Each fix that a model checks has a switch, and
+``make model-fixes-off`` builds the model once with each fix off and requires
+the counterexample that the fix removes.
 
 - The message model covers the invalidate protocol from the host to every
   cached copy: the two host procedures above (publishing a chunk, moving a
   tenant), epochs, stale marks, the fill bus order, the bank's fill buffer and
-  one set of tags, and the CAM. It runs with 2 lookups, 2 merge entries, a fill
-  bus of 2 places (one line fill and one invalidate) and table versions up to
-  3, for the scopes LINE, CHUNK and TENANT. It checks that no cached copy is
-  older than the last done, that a flushed tenant has nothing cached, and that
-  every lookup is answered and every command completes.
+  tags, and the CAM. It runs with table versions up to 3 and the scopes LINE,
+  CHUNK and TENANT. Its invariants are that no bank tag, fill-buffer entry or
+  CAM entry is older than the last done, that a flushed tenant has nothing
+  cached, and that no lookup mixes table versions or returns one older than
+  the last done. Its liveness property is that every lookup can be answered
+  and every command can complete. Switch ``FIX_OLD_EPOCH_STALE``.
 - The pipeline model steps ``chunk_fill`` cycle by cycle with its tables: merge
   file, waiter slots and lists, CAM and chunk slots, the replay input and the
-  CAM check at allocation. It runs with 3 lookups, 2 waiter slots, 2 merge
-  entries with a reserve of 1, 2 chunk slots, 2 lines and 2 chunks, and an
-  invalidate of scope ALL. It checks for deadlock, a double CAM match, lost or
-  doubled lookups and waiter slots, and new-epoch waiters on stale entries.
+  CAM check at allocation. It runs with 4 lookups and an invalidate of scope
+  ALL. Its invariants are no double CAM match, no lookup lost or held twice,
+  no waiter slot leaked or owned twice, no waiter in the store without a slot,
+  no chunk slot owned by two entries, no merge entry without a waiter, no
+  new-epoch waiter on a stale entry, and no chunk read that returns another
+  chunk. Its liveness property is that every lookup can still be answered,
+  which is how it checks for deadlock. It does not check starvation. Switches
+  ``FIX_TOP_SLOT_RESERVE`` and ``FIX_CHUNK_RECHECK``.
+
+Results with every fix on:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 24 36
+
+   * - model
+     - states
+     - checking time
+     - result
+   * - message model
+     - 430,083
+     - 14 s
+     - no error, every cover reached
+   * - pipeline model
+     - 1,946,073
+     - 214 s on 2 threads
+     - no error, every cover reached
+
+The covers are a stale read returned, a line fill queued ahead of an
+invalidate and an old-epoch lookup after the lanes reopen (message model),
+and a parked chunk miss, every waiter slot held, a stale chunk returned, a
+miss that joins a returned entry and a chunk miss sent back by the recheck
+(pipeline model).
+
+Counterexamples with one fix off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Old-epoch stale off (message model). A lookup accepted before a tenant is
+  disabled hits an old line that holds a pointer. It misses in the cleared CAM
+  after the lanes reopen, allocates a fresh chunk read and installs the chunk,
+  and done is reported with the old table's chunk valid in the CAM. A second
+  trace does the same with a line.
+- Top slot reserve off (pipeline model). Bank misses A and B on one line take
+  2 of the 3 waiter slots. A top pointer T enters the shared chunk input
+  without a slot. The line returns, T misses and A is replayed into the input,
+  and bank miss C takes the last slot. T waits for a slot, and A, B and C can
+  never move. The deadlock takes 7 cycles.
+- Chunk recheck off (pipeline model). Pointer A misses chunk c and allocates
+  slot 0, and pointer B misses chunk c in cycle 6. A's read completes in cycle
+  7 (slot valid, entry freed). B reaches the merge file in cycle 8 and starts
+  a second read into slot 1, so both slots hold chunk c.
+
+Rules and findings
+~~~~~~~~~~~~~~~~~~
+
+The models fixed these rules, which are stated in their sections above:
+
+- ``chunk_fill``'s own epoch bit and the stale allocation of every old-epoch
+  miss, whatever the scope (Epochs and the stale rule).
+- Which entries a miss may join, a returned entry included, and the CAM
+  recheck that also sees a same-cycle install (Merge file and waiters).
+- A fill-buffer hit wins over the tags (Banks), the CAM compare sees the CAM
+  of the last clock edge, and the chunk store is read before it is written
+  within a cycle (Chunk stage).
+- Dropping a stale line needs no fill credit (Fill bus and installs).
+- The host waits for done after every command (Host update rules).
+
+They also gave two findings. Chunk slot reuse is safe only by latency, and
+the bounds that make it safe are a rule of section Answers. The merge reserve
+is not what prevents deadlock, because parked waiters do, and it keeps chunk
+reads moving under load (Deadlock rules).
+
+Limits of the models
+~~~~~~~~~~~~~~~~~~~~
+
+- The message model has one tenant, one bank, one line, two chunk pointers,
+  two lookups, two merge entries and one fill-buffer entry. It has no ALL
+  scope, no SLVERR, no disabled tenants, no next-hop entries, no memory
+  errors and no default hop, no waiter slots and no credits but fill credits,
+  and no reset or cycle timing.
+- The pipeline model has one chunk lane, one bank, queues of depth 1, 2 merge
+  entries with a reserve of 1, 3 waiter slots, 2 chunk slots, 2 lines and 2
+  chunks. It has no fill bus or fill credits, no tenant reads, result credits
+  or top FIFOs, and no waiter-store port conflicts. Its invalidates are of
+  scope ALL only and never fall in a cycle with a new lookup. Every line entry
+  is a pointer, there are no memory errors, and chunk data returns as one
+  event.
 
 Together they cover rows R1, R3, S1, S2 and S6 of Design review of the
-architecture plan. The message model has a switch for the fix of S1, and the
-pipeline model one each for S2 and S6, so that each failing case can be shown
-again. Neither model has resets or memory errors. Their runs, with any
-counterexample and the testbench case made from it, are in the runs record.
+architecture plan. Their runs, with the counterexamples and the testbench
+cases made from them, are in the runs record.
 
 
 Clocks
@@ -679,8 +825,15 @@ rises, and the port stays in reset until four have passed. The port's flops
 therefore see reset edges even when ``csr_clk`` was stopped by a reset of both
 domains. Its readies are low while either reset is active. While ``csr_clk`` is
 stopped its flops see no edge at all, so the three readies and ``csr_bvalid``
-and ``csr_rvalid`` are gated at the pins by the port's reset, which is a
+and ``csr_rvalid`` are gated at the pins by the port's reset state, which is a
 ``clk`` register. The host then sees them low, as AXI requires during reset.
+
+That register changes only at a ``clk`` edge where ``csr_clk`` rises, or while
+``csr_clk`` is stopped. Its paths to the five gated outputs therefore have two
+``clk`` periods, which is the one multicycle path of the constraints. A formal
+proof (``make proofs``) shows that the register never changes one ``clk``
+cycle before a ``csr_clk`` edge, and the same proof run on a broken copy of
+the RTL must fail.
 
 
 Modes
@@ -694,48 +847,85 @@ held low.
 Floorplan
 ---------
 
-Size estimate
-~~~~~~~~~~~~~
+Size
+~~~~
 
-We take about 0.13 um² a cell until synthesis gives real areas. The cell
+We took about 0.13 um² a cell until synthesis gave real areas. The cell
 estimates of the requirements are 20,000 for a bank, 20,000 for ``chunk_fill``
 and 12,000 for the top's own logic, 112,000 placed cells in all.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 16 16 16 16
+   :widths: 25 25 25 25
 
    * - level
-     - cells (um²)
+     - cells (um², estimate)
      - macros (um²)
      - starting utilization
-     - core (um)
-     - outline (um)
    * - bank
      - 2,600
      - 4,213
      - 54%
-     - 129.8 × 97.2
-     - 132.0 × 99.4
    * - ``chunk_fill``
      - 2,600
      - 5,793
      - 52%
-     - 166.1 × 97.2
-     - 168.3 × 99.4
    * - top
      - 1,560
      - 351
      - 8.5% of its own area
-     -
-     - 742.2 × 123.4
 
 Starting utilization is cell and macro area at the floorplan over core area.
 The bank's macros are four ways (702 um² each) and the tag macro (1,404 um²).
-``chunk_fill`` has eight ways and two waiter macros (88 um² each). The cell
-areas after synthesis and placement are in the runs record, and the
+``chunk_fill`` has eight ways and two waiter macros (88 um² each). The
 floorplan scripts size each core from the synthesized netlist at these
 utilizations.
+
+The first synthesis gives these sizes, which set the fill buffer (section
+Queue depths) and the scan chains (section Scan):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - level
+     - cells
+     - flops
+   * - bank, 24 fill-buffer entries
+     - 8,953
+     - about 3,500
+   * - ``chunk_fill``
+     - 22,864
+     - 6,898
+   * - top's own logic
+     - 9,106
+     - 4,178
+
+The first placed run (runs record) sized the levels as follows, and the
+outline below gives its figures. That run was made with 16 fill-buffer
+entries, so a bank with 24 comes out a few um wider, and the die four times
+that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - level
+     - core (um)
+     - outline (um)
+     - starting utilization
+   * - bank
+     - 103.9 × 97.2
+     - 106.1 × 99.4
+     - 54.0%
+   * - ``chunk_fill``
+     - 187.7 × 97.2
+     - 189.8 × 99.4
+     - 52.0%
+   * - top
+     -
+     - 682.4 × 123.1
+     -
 
 Outline
 ~~~~~~~
@@ -746,8 +936,10 @@ columns (85 um: two ways of 42 um and a 1 um gap) with about 6 um above and
 below them for the port registers. A partition's width follows from its area
 at the starting utilization, snapped to the 0.054 um site.
 
-The top is one row of partitions between a north and a south channel of 12 um
-each, so the die is 99.36 + 24 = 123.36 um tall. From west to east:
+The top is one row of partitions between a north and a south channel of
+10.8 um each (40 rows) inside a margin of 1.08 um, so the die is
+99.36 + 21.6 + 2.16 = 123.12 um tall. From west to east, as in the first
+placed run:
 
 .. list-table::
    :header-rows: 1
@@ -757,58 +949,65 @@ each, so the die is 99.36 + 24 = 123.36 um tall. From west to east:
      - x from (um)
      - x to (um)
      - width (um)
-   * - west column (register port, tenant table, ``csr_clk`` gate)
+   * - west column (register port, tenant table, ``csr_clk`` gate), with the
+       die margin
      - 0
-     - 16.0
-     - 16.0
+     - 37.1
+     - 37.1
+   * - gap
+     - 37.1
+     - 41.4
+     - 4.3
    * - ``u_bank0`` (R0)
-     - 16.0
-     - 148.0
-     - 132.0
+     - 41.4
+     - 147.5
+     - 106.1
    * - gap
-     - 148.0
-     - 154.0
-     - 6.0
+     - 147.5
+     - 151.8
+     - 4.3
    * - ``u_bank1`` (R0)
-     - 154.0
-     - 286.0
-     - 132.0
+     - 151.8
+     - 257.9
+     - 106.1
    * - gap
-     - 286.0
-     - 292.0
-     - 6.0
+     - 257.9
+     - 262.2
+     - 4.3
    * - ``u_chunk_fill`` (R0)
-     - 292.0
-     - 460.2
-     - 168.3
+     - 262.2
+     - 452.0
+     - 189.8
    * - gap
-     - 460.2
-     - 466.2
-     - 6.0
+     - 452.0
+     - 456.4
+     - 4.3
    * - ``u_bank2`` (MY)
-     - 466.2
-     - 598.2
-     - 132.0
+     - 456.4
+     - 562.4
+     - 106.1
    * - gap
-     - 598.2
-     - 604.2
-     - 6.0
+     - 562.4
+     - 566.8
+     - 4.3
    * - ``u_bank3`` (MY)
-     - 604.2
-     - 736.2
-     - 132.0
+     - 566.8
+     - 672.8
+     - 106.1
    * - east strip (scan fan-out)
-     - 736.2
-     - 742.2
-     - 6.0
+     - 672.8
+     - 682.4
+     - 9.6
 
-The die is about 742 × 123 um, a 6.0:1 strip. The partitions sit 12 um above
+The die is 682.4 × 123.1 um, a 5.5:1 strip. The partitions sit 11.9 um above
 the south die edge. The gaps between partitions carry no signals, because the
-top's buses run in the two channels and its vertical wires cross the partitions
-on M7. A gap holds the 2 um halos of its neighbours and the top's power
-straps, so 6 um is enough, against the 12 um that the specification allows. The west column is 16 um wide for the
-tenant macro (8.36 um) with its halo and a strip of logic beside it. The east
-strip gives the scan pins room to turn into the channels.
+top's buses run in the two channels and its vertical wires cross the
+partitions on M7. A gap is 4.32 um, taken up by the halos of its two
+neighbours and left without rows, against the 12 um that the specification
+allows. Placement puts each partition's pins on the tracks, so a gap can come
+out a few nanometres wider. The west column is 36 um wide for the tenant
+macro (8.36 um) with its halo, the register port and the enable flops. The
+east strip has no rows and gives the scan pins room to turn into the channels.
 
 Inside the partitions
 ~~~~~~~~~~~~~~~~~~~~~
@@ -849,24 +1048,24 @@ east edges.
      - place
    * - north
      - 150: ``req0_*``, ``req1_*``, ``res0_*``, ``res1_*``
-     - centred on ``chunk_fill`` (x about 376), above the steering and result
-       return
+     - centred on the die (x about 341, over ``chunk_fill``), above the
+       steering and result return
    * - south
      - 208: ``clk``, ``rst_n``, ``mem_rst_n``, ``mem_ar*``, ``mem_r*``
-     - ``clk`` at mid-edge (x about 371) with ``rst_n`` and ``mem_rst_n``
+     - ``clk`` at mid-edge (x about 341) with ``rst_n`` and ``mem_rst_n``
        beside it, the AXI pins under ``chunk_fill``'s ``mem_`` pins
    * - west
      - 114: ``csr_clk``, ``csr_rst_n``, ``csr_*``
      - beside the register port
    * - east
-     - 141: ``scan_en``, ``scan_in[69:0]``, ``scan_out[69:0]``
-     - bank chains (``scan_in[57:10]``, ``scan_out[57:10]``) in the south
+     - 177: ``scan_en``, ``scan_in[87:0]``, ``scan_out[87:0]``
+     - bank chains (``scan_in[63:16]``, ``scan_out[63:16]``) in the south
        channel's span of the edge, the rest in the north channel's span
 
 A bank has 327 pins: 149 on its north edge (``lane0_``, ``lane1_``, ``hit_``),
 ``clk`` and ``rst_n`` at the middle of the north edge, 151 on its south edge
 (``miss_``, ``fill_``) and its scan pins at the west end of the south edge.
-``chunk_fill`` has 755 pins. On its north edge lie ``chunk0_``, ``chunk1_``,
+``chunk_fill`` has 779 pins. On its north edge lie ``chunk0_``, ``chunk1_``,
 ``result0_``, ``result1_``, ``inv_``, ``clk``, ``rst_n`` and its scan pins. On
 its south edge lie ``miss0_`` and ``miss1_`` at the west end, ``tenant_`` and
 ``fill_`` west of the middle, the ``mem_`` pins in the middle and ``miss2_``
@@ -875,9 +1074,9 @@ and ``miss3_`` at the east end.
 Channels and tracks
 ~~~~~~~~~~~~~~~~~~~
 
-A 12 um channel has 250 M4 tracks (48 nm pitch) and 187 M6 tracks (64 nm),
-437 in all. The rails' via stacks, the top's straps and detours take about a
-quarter, which leaves about 330 usable horizontal tracks in each channel. We
+A 10.8 um channel has 225 M4 tracks (48 nm pitch) and 168 M6 tracks (64 nm),
+393 in all. The rails' via stacks, the top's straps and detours take about a
+quarter, which leaves about 295 usable horizontal tracks in each channel. We
 count the wires that cross each gap between partitions. The lane payload and
 the fill bus are one bus each, shared by all banks. The register port reaches
 the core registers at the centre through a bus of about 70 wires (write select
@@ -891,27 +1090,30 @@ and the chains of ``chunk_fill`` and of the top in the north channel.
    * - gap
      - north channel
      - south channel
-   * - bank0 to bank1 (x 151)
+   * - bank0 to bank1 (x 150)
      - 228: bank0 lanes and results 149, register bus 70, top chains 4,
        clock, resets and ``scan_en`` 5
      - 213: bank0 misses and fills 151, tenant reads 38, bank0 chains 24
-   * - bank1 to ``chunk_fill`` (x 289)
+   * - bank1 to ``chunk_fill`` (x 260)
      - 280: lane payloads 98, valids and credits 8, results 94, register
        bus 70, top chains 4, clock, resets and ``scan_en`` 6
      - 291: misses 104, fill bus 101, tenant reads 38, bank chains 48
-   * - ``chunk_fill`` to bank2 (x 463)
-     - 250: lanes and results 200, ``chunk_fill`` and top chains 44, clock,
+   * - ``chunk_fill`` to bank2 (x 454)
+     - 286: lanes and results 200, ``chunk_fill`` and top chains 80, clock,
        resets and ``scan_en`` 6
      - 253: misses and fill bus 205, bank0 and bank1 chains 48
-   * - bank2 to bank3 (x 601)
-     - 198: bank3 lanes and results 149, chains 44, clock, reset and
+   * - bank2 to bank3 (x 565)
+     - 234: bank3 lanes and results 149, chains 80, clock, reset and
        ``scan_en`` 5
      - 223: bank3 misses and fills 151, chains of bank0 to bank2 72
 
-The gap between bank1 and ``chunk_fill`` is the tightest, at 85% and 89% of
-the usable tracks. The first global route must confirm it. If it overflows,
-the register bus is the first to narrow: a read-back copy of the enable words
-in the west column removes its 32 read-data wires.
+With the 10.8 um channels of the first placed run and 88 chains, the gaps
+beside ``chunk_fill`` are the tightest: 95% (north) and 99% (south) of the
+usable tracks between bank1 and ``chunk_fill``, and 97% in the north channel
+between ``chunk_fill`` and bank2. The first global route must confirm them. If
+the north channel overflows, the register bus is the first to narrow: a
+read-back copy of the enable words in the west column removes its 32
+read-data wires.
 
 
 Clock distribution
@@ -961,6 +1163,11 @@ Setup uncertainty is 25 ps and hold uncertainty 10 ps in both modes. Budgets
 count from the mean clock arrival at the registers, except AXI4-Lite, which
 counts from the forwarded clock at its pin.
 
+The scan ports take no outside share in ``func``. The test controller samples
+``scan_out`` only in ``shift``, and the path from the far banks' chain ends
+crosses the die, so it keeps the whole cycle. The register port's reset
+state has two ``clk`` periods to its gated outputs (section Resets).
+
 .. list-table::
    :header-rows: 1
    :widths: 30 20 20 30
@@ -983,7 +1190,7 @@ counts from the forwarded clock at its pin.
      - 0
      - ``csr_clk`` at its pin
    * - east: ``scan_*`` in ``func``
-     - 470 ps
+     - 0 ps
      - 0
      - mean ``clk`` arrival
    * - every port in ``shift``
@@ -1092,27 +1299,23 @@ its own east-edge port, without joining chains across levels.
      - top ports
      - flop capacity
    * - top's own
-     - 10
-     - ``[9:0]``
-     - 3,000
+     - 16
+     - ``[15:0]``
+     - 4,800
    * - ``u_bank0`` to ``u_bank3``
      - 12 each
-     - ``[21:10]``, ``[33:22]``, ``[45:34]``, ``[57:46]``
+     - ``[27:16]``, ``[39:28]``, ``[51:40]``, ``[63:52]``
      - 3,600 each
    * - ``u_chunk_fill``
-     - 12
-     - ``[69:58]``
-     - 3,600
+     - 24
+     - ``[87:64]``
+     - 7,200
 
-That is 70 chains and ``scan_en`` on the east edge. In ``shift`` every flop
-takes ``clk`` (``csr_clk`` equals ``clk`` then), so no chain crosses clocks and
-no lockup latch is needed. ASAP7's scan flop has only an inverted output, so
-each chain inverts at every flop.
+That is 88 chains, with 176 scan ports and ``scan_en`` on the east edge. In
+``shift`` every flop takes ``clk`` (``csr_clk`` equals ``clk`` then), so no
+chain crosses clocks and no lockup latch is needed. ASAP7's scan flop has only
+an inverted output, so each chain inverts at every flop.
 
-Our flop estimates are about 2,700 for a bank (the fill buffer is 1,500 of
-them), about 5,500 for ``chunk_fill`` (merge file, CAM, queues and waiter
-lists) and about 4,000 for the top's own logic (mostly the result FIFOs). The
-bank fits its chains even at 24 fill-buffer entries. ``chunk_fill`` and the
-top are over their capacity on these estimates, so their chain counts are
-confirmed or raised once the first synthesis gives real flop counts, which are
-in the runs record. More chains mean more east-edge ports.
+The chain counts follow from the flop counts of the first synthesis (section
+Size). Each level's chains hold its flops with some room, the bank's with the
+least, a few percent.
