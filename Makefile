@@ -35,6 +35,7 @@ endef
 include tools/tools.mk
 -include flow/flow.mk
 -include model/model.mk
+-include scripts/checks.mk
 -include proofs/proofs.mk
 
 # SYNTHESIS

@@ -1,0 +1,137 @@
+import argparse
+import os
+import shlex
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netlist  # noqa: E402
+
+TOP = "route_lookup"
+PARTITIONS = ["lookup_bank", "chunk_fill"]
+SESSIONS = [("func", "ss"), ("func", "ff"), ("shift", "ss"), ("shift", "ff")]
+
+
+class CheckFailure(Exception):
+    pass
+
+
+def level_files(args, level):
+    layout = os.path.join(args.build, level, "layout")
+    design = os.path.join(layout, f"{args.stage}.v")
+    spef = os.path.join(layout, f"{args.stage}.spef")
+    if not os.path.isfile(design):
+        raise CheckFailure(f"no routed data: {design} not found")
+    if args.no_spef:
+        return design, None
+    if not os.path.isfile(spef):
+        raise CheckFailure(f"no parasitics: {spef} not found")
+    return design, spef
+
+
+def session(args, mode, corner, netlists, parasitics, instances):
+    path = os.path.join(args.out, f"{mode}_{corner}.tsv")
+    if os.path.exists(path):
+        os.remove(path)
+    environment = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=path,
+                       FLAT_NETLISTS=" ".join(netlists), FLAT_SPEF=" ".join(parasitics),
+                       FLAT_INSTANCES=" ".join(instances), FLAT_EXTRA_SDC=args.extra_sdc or "")
+    log_path = os.path.join(args.out, f"{mode}_{corner}.log")
+    try:
+        with open(log_path, "w") as log:
+            result = subprocess.run(shlex.split(args.sta) + [args.script], env=environment,
+                                    stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
+    except subprocess.TimeoutExpired:
+        raise CheckFailure(f"{mode} at {corner} timed out after {args.timeout} s, see {log_path}")
+    if result.returncode != 0 or not os.path.isfile(path):
+        raise CheckFailure(f"{mode} at {corner} failed (exit status {result.returncode}), see {log_path}")
+    with open(log_path) as log:
+        text = log.read()
+    if any(line.startswith("Error") for line in text.splitlines()):
+        raise CheckFailure(f"{mode} at {corner}: the timer reported an error, see {log_path}")
+    totals = {}
+    boundaries = {}
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "total" and len(fields) == 4:
+                totals[fields[1]] = (float(fields[2]), float(fields[3]))
+            elif fields[0] == "boundary" and len(fields) == 4 and fields[3] == "unparsed":
+                raise CheckFailure(f"{mode} at {corner}: {fields[1]} report across {fields[2]} not understood")
+            elif fields[0] == "boundary" and len(fields) == 4:
+                boundaries[(fields[1], fields[2])] = float(fields[3]) if fields[3] else None
+            else:
+                raise CheckFailure(f"{path} line {number} not understood: {line.strip()[:60]}")
+    expected = {"setup", "hold"} if corner == "ss" else {"hold"}
+    if set(totals) != expected:
+        raise CheckFailure(f"{path} holds {sorted(totals)}, expected {sorted(expected)}")
+    return totals, boundaries
+
+
+def check(args):
+    os.makedirs(args.out, exist_ok=True)
+    top_netlist, top_spef = level_files(args, TOP)
+    netlists = [top_netlist]
+    spefs = {}
+    for partition in PARTITIONS:
+        design, spef = level_files(args, partition)
+        netlists.append(design)
+        spefs[partition] = spef
+    modules = netlist.read([top_netlist])
+    instances = sorted((instance.name, instance.cell) for instance in modules[TOP].instances
+                       if instance.cell in PARTITIONS)
+    if len(instances) != 5:
+        raise CheckFailure(f"{len(instances)} partition instances in {top_netlist}, expected 5")
+    parasitics = []
+    if not args.no_spef:
+        parasitics = ["-", top_spef]
+        for name, cell in instances:
+            parasitics += [name, spefs[cell]]
+    names = [name for name, _ in instances]
+    print(f"netlists: {' '.join(netlists)}")
+    print(f"parasitics: {' '.join(parasitics[1::2]) if parasitics else 'none'}")
+
+    lines = [f"{'mode':<7}{'corner':<8}{'check':<7}{'WNS ps':>9}{'TNS ps':>11}  worst across each boundary (ps)",
+             f"{'':<41}" + "".join(f"{name:>14}" for name in names)]
+    failures = []
+    for mode, corner in SESSIONS:
+        totals, boundaries = session(args, mode, corner, netlists, parasitics, names)
+        for check_name in ("setup", "hold"):
+            if check_name not in totals:
+                continue
+            worst, total = totals[check_name]
+            across = "".join(f"{boundaries.get((check_name, name)):14.1f}"
+                             if boundaries.get((check_name, name)) is not None else f"{'-':>14}" for name in names)
+            lines.append(f"{mode:<7}{corner:<8}{check_name:<7}{worst:9.1f}{total:11.1f}{across}")
+            if worst < 0:
+                failures.append(f"{check_name} {mode} {corner} WNS {worst:.1f} ps")
+    with open(os.path.join(args.out, "flat_timing.txt"), "w") as output:
+        output.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    if failures:
+        raise CheckFailure("; ".join(failures))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--name", required=True, help="check name on the verdict line")
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--sta", required=True)
+    parser.add_argument("--script", default="scripts/flat_timing.tcl")
+    parser.add_argument("--stage", default="6_final")
+    parser.add_argument("--no-spef", action="store_true", help="time without parasitics, to try the script early")
+    parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--extra-sdc", help="constraints read after the top's own")
+    args = parser.parse_args()
+    try:
+        check(args)
+    except (CheckFailure, netlist.NetlistError, OSError, ValueError) as error:
+        print(f"CHECK {args.name}: FAIL ({error})")
+        return 1
+    print(f"CHECK {args.name}: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

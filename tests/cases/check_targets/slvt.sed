@@ -1,0 +1,2 @@
+# Every RVT and LVT cell becomes SLVT.
+/^ *- /s/_ASAP7_75t_[RL] /_ASAP7_75t_SL /
