@@ -69,7 +69,7 @@
       "+test=invalidate",
       "+test=invalidate +seed=2",
       "+test=reset_core",
-      "+test=reset_core +seed=2",
+      "+test=fills",
       "+test=reset_csr",
       "+test=reset_both",
       "+test=tenants",

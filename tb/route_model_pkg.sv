@@ -265,6 +265,11 @@ package route_model_pkg;
       done_version = version;
     endfunction
 
+    // Lookups accepted after the command's write response already see the open change.
+    function void command_written();
+      done_version = version;
+    endfunction
+
     function void write_entry(logic [39:0] address, logic [15:0] value);
       if (!change_open) begin
         fail("bench: table entry written outside a change");

@@ -313,7 +313,7 @@ module route_tb;
   longint unsigned csr_start = 0;
 
   // The port reset is held for four csr_clk edges after csr_rst_n rises, so the readies must also be
-  // low at the first two of them.
+  // low at the first four of them.
   int unsigned csr_edges_since_reset = 0;
   bit          csr_reset_long = 1'b0;
 
@@ -327,7 +327,7 @@ module route_tb;
     if (csr_edges != csr_edges_done) begin
       csr_edges_done <= csr_edges;
       if (checks_on && (rst_low_edges >= CSR_RESET_EDGES || csr_rst_low_edges >= CSR_RESET_EDGES
-                        || (csr_rst_n && csr_reset_long && csr_edges_since_reset < 2))
+                        || (csr_rst_n && csr_reset_long && csr_edges_since_reset < 4))
           && (seen_awready || seen_wready || seen_arready)) begin
         fail($sformatf("register port ready (aw %b w %b ar %b) while a reset is active",
                        seen_awready, seen_wready, seen_arready));
@@ -699,6 +699,19 @@ module route_tb;
   task automatic invalidate(logic [1:0] scope, int tenant, logic [21:0] argument);
     write_expect(INV_ARG, {10'b0, argument}, OKAY);
     write_expect(INV_CMD, {16'b0, 8'(tenant), 6'b0, scope}, OKAY);
+    model.command_written();
+    wait_invalidate_done();
+    model.close_change();
+  endtask
+
+  // As invalidate, with the probes sent as soon as the command has been answered.
+  task automatic invalidate_probed(logic [1:0] scope, int tenant, logic [21:0] argument, ref logic [39:0] later [$]);
+    write_expect(INV_ARG, {10'b0, argument}, OKAY);
+    write_expect(INV_CMD, {16'b0, 8'(tenant), 6'b0, scope}, OKAY);
+    model.command_written();
+    foreach (later[i]) begin
+      push_probe(later[i]);
+    end
     wait_invalidate_done();
     model.close_change();
   endtask
@@ -939,10 +952,86 @@ module route_tb;
     finish_run();
   endtask
 
+  // ALIASES
+  // Tenants 35 and 33 differ only in bit 1 and point to the same eight chunks. Tenant 35 fills the
+  // first CAM slots, then every chunk miss of tenant 33 must read its own chunk.
+  task automatic shared_pointers();
+    work_tenant.delete();
+    work_line.delete();
+    add_work_lines(35, 16);
+    warm_work_lines();
+    wait_idle();
+    work_tenant.delete();
+    work_line.delete();
+    add_work_lines(33, 16);
+    warm_work_lines();
+    wait_idle();
+    work_tenant.delete();
+    work_line.delete();
+  endtask
+
+  // Four lines fill the ways of a set, then every address one tag bit away from them must miss.
+  // Tag bit 8 is clear in all four lines, so a way that sets it on a write is found.
+  task automatic tag_neighbours(int tenant, int sets);
+    for (int set = 0; set < sets; set++) begin
+      logic [31:0] lines [4];
+      logic [1:0]  bank;
+      bank = 2'($urandom());
+      for (int way = 0; way < 4; way++) begin
+        bit fresh;
+        do begin
+          lines[way] = {12'($urandom()) & 12'heff, 8'(set * 29 + 3), bank, 10'b0};
+          fresh = 1'b1;
+          for (int other = 0; other < way; other++) begin
+            if (lines[other] == lines[way]) fresh = 1'b0;
+          end
+        end while (!fresh);
+        push_probe(probe_of(tenant, lines[way], $urandom_range(3)));
+        wait_idle();
+      end
+      repeat (30) @(negedge clk);
+      for (int way = 0; way < 4; way++) begin
+        for (int bit_index = 20; bit_index < 32; bit_index++) begin
+          logic [31:0] neighbour;
+          bit          taken;
+          neighbour = lines[way] ^ (32'd1 << bit_index);
+          taken = 1'b0;
+          for (int other = 0; other < 4; other++) begin
+            if (lines[other] == neighbour) taken = 1'b1;
+          end
+          if (!taken) begin
+            push_probe(probe_of(tenant, neighbour, $urandom_range(3)));
+          end
+        end
+      end
+      wait_idle();
+    end
+  endtask
+
   // LATENCY
   task automatic test_latency();
-    int unsigned reads;
+    table_profile shared;
+    table_profile plain;
+    int unsigned  shared_index;
+    int unsigned  reads;
+    shared = new();
+    shared.pointer_percent = 100;
+    shared.pointer_first = 200;
+    shared.pointer_count = 8;
+    shared_index = memory.add_profile(shared);
+    memory.use_profile(home_base(35), shared_index);
+    memory.use_profile(home_base(33), shared_index);
+    plain = new();
+    plain.pointer_percent = 0;
+    memory.use_profile(home_base(53), memory.add_profile(plain));
     power_up();
+    configure_tenant(33, home_base(33), 14'd3303);
+    configure_tenant(35, home_base(35), 14'd3505);
+    configure_tenant(53, home_base(53), 14'd5353);
+    set_enable(33, 1'b1);
+    set_enable(35, 1'b1);
+    set_enable(53, 1'b1);
+    shared_pointers();
     configure_tenant(7, home_base(7), 14'd77);
     set_enable(7, 1'b1);
     add_work_lines(7, 16);
@@ -967,6 +1056,7 @@ module route_tb;
     end
     $display("FIGURE first_level_latency %0d", first_level_max);
     $display("FIGURE chunk_latency %0d", chunk_max);
+    tag_neighbours(53, 8);
     finish_run();
   endtask
 
@@ -1575,6 +1665,169 @@ module route_tb;
     finish_run();
   endtask
 
+  // FILL BURSTS
+  // Tenants 33 and 97 differ only in bit 6, so a line address maps to the same bank for both. Every
+  // line of these runs lies in bank 0 and in a set of its own, so no install evicts another. Tenant 69
+  // has nothing cached, and its invalidates only hold the installs while the banks walk their tags.
+  localparam int FILL_TENANT_A = 33;
+  localparam int FILL_TENANT_B = 97;
+  localparam int BURST_LINES   = 13;
+  localparam int IDLE_TENANT   = 69;
+
+  int unsigned next_middle = 0;
+
+  task automatic bank_lines(int count, ref logic [31:0] lines [$]);
+    logic [11:0] upper;
+    lines.delete();
+    upper = 12'($urandom());
+    for (int i = 0; i < count; i++) begin
+      lines.push_back({upper, 8'(next_middle * 37 + 11), 2'(FILL_TENANT_A), 10'b0});
+      next_middle++;
+    end
+  endtask
+
+  task automatic wait_outstanding(int count, int limit);
+    int edges;
+    edges = 0;
+    while (u_memory.outstanding < count && edges < limit) begin
+      @(negedge clk);
+      edges++;
+    end
+    if (u_memory.outstanding < count) begin
+      fail($sformatf("bench: %0d reads outstanding, %0d expected", u_memory.outstanding, count));
+    end
+  endtask
+
+  // Every entry of the lines must now hit without a memory read.
+  task automatic expect_cached(int tenant, ref logic [31:0] lines [$], input string where);
+    int unsigned reads;
+    wait_idle();
+    repeat (100) @(negedge clk);
+    reads = u_memory.line_reads;
+    foreach (lines[i]) begin
+      for (int entry = 0; entry < 4; entry++) begin
+        push_probe(probe_of(tenant, lines[i], entry));
+      end
+    end
+    wait_idle();
+    if (u_memory.line_reads != reads) begin
+      fail($sformatf("%s: %0d lines of tenant %0d read again after their fills", where, u_memory.line_reads - reads, tenant));
+    end
+  endtask
+
+  task automatic test_fills();
+    table_profile noisy;
+    int unsigned  noisy_index;
+    logic [31:0]  lines [$];
+    noisy = new();
+    noisy.pointer_percent = 0;
+    noisy.zero_percent = 5;
+    noisy.parity_percent = 25;
+    noisy_index = memory.add_profile(noisy);
+    memory.use_profile(home_base(FILL_TENANT_A), noisy_index);
+    memory.use_profile(home_base(FILL_TENANT_B), noisy_index);
+    settings.latency_min = 8;
+    settings.latency_max = 30;
+    settings.ar_stall_percent = 0;
+    settings.r_idle_percent = 0;
+    power_up();
+    configure_tenant(FILL_TENANT_A, home_base(FILL_TENANT_A), 14'd3333);
+    configure_tenant(FILL_TENANT_B, home_base(FILL_TENANT_B), 14'd9797);
+    set_enable(FILL_TENANT_A, 1'b1);
+    set_enable(FILL_TENANT_B, 1'b1);
+
+    // Lines of both tenants return during the tag walk of an idle tenant and wait in the fill buffer.
+    // Lookups meet them there once the lanes reopen, and a tenant invalidate follows at once.
+    // The misses of tenant 97 take the merge entries first, and those of tenant 33 follow.
+    for (int round = 0; round < 16; round++) begin
+      logic [39:0] later [$];
+      bank_lines(BURST_LINES, lines);
+      hold_data(3000);
+      foreach (lines[i]) begin
+        push_probe(probe_of(FILL_TENANT_B, lines[i], $urandom_range(3)));
+      end
+      wait_probes();
+      repeat (30) @(negedge clk);
+      foreach (lines[i]) begin
+        push_probe(probe_of(FILL_TENANT_A, lines[i], $urandom_range(3)));
+      end
+      wait_probes();
+      wait_outstanding(2 * BURST_LINES, 600);
+      work_tenant.delete();
+      work_line.delete();
+      foreach (lines[i]) begin
+        work_tenant.push_back(8'(FILL_TENANT_A));
+        work_line.push_back(lines[i]);
+        work_tenant.push_back(8'(FILL_TENANT_B));
+        work_line.push_back(lines[i]);
+      end
+      rate_percent = 100;
+
+      // Lookups fill the waiter store, the miss queue and the lane queues of bank 0 while the data is
+      // held. Those left in the lane queues issue during the walk and meet a full fill buffer.
+      traffic_on = 1'b1;
+      repeat (150) @(negedge clk);
+      model.open_change();
+      write_expect(INV_CMD, {16'b0, 8'(IDLE_TENANT), 6'b0, SCOPE_TENANT}, OKAY);
+      model.command_written();
+      repeat (30) @(negedge clk);
+      settings.r_hold = 1'b0;
+      wait_invalidate_done();
+      model.close_change();
+      model.open_change();
+      foreach (lines[i]) begin
+        rewrite_line(FILL_TENANT_B, lines[i], later);
+      end
+      write_expect(INV_CMD, {16'b0, 8'(FILL_TENANT_B), 6'b0, SCOPE_TENANT}, OKAY);
+      model.command_written();
+      wait_invalidate_done();
+      model.close_change();
+      repeat ($urandom_range(200, 50)) @(negedge clk);
+      traffic_on = 1'b0;
+      foreach (later[i]) begin
+        push_probe(later[i]);
+      end
+      expect_cached(FILL_TENANT_A, lines, "tenant invalidate after a fill burst");
+    end
+
+    // more lines than fill-buffer entries return while the banks walk their tags
+    for (int round = 0; round < 2; round++) begin
+      bank_lines(2 * BURST_LINES, lines);
+      hold_data(3000);
+      foreach (lines[i]) begin
+        push_probe(probe_of(FILL_TENANT_A, lines[i], $urandom_range(3)));
+      end
+      wait_probes();
+      wait_outstanding(2 * BURST_LINES, 600);
+      model.open_change();
+      release_hold_at = cycle + 60;
+      invalidate((round == 0) ? SCOPE_TENANT : SCOPE_ALL, FILL_TENANT_B, '0);
+      if (round == 0) begin
+        expect_cached(FILL_TENANT_A, lines, "fill burst in a tag walk");
+      end
+    end
+
+    // commands with nothing in flight, probed as soon as they are answered
+    for (int round = 0; round < 2; round++) begin
+      logic [39:0] later [$];
+      bank_lines(16, lines);
+      foreach (lines[i]) begin
+        for (int entry = 0; entry < 4; entry++) begin
+          push_probe(probe_of(FILL_TENANT_B, lines[i], entry));
+        end
+      end
+      wait_idle();
+      repeat (100) @(negedge clk);
+      model.open_change();
+      foreach (lines[i]) begin
+        rewrite_line(FILL_TENANT_B, lines[i], later);
+      end
+      invalidate_probed((round == 0) ? SCOPE_TENANT : SCOPE_ALL, FILL_TENANT_B, '0, later);
+      wait_idle();
+    end
+    finish_run();
+  endtask
+
   // RUN SELECTION
   initial begin
     int unsigned seed;
@@ -1598,7 +1851,7 @@ module route_tb;
     req_valid = '0;
     case (test_name)
       "workload":   max_cycles = 60000;
-      "latency":    max_cycles = 20000;
+      "latency":    max_cycles = 40000;
       "misses":     max_cycles = 50000;
       "errors":     max_cycles = 40000;
       "invalidate": max_cycles = 100000;
@@ -1617,6 +1870,7 @@ module route_tb;
       "reset_both": test_reset_both();
       "tenants":    test_tenants();
       "registers":  test_registers();
+      "fills":      test_fills();
       default:      end_run($sformatf("unknown test %s", test_name));
     endcase
   end
