@@ -2,9 +2,12 @@
 # Each stage reads the database of the one before and saves its own, with a DEF beside it.
 # A level's netlist and SDC can be given on the command line (LOOKUP_BANK_NETLIST=..., LOOKUP_BANK_SDC=...).
 
+include tools/pnr.mk
+
 FLOW_PARTITIONS := lookup_bank chunk_fill
 FLOW_LEVELS     := $(FLOW_PARTITIONS) route_lookup
-FLOW_COMMON     := $(filter-out flow/common/picture.tcl flow/common/views.tcl,$(wildcard flow/common/*.tcl))
+FLOW_COMMON     := $(addprefix flow/common/,setup.tcl lefs.tcl floorplan.tcl scan.tcl scan_pdn.tcl grid.tcl place.tcl report.tcl)
+FLOW_TIMED      := flow/common/setup.tcl flow/common/lefs.tcl flow/common/report.tcl flow/common/timing.tcl
 
 LOOKUP_BANK_NETLIST  ?= build/lookup_bank/synth/netlist.v
 CHUNK_FILL_NETLIST   ?= build/chunk_fill/synth/netlist.v
@@ -19,14 +22,15 @@ flow_sdc      = $($(call flow_upper,$(1))_SDC)
 flow_settings = flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl
 flow_env      = FLOW_LEVEL=$(1) FLOW_LAYOUT_DIR=build/$(1)/layout FLOW_NETLIST=$(call flow_netlist,$(1)) FLOW_SDC=$(call flow_sdc,$(1))
 
-# The top holds the placed partitions as hardened blocks.
+# The top holds the routed partitions as hardened blocks.
 FLOW_VIEWS := $(foreach p,$(FLOW_PARTITIONS),build/$(p)/views/$(p).lef build/$(p)/views/$(p)_ss.lib build/$(p)/views/$(p)_ff.lib)
 
-.PHONY: $(foreach l,$(FLOW_LEVELS),floorplan-$(l) place-$(l) views-$(l) check-floorplan-$(l) picture-$(l)) \
+.PHONY: $(foreach l,$(FLOW_LEVELS),floorplan-$(l) place-$(l) cts-$(l) grt-$(l) route-$(l) final-$(l) gds-$(l) views-$(l) \
+          check-floorplan-$(l) picture-$(l) picture-grt-$(l)) \
         layout check-floorplan check-floorplan-cases pictures
 
 # Every stage's database is kept for the stages that restart from it.
-.SECONDARY: $(foreach l,$(FLOW_LEVELS),build/$(l)/layout/1_floorplan.odb build/$(l)/layout/2_scan_pdn.odb)
+.SECONDARY: $(foreach l,$(FLOW_LEVELS),$(foreach s,1_floorplan 2_scan_pdn 3_place 4_cts 5_1_grt 5_route 6_final,build/$(l)/layout/$(s).odb))
 
 layout: $(foreach l,$(FLOW_LEVELS),build/$(l)/layout/3_place.odb)
 
@@ -48,14 +52,56 @@ $(foreach l,$(FLOW_LEVELS),$(eval place-$(l): build/$(l)/layout/3_place.odb))
 build/%/layout/3_place.odb: build/%/layout/2_scan_pdn.odb
 	$(call flow_env,$*) $(PNR_RUN) -log $(@D)/3_place.log flow/common/place.tcl
 
+# CLOCK TREE AND TIMING REPAIR
+$(foreach l,$(FLOW_LEVELS),$(eval cts-$(l): build/$(l)/layout/4_cts.odb))
+build/%/layout/4_cts.odb: build/%/layout/3_place.odb flow/common/cts.tcl flow/common/scan.tcl $(FLOW_TIMED) flow/%/route_settings.tcl
+	$(call flow_env,$*) $(PNR_RUN) -log $(@D)/4_cts.log flow/common/cts.tcl
+
+# GLOBAL ROUTE
+# Its congestion report and picture are read before detailed routing starts.
+$(foreach l,$(FLOW_LEVELS),$(eval grt-$(l): build/$(l)/layout/5_1_grt.odb))
+build/%/layout/5_1_grt.odb: build/%/layout/4_cts.odb flow/common/global_route.tcl $(FLOW_TIMED) flow/%/route_settings.tcl
+	$(call flow_env,$*) $(ROUTE_RUN) -log $(@D)/5_1_grt.log flow/common/global_route.tcl
+
+# DETAILED ROUTE
+$(foreach l,$(FLOW_LEVELS),$(eval route-$(l): build/$(l)/layout/5_route.odb))
+build/%/layout/5_route.odb: build/%/layout/5_1_grt.odb flow/common/route.tcl $(FLOW_TIMED)
+	$(call flow_env,$*) $(ROUTE_RUN) -log $(@D)/5_route.log flow/common/route.tcl
+
+# FILL AND FINAL DATABASE
+$(foreach l,$(FLOW_LEVELS),$(eval final-$(l): build/$(l)/layout/6_final.odb))
+build/%/layout/6_final.odb: build/%/layout/5_route.odb flow/common/finish.tcl $(FLOW_TIMED)
+	$(call flow_env,$*) $(PNR_RUN) -log $(@D)/6_final.log flow/common/finish.tcl
+
+# GDS
+# The platform's cells and the partitions' own GDS are drawn into the routed DEF. The SRAMs have no
+# GDS and stay empty cells.
+ASAP7_DIR   := $(FLOW_HOME)/platforms/asap7
+FLOW_MACROS := fakeram_256x64 fakeram_256x128 fakeram7_64x28 fakeram7_256x32
+GDS_LEFS    := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach v,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(v)_1x_220121a.lef) \
+               $(foreach m,$(FLOW_MACROS),$(ASAP7_DIR)/lef/$(m).lef)
+GDS_CELLS   := $(foreach v,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(v)_220121a.gds)
+gds_partitions = $(if $(filter route_lookup,$(1)),$(FLOW_PARTITIONS))
+
+$(foreach l,$(FLOW_LEVELS),$(eval gds-$(l): build/$(l)/layout/6_final.gds))
+build/%/layout/6_final.gds: build/%/layout/6_final.odb flow/common/gds.py \
+    $$(foreach p,$$(call gds_partitions,$$*),build/$$(p)/layout/6_final.gds build/$$(p)/views/$$(p).lef)
+	$(PYTHON_EXE) flow/common/gds.py --def $(@D)/6_final.def $(addprefix --lef ,$(GDS_LEFS)) \
+	  $(foreach p,$(call gds_partitions,$*),--lef build/$(p)/views/$(p).lef) \
+	  $(addprefix --gds ,$(GDS_CELLS)) $(foreach p,$(call gds_partitions,$*),--gds build/$(p)/layout/6_final.gds) \
+	  --empty 'fakeram*' --output $@.new > $(@D)/6_final.gds.log 2>&1 || { cat $(@D)/6_final.gds.log; exit 1; }
+	mv $@.new $@
+
 # PARTITION VIEWS
-# One session a corner: with both corners loaded the fast view would take the slow clock-to-output.
+# From the routed partition, one session a corner: with both corners loaded the fast view would take
+# the slow clock-to-output. Each corner's clock table gives the insertion to the port registers. The
+# typical view serves sign-off at the top, which layout does not read.
 define flow_views
-views-$(1): build/$(1)/views/$(1).lef build/$(1)/views/$(1)_ss.lib build/$(1)/views/$(1)_ff.lib
-build/$(1)/views/$(1).lef: build/$(1)/layout/3_place.odb
+views-$(1): build/$(1)/views/$(1).lef build/$(1)/views/$(1)_ss.lib build/$(1)/views/$(1)_tt.lib build/$(1)/views/$(1)_ff.lib
+build/$(1)/views/$(1).lef: build/$(1)/layout/6_final.odb flow/common/views.tcl $(FLOW_TIMED)
 	mkdir -p $$(@D)
 	$(call flow_env,$(1)) FLOW_CORNERS=ss FLOW_VIEW=lef $$(PNR_RUN) -log $$(@D)/lef.log flow/common/views.tcl
-build/$(1)/views/$(1)_%.lib: build/$(1)/layout/3_place.odb
+build/$(1)/views/$(1)_%.lib: build/$(1)/layout/6_final.odb flow/common/views.tcl $(FLOW_TIMED)
 	mkdir -p $$(@D)
 	$(call flow_env,$(1)) FLOW_CORNERS=$$* FLOW_VIEW=lib $$(PNR_RUN) -log $$(@D)/$$*.log flow/common/views.tcl
 endef
@@ -82,9 +128,22 @@ check-floorplan-cases: build/lookup_bank/layout/3_place.odb
 	@echo "check_floorplan failed on every bad case"
 
 # PICTURES
-$(foreach l,$(FLOW_LEVELS),$(eval picture-$(l): runs/$(l)_place.png))
+# The placement, the global route (read before detailed routing) and the final layout.
+$(foreach l,$(FLOW_LEVELS),$(eval picture-$(l): runs/$(l)_place.png runs/$(l)_final.png))
+$(foreach l,$(FLOW_LEVELS),$(eval picture-grt-$(l): build/$(l)/layout/5_1_grt.png))
 pictures: $(foreach l,$(FLOW_LEVELS),runs/$(l)_place.png)
-runs/%_place.png: build/%/layout/3_place.odb
+
+runs/%_place.png: build/%/layout/3_place.odb flow/common/picture.tcl
 	rm -f $@
-	FLOW_LEVEL=$* FLOW_LAYOUT_DIR=build/$*/layout FLOW_PICTURE=$@ $(PICTURE_RUN) flow/common/picture.tcl
+	FLOW_LEVEL=$* FLOW_LAYOUT_DIR=build/$*/layout FLOW_STAGE=3_place FLOW_PICTURE=$@ $(PICTURE_RUN) flow/common/picture.tcl
+	test -s $@
+
+runs/%_final.png: build/%/layout/6_final.odb flow/common/picture.tcl
+	rm -f $@
+	FLOW_LEVEL=$* FLOW_LAYOUT_DIR=build/$*/layout FLOW_STAGE=6_final FLOW_PICTURE=$@ $(PICTURE_RUN) flow/common/picture.tcl
+	test -s $@
+
+build/%/layout/5_1_grt.png: build/%/layout/5_1_grt.odb flow/common/picture.tcl
+	rm -f $@
+	FLOW_LEVEL=$* FLOW_LAYOUT_DIR=build/$*/layout FLOW_STAGE=5_1_grt FLOW_PICTURE=$@ $(PICTURE_RUN) flow/common/picture.tcl
 	test -s $@

@@ -3,6 +3,8 @@ design = "designs/chunk_fill.json"
 
 [files]
 synth = "build/chunk_fill/synth/netlist.v"
+def = "build/chunk_fill/layout/6_final.def"
+gds = "build/chunk_fill/layout/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -3,6 +3,8 @@ design = "designs/lookup_bank.json"
 
 [files]
 synth = "build/lookup_bank/synth/netlist.v"
+def = "build/lookup_bank/layout/6_final.def"
+gds = "build/lookup_bank/layout/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

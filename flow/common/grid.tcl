@@ -32,9 +32,20 @@ foreach master $memory_masters {
     lappend sram_masters $master
   }
 }
-if {[llength $sram_masters] > 0} {
-  define_pdn_grid -name sram -macro -cells $sram_masters -halo [lrepeat 4 $macro_halo] -grid_over_boundary
+set plain_srams [lmap master $sram_masters {expr {$master in $dense_sram_masters ? [continue] : $master}}]
+set dense_srams [lmap master $sram_masters {expr {$master in $dense_sram_masters ? $master : [continue]}}]
+if {[llength $plain_srams] > 0} {
+  define_pdn_grid -name sram -macro -cells $plain_srams -halo [lrepeat 4 $macro_halo] -grid_over_boundary
   add_pdn_connect -grid sram -layers {M4 M5}
+}
+
+# A small SRAM draws its current through the one or two core straps that cross it, so it gets M5
+# straps of its own at a finer pitch.
+if {[llength $dense_srams] > 0} {
+  define_pdn_grid -name dense_sram -macro -cells $dense_srams -halo [lrepeat 4 $macro_halo] -grid_over_boundary
+  add_pdn_stripe -grid dense_sram -layer M5 -width 0.12 -spacing 0.6 -pitch 1.44 -offset 0.36
+  add_pdn_connect -grid dense_sram -layers {M4 M5}
+  add_pdn_connect -grid dense_sram -layers {M5 M6}
 }
 
 # PARTITIONS

@@ -4,7 +4,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 source flow/$level/settings.tcl
 
 source flow/common/lefs.tcl
-read_def $layout_dir/3_place.def
+read_def $layout_dir/$::env(FLOW_STAGE).def
 
 # One pixel a micron or finer, at most 1600 pixels wide.
 set die [[ord::get_db_block] getDieArea]

@@ -11,6 +11,11 @@ global_placement -timing_driven -density $place_density -random_seed 1
 
 # SCAN STITCHING
 scan_stitch $scan_chains $scan_chain_limit
+
+# PORT BUFFERS
+# Each port gets a buffer at its pin, after stitching so that scan_out has one too. Sign-off asks for a
+# buffer at every port that switches, and some inputs also reach logic beside their port register.
+buffer_ports -inputs -outputs
 global_placement -incremental -timing_driven -density $place_density -random_seed 1
 
 # DESIGN REPAIR

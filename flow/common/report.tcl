@@ -12,7 +12,7 @@ proc report_stage {stage} {
     set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
-    } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP_PRE}} {
+    } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP_PRE CORE_SPACER}} {
       incr cells
       set cell_area [expr {$cell_area + $area}]
     }

@@ -168,3 +168,113 @@ proc scan_end_chain {scan_out net} {
     }
   }
 }
+
+# CHAINS AFTER THE TREE
+# The flops of a chain are taken in their stitched order, from scan_in through SI and QN, past any
+# buffers that repair put on the way. A chain that enters a partition ends open and is left to that
+# partition.
+proc scan_next {net} {
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return [list flop $inst]
+      }
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return [list port $bterm]
+      }
+    }
+  }
+  return [list open ""]
+}
+
+proc scan_chains {} {
+  set block [ord::get_db_block]
+  set chains {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> bit] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set flops {}
+    set net [$bterm getNet]
+    while {1} {
+      lassign [scan_next $net] kind next
+      if {$kind ne "flop"} {
+        break
+      }
+      lappend flops $next
+      set net [[$next findITerm QN] getNet]
+    }
+    if {$kind eq "port" && [llength $flops] > 0} {
+      lappend chains [list $bterm $next $flops]
+    }
+  }
+  return $chains
+}
+
+# Within each chain the flops of one clock leaf are made neighbours, leaves in the order in which the
+# chain first reaches them. Only the hops between leaves then see the skew of the tree, so hold
+# repair pads far fewer shift paths. Buffers left without loads are removed.
+proc scan_order_by_leaf {} {
+  set hops 0
+  foreach chain [scan_chains] {
+    lassign $chain scan_in scan_out flops
+    set leaves {}
+    foreach flop $flops {
+      dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set ordered [concat {*}[dict values $leaves]]
+
+    # The chain keeps the buffers at its ports: it starts from the net that fed its first SI and ends
+    # on the input of the buffer that drives scan_out.
+    set net [[[lindex $flops 0] findITerm SI] getNet]
+    set port_buffer ""
+    foreach iterm [[$scan_out getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set port_buffer [[$iterm getInst] findITerm A]
+      }
+    }
+    foreach flop $ordered {
+      set si [$flop findITerm SI]
+      $si disconnect
+      $si connect $net
+      set net [[$flop findITerm QN] getNet]
+    }
+    if {$port_buffer ne ""} {
+      $port_buffer disconnect
+      $port_buffer connect $net
+    } else {
+      $scan_out connect $net
+    }
+    incr hops [expr {[dict size $leaves] - 1}]
+  }
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        set found 1
+      }
+    }
+  }
+  puts "scan order by clock leaf: $hops hops between leaves, $removed buffers removed"
+}

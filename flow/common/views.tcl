@@ -1,6 +1,9 @@
 source flow/common/setup.tcl
+source flow/$level/route_settings.tcl
+source flow/common/report.tcl
+source flow/common/timing.tcl
 
-load_stage 3_place
+load_stage 6_final
 set views_dir [file dirname $layout_dir]/views
 file mkdir $views_dir
 
@@ -20,8 +23,10 @@ if {$::env(FLOW_VIEW) eq "lef"} {
 } else {
 
   # TIMING VIEW
+  # The SDC is read without its driving cells, which the model would count into every arc from the clock port.
   set corner [lindex $corners 0]
-  load_constraints 1
-  estimate_parasitics -placement
+  load_tree_constraints 1
+  load_routed_parasitics
   write_timing_model -corner $corner -library_name ${level}_$corner $views_dir/${level}_$corner.lib
+  report_clock_insertion $views_dir/${level}_$corner.clock
 }

@@ -20,6 +20,7 @@ set pin_pitch 0.192
 # POWER
 set grid_kind partition
 set supply_pin_layer M6
+set dense_sram_masters {}
 
 # PLACEMENT
 set place_density 0.62

@@ -60,3 +60,22 @@ place_edge_pins south [expr {$middle - 60.0}] [expr {$middle - 2.0}] {mem_ar*}
 place_edge_pins south [expr {$middle + 2.0}] [expr {$middle + 60.0}] {mem_r* mem_rst_n}
 place_edge_pins west 2.0 [expr {$die_height - 2.0}] {csr_*}
 place_edge_pins east 2.0 [expr {$die_height - 2.0}] {scan_en scan_in* scan_out*}
+
+# STEERING REGION
+# The tenant enables are placed in the middle of the north channel, halfway between the end banks,
+# because the enable of each request reaches every bank in one cycle. Their writes come from the
+# register port on csr_clk, which has time to cross from the west column.
+set block [ord::get_db_block]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set region [odb::dbRegion_create $block steering]
+set steering_x0 [expr {$middle - $steering_width / 2}]
+set steering_y0 [expr {$partition_bottom + $partition_height + $macro_halo}]
+odb::dbBox_create $region [expr {round($steering_x0 * $units)}] [expr {round($steering_y0 * $units)}] \
+  [expr {round(($steering_x0 + $steering_width) * $units)}] [expr {round(($core_margin + $core_height) * $units)}]
+set group [odb::dbGroup_create $region steering]
+foreach inst [$block getInsts] {
+  if {[string match $steering_cells [$inst getName]]} {
+    $group addInst $inst
+  }
+}
+puts "steering region: [llength [$group getInsts]] cells"

@@ -11,6 +11,8 @@ set partition_gap 4.32           ;# taken up by the two halos, so no row is left
 set east_margin 8.64             ;# room for the scan wires from the east pins, no rows
 set west_column_width 36.0       ;# register port and tenant table
 set macro_halo 2.16
+set steering_cells u_tenant_enables.*
+set steering_width 60.0          ;# um, centred in the north channel
 
 # PINS
 set pin_layer_horizontal_edge M5
@@ -19,6 +21,7 @@ set pin_layer_vertical_edge M4
 # POWER
 set grid_kind top
 set supply_pin_layer M9
+set dense_sram_masters {}
 
 # PLACEMENT
 set place_density 0.6

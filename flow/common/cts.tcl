@@ -1,0 +1,189 @@
+source flow/common/setup.tcl
+source flow/$level/route_settings.tcl
+source flow/common/report.tcl
+source flow/common/scan.tcl
+source flow/common/timing.tcl
+
+load_stage 3_place
+load_constraints
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# SRAM CLOCK PINS
+# Left on the clock net, the SRAMs would get a macro tree of their own, balanced apart from the
+# registers. Those on the clock port's own net come off it here and are hung on the register tree below.
+set block [ord::get_db_block]
+set sram_pins {}
+foreach master $memory_masters {
+  foreach name [instances_of $master] {
+    set iterm [[$block findInst $name] findITerm clk]
+    if {[llength [[$iterm getNet] getBTerms]] == 0} {
+      continue
+    }
+    lappend sram_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# CLOCK TREE
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew $clock_skew_limit \
+  -apply_ndr half
+
+# SRAMS ON THE TREE
+# Each SRAM gets a clock buffer of its own at its pin, fed from the net one level above the ungated
+# leaf nearest to it. The SRAMs stand at the edge, away from the registers, and on a leaf their
+# wire and pin would slow every register of that leaf.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc ungated {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [clock_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [clock_driver $net]
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$driver ne "" && $registers > 0 && [string match BUF* [[$driver getMaster] getName]] && [ungated $net]} {
+    lappend leaves [list [[$driver findITerm A] getNet] {*}[$driver getLocation]]
+  }
+}
+if {[llength $leaves] == 0 && [llength $sram_pins] > 0} {
+  error "no ungated leaf of the clock tree for the SRAMs"
+}
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set sram_buffers {}
+foreach iterm $sram_pins {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  set name [[$iterm getInst] getName]
+  set buffer [insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $name/clk] \
+    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+    -buffer_name sram_clock -net_name sram_clock]
+  dict set sram_buffers $name $buffer
+}
+detailed_placement
+
+# An SRAM far from the rows still comes late through its wire. Its buffer then moves up the tree a
+# level at a time while the SRAM lies later than the registers' mean arrival at ss.
+estimate_parasitics -placement
+lassign [register_clock_pins] register_pins
+lassign [arrival_summary $register_pins ss] count least register_mean most
+dict for {name buffer} $sram_buffers {
+  set input [[$block findInst [get_full_name $buffer]] findITerm A]
+  while {1} {
+    set arrival [clock_arrival [get_pins $name/clk] ss]
+    set feed [clock_driver [$input getNet]]
+    puts [format "SRAM clock %s/clk at %.1f ps from %s, registers' mean %.1f ps" $name $arrival \
+      [[$input getNet] getName] $register_mean]
+    if {$arrival <= $register_mean + $sram_clock_lateness || $feed eq "" || ![string match BUF* [[$feed getMaster] getName]]} {
+      break
+    }
+    set higher [[$feed findITerm A] getNet]
+    $input disconnect
+    $input connect $higher
+    estimate_parasitics -placement
+  }
+}
+
+# PARTITION CLOCK PINS
+# The tree balances a partition by the latest insertion in its timing view, which puts its port
+# registers ahead of this level's. Buffers at the partition's clock pin delay it until the pin arrival
+# plus the partition's own mean insertion to its port registers meets this level's register mean at ss.
+foreach master $partition_masters {
+  set input [open build/$master/views/${master}_ss.clock]
+  set port_insertion ""
+  foreach line [split [read $input] "\n"] {
+    lassign [split $line "\t"] corner group count least mean most
+    if {$corner eq "ss" && $group eq "port_registers"} {
+      set port_insertion $mean
+    }
+  }
+  close $input
+  dict set partition_insertion $master $port_insertion
+}
+if {[llength $partition_masters] > 0} {
+  estimate_parasitics -placement
+  lassign [register_clock_pins] register_pins
+  lassign [arrival_summary $register_pins ss] count least register_mean most
+  foreach master $partition_masters {
+    foreach name [instances_of $master] {
+      set target [expr {$register_mean - [dict get $partition_insertion $master]}]
+      set clock_pin [[$block findInst $name] findITerm clk]
+      set arrival [clock_arrival [get_pins $name/clk] ss]
+      for {set added 0} {$added < $partition_clock_buffers && $arrival < $target - $partition_clock_tolerance} {incr added} {
+        set buffer [insert_buffer -buffer_cell $partition_clock_buffer -load_pins [get_pins $name/clk] \
+          -buffer_name partition_clock -net_name partition_clock]
+        detailed_placement
+        estimate_parasitics -placement
+        set later [clock_arrival [get_pins $name/clk] ss]
+
+        # A buffer that overshoots by more than the pin fell short is taken out again.
+        if {abs($later - $target) > abs($arrival - $target)} {
+          set buffer [$block findInst [get_full_name $buffer]]
+          set feed [[$buffer findITerm A] getNet]
+          set output [[$buffer findITerm Y] getNet]
+          $clock_pin disconnect
+          $clock_pin connect $feed
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $output
+          estimate_parasitics -placement
+          break
+        }
+        set arrival $later
+      }
+      puts [format "partition clock %s/clk at %.1f ps after %d buffers, target %.1f ps" $name \
+        [clock_arrival [get_pins $name/clk] ss] $added $target]
+    }
+  }
+}
+
+repair_clock_nets
+detailed_placement
+
+# SCAN ORDER
+scan_order_by_leaf
+
+# TIMING REPAIR
+estimate_parasitics -placement
+load_tree_constraints
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+save_stage 4_cts
+report_timed_stage 4_cts
