@@ -9,11 +9,14 @@ SYNTH_BLACKBOX_route_lookup := lookup_bank chunk_fill
 # CI places only the bank; the other levels are judged on their synthesized netlists.
 # The placed DEF and netlist are written beside the database.
 PLACED_lookup_bank := $(BUILD)/lookup_bank/layout/3_place.odb
-BENCH_CHECKS := lock,design,bench
+BENCH_CHECKS := lock,design,bench,mutants,coverage
+
+# CI never builds the partitions' views, so its runs of the top take the partitions by their RTL ports.
+CI_VARS_route_lookup := -D views=unplaced
 
 all: $(addprefix synth-,$(LEVELS))
 
-.PHONY: all ci bench FORCE
+.PHONY: all ci bench bench-parallel signoff FORCE
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
 .SECONDEXPANSION:
@@ -51,10 +54,14 @@ $(BUILD)/%/synth/netlist.v: $(BUILD)/%/synth/inputs.sha256
 	cp constraints/$*_func.sdc $(BUILD)/$*/synth/constraints.sdc
 
 # BENCH
+# The three levels' bench, mutant and coverage runs are independent, so CI runs them side by side.
 bench: $(addprefix bench-,$(LEVELS))
 
+bench-parallel:
+	$(MAKE) --no-print-directory -j 3 --output-sync=target bench
+
 bench-%: FORCE
-	$(SIGNOFF) signoff/$*.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/$*.bench
+	$(SIGNOFF) signoff/$*.toml $(CI_VARS_$*) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/$*.bench
 
 # EQUIVALENCE
 # The last netlist of the CI flow against the RTL: the placed one where CI places the level.
@@ -76,11 +83,11 @@ $(BUILD)/%/equivalence/pass: $(BUILD)/%/equivalence/inputs.sha256
 # EARLY SIGN-OFF
 # Constraints and taps on the placed DEF, or on the synthesized netlist of a level that CI does not place.
 early-%: $$(or $$(PLACED_$$*),$(BUILD)/%/synth/netlist.v) FORCE
-	$(SIGNOFF) signoff/$*.toml --early $(<:.odb=.def)
+	$(SIGNOFF) signoff/$*.toml $(CI_VARS_$*) --early $(<:.odb=.def)
 
 # CI
 # Every check runs, whatever failed before it, and the last line counts them.
-CI_CHECKS := $(addprefix bench-,$(LEVELS)) place-lookup_bank equivalence-lookup_bank \
+CI_CHECKS := bench-parallel place-lookup_bank equivalence-lookup_bank \
   $(addprefix early-,$(LEVELS)) check-floorplan-lookup_bank proofs
 
 ci:
@@ -97,3 +104,19 @@ ci:
 	echo "CI took $$((SECONDS - begin)) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# SIGN-OFF
+# Every level from its sources to GDS, the partitions first, since the top reads their views and their
+# sign-off reports. Then the project's own checks. Outside CI.
+SIGNOFF_PARTITIONS := lookup_bank chunk_fill
+
+signoff:
+	@status=0; \
+	for level in $(SIGNOFF_PARTITIONS); do \
+	  $(MAKE) --no-print-directory gds-$$level views-$$level || status=1; \
+	  $(SIGNOFF) signoff/$$level.toml || status=1; \
+	done; \
+	$(MAKE) --no-print-directory gds-route_lookup || status=1; \
+	$(SIGNOFF) signoff/route_lookup.toml || status=1; \
+	$(MAKE) --no-print-directory checks proofs || status=1; \
+	exit $$status

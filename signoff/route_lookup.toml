@@ -1,8 +1,13 @@
-include = "signoff/route_lookup.limits.toml"
+include = ["signoff/route_lookup.limits.toml", "signoff/route_lookup_$views.toml"]
 design = "designs/route_lookup.json"
+
+[vars]
+views = "hardened"
 
 [files]
 synth = "build/route_lookup/synth/netlist.v"
+def = "build/route_lookup/layout/6_final.def"
+gds = "build/route_lookup/layout/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -19,12 +24,6 @@ model = ["tb/models/fakeram7_64x28.v"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
-
-[[macro]]
-name = "lookup_bank"
-
-[[macro]]
-name = "chunk_fill"
 
 [[mode]]
 name = "func"

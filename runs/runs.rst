@@ -1,0 +1,122 @@
+Runs
+====
+
+Every run below was made from the commit named in its record, with the router at 8 threads and synthesis at
+4. Setup is at SS (0.63 V, 100 C, 5% OCV, SRAMs derated 10%, 25 ps uncertainty) and hold at FF, with ideal
+clocks before the tree and propagated clocks after it. Figures marked *signoff* come from the sign-off
+command on the routed layout with extracted parasitics; the others are the flow's own reports. SRAM timing
+rests on typical-only views, so every figure that crosses an SRAM is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - 1
+     - lookup_bank
+     - placement (16 fill-buffer entries)
+     - +83.9
+     - 0
+     - -28.5 (ideal)
+     - not run
+     - not run
+     - 1,500.9
+     - `r01 <records/r01_partitions_placed.rst>`_
+   * - 2
+     - chunk_fill
+     - placement
+     - +14.3
+     - 0
+     - -28.7 (ideal)
+     - not run
+     - not run
+     - 4,337.2
+     - `r01 <records/r01_partitions_placed.rst>`_
+   * - 3
+     - route_lookup
+     - placement
+     - -410.7
+     - -24,398
+     - -8.6 (ideal)
+     - not run
+     - not run
+     - 2,446.2
+     - `r03 <records/r03_top_scan_ports.rst>`_
+   * - 4
+     - route_lookup
+     - placement, regions (rejected)
+     - -367
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - not kept
+     - `r04 <records/r04_top_regions.rst>`_
+   * - 5
+     - lookup_bank
+     - GDS (24 entries)
+     - +51.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 2,261.3
+     - `r05 <records/r05_bank_first_route.rst>`_
+   * - 6
+     - lookup_bank
+     - GDS, port buffers
+     - +43.7
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 2,216.3
+     - `r05 <records/r05_bank_first_route.rst>`_
+   * - 7
+     - chunk_fill
+     - GDS
+     - +36.4
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 4,959.7
+     - `r07 <records/r07_chunk_congestion_ir.rst>`_
+   * - 8
+     - lookup_bank
+     - GDS, whole sign-off
+     - +42.9 *signoff*
+     - 0
+     - +12.8 *signoff*
+     - 0
+     - 0
+     - 2,250.7
+     - `r08 <records/r08_partitions_final.rst>`_
+   * - 8
+     - chunk_fill
+     - GDS
+     - +40.4 *signoff*
+     - 0
+     - +5.2 *signoff*
+     - 0
+     - 0
+     - 4,918.0
+     - `r08 <records/r08_partitions_final.rst>`_
+   * - 9
+     - route_lookup
+     - global route (stopped)
+     - +8.9 after the tree, -772.3 after repair
+     - -120,849
+     - +10.1 after the tree
+     - 26,118
+     - not run
+     - 2,771.3 after the tree
+     - `r09 <records/r09_top_overflow.rst>`_

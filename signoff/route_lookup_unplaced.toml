@@ -1,0 +1,5 @@
+[[macro]]
+name = "lookup_bank"
+
+[[macro]]
+name = "chunk_fill"
