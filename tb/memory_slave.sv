@@ -81,6 +81,7 @@ module memory_slave
   int unsigned     outstanding = 0;
   int unsigned     chunks_outstanding = 0;
   int unsigned     read_count [longint unsigned];   // reads per address, cleared by the bench
+  logic [39:0]     lines_taken [$];                 // line reads in the order their data was taken, cleared by the bench
 
   // ACCEPT AND CHECK A READ
   task automatic accept_read();
@@ -250,6 +251,9 @@ module memory_slave
           late_beats++;
         end
         current.sent++;
+        if (current.beats == 1) begin
+          lines_taken.push_back(current.address);
+        end
         if (current.sent == current.beats) begin
           finish_read(current);
         end

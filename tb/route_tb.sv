@@ -310,6 +310,7 @@ module route_tb;
   bit              read_open = 1'b0;
   bit              csr_checks_on = 1'b0;
   bit              csr_busy = 1'b0;
+  bit              csr_eager = 1'b0;    // address and data together, response taken at once
   longint unsigned csr_start = 0;
 
   // The port reset is held for four csr_clk edges after csr_rst_n rises, so the readies must also be
@@ -540,7 +541,7 @@ module route_tb;
     bit          waiting;
     logic [1:0]  held;
     csr_claim();
-    order = $urandom_range(3);
+    order = csr_eager ? 0 : $urandom_range(3);
     drive_awaddr = address;
     drive_wdata = data;
     drive_wstrb = 4'($urandom());
@@ -569,7 +570,7 @@ module route_tb;
         drive_awvalid = 1'b1;
       end
     end
-    drive_bready = ($urandom_range(3) != 0);
+    drive_bready = csr_eager || ($urandom_range(3) != 0);
     waiting = 1'b0;
     held = '0;
     forever begin
@@ -583,7 +584,7 @@ module route_tb;
       end
       waiting = seen_bvalid;
       held = seen_bresp;
-      drive_bready = ($urandom_range(3) != 0);
+      drive_bready = csr_eager || ($urandom_range(3) != 0);
     end
     drive_bready = 1'b0;
     write_open = 1'b0;
@@ -1673,6 +1674,7 @@ module route_tb;
   localparam int FILL_TENANT_B = 97;
   localparam int BURST_LINES   = 13;
   localparam int IDLE_TENANT   = 69;
+  localparam int BROKEN_TENANT = 37;      // every first-level entry fails its parity
 
   int unsigned next_middle = 0;
 
@@ -1698,6 +1700,37 @@ module route_tb;
     end
   endtask
 
+  task automatic wait_lines_taken(int count, int limit);
+    int edges;
+    edges = 0;
+    while (u_memory.lines_taken.size() < count && edges < limit) begin
+      @(negedge clk);
+      edges++;
+    end
+    if (u_memory.lines_taken.size() < count) begin
+      fail($sformatf("bench: %0d lines returned, %0d expected", u_memory.lines_taken.size(), count));
+    end
+  endtask
+
+  // Writes INV_CMD until the engine takes it. Every refused write must be answered SLVERR.
+  task automatic command_when_free(logic [1:0] scope, int tenant);
+    logic [1:0] response;
+    int         writes;
+    writes = 0;
+    csr_eager = 1'b1;
+    do begin
+      csr_write(INV_CMD, {16'b0, 8'(tenant), 6'b0, scope}, response);
+      if (response != OKAY && response != SLVERR) begin
+        fail($sformatf("INV_CMD write: response %b", response));
+      end
+      writes++;
+    end while (response != OKAY && writes < 200);
+    csr_eager = 1'b0;
+    if (response != OKAY) begin
+      fail($sformatf("INV_CMD refused %0d times", writes));
+    end
+  endtask
+
   // Every entry of the lines must now hit without a memory read.
   task automatic expect_cached(int tenant, ref logic [31:0] lines [$], input string where);
     int unsigned reads;
@@ -1717,6 +1750,7 @@ module route_tb;
 
   task automatic test_fills();
     table_profile noisy;
+    table_profile broken;
     int unsigned  noisy_index;
     logic [31:0]  lines [$];
     noisy = new();
@@ -1726,6 +1760,11 @@ module route_tb;
     noisy_index = memory.add_profile(noisy);
     memory.use_profile(home_base(FILL_TENANT_A), noisy_index);
     memory.use_profile(home_base(FILL_TENANT_B), noisy_index);
+    broken = new();
+    broken.pointer_percent = 0;
+    broken.zero_percent = 0;
+    broken.parity_percent = 100;
+    memory.use_profile(home_base(BROKEN_TENANT), memory.add_profile(broken));
     settings.latency_min = 8;
     settings.latency_max = 30;
     settings.ar_stall_percent = 0;
@@ -1733,8 +1772,10 @@ module route_tb;
     power_up();
     configure_tenant(FILL_TENANT_A, home_base(FILL_TENANT_A), 14'd3333);
     configure_tenant(FILL_TENANT_B, home_base(FILL_TENANT_B), 14'd9797);
+    configure_tenant(BROKEN_TENANT, home_base(BROKEN_TENANT), 14'd3737);
     set_enable(FILL_TENANT_A, 1'b1);
     set_enable(FILL_TENANT_B, 1'b1);
+    set_enable(BROKEN_TENANT, 1'b1);
 
     // Lines of both tenants return during the tag walk of an idle tenant and wait in the fill buffer.
     // Lookups meet them there once the lanes reopen, and a tenant invalidate follows at once.
@@ -1807,6 +1848,51 @@ module route_tb;
       end
     end
 
+    // A burst fills the whole fill buffer during a tag walk, with one more line waiting for a credit.
+    // Lookups then meet the upper entries, one word each round, and a command taken as soon as the walk
+    // is done finds the buffer nearly full: LINE for the line in entry 22, then TENANT. No line is
+    // installed during the walk and each takes the lowest free entry, so line n from memory is in entry n.
+    for (int round = 0; round < 6; round++) begin
+      logic [39:0] later [$];
+      logic [31:0] entry_line [$];
+      bank_lines(FILL_BUFFER_ENTRIES + 1, lines);
+      hold_data(3000);
+      foreach (lines[i]) begin
+        push_probe(probe_of(BROKEN_TENANT, lines[i], $urandom_range(3)));
+      end
+      wait_probes();
+      wait_outstanding(FILL_BUFFER_ENTRIES + 1, 600);
+      write_expect(INV_CMD, {16'b0, 8'(IDLE_TENANT), 6'b0, SCOPE_TENANT}, OKAY);
+      repeat (30) @(negedge clk);
+      u_memory.lines_taken.delete();
+      settings.r_hold = 1'b0;
+      wait_lines_taken(FILL_BUFFER_ENTRIES, 600);
+      for (int entry = 0; entry < FILL_BUFFER_ENTRIES; entry++) begin
+        entry_line.push_back({u_memory.lines_taken[entry][24:3], 10'b0});
+      end
+      for (int entry = 8; entry < FILL_BUFFER_ENTRIES; entry++) begin
+        push_probe(probe_of(BROKEN_TENANT, entry_line[entry], (entry + round) % 4));
+      end
+      model.open_change();
+      if (round < 4) begin
+        rewrite_line(BROKEN_TENANT, entry_line[22], later);
+        write_expect(INV_ARG, {10'b0, entry_line[22][31:10]}, OKAY);
+        command_when_free(SCOPE_LINE, BROKEN_TENANT);
+      end else begin
+        foreach (lines[i]) begin
+          rewrite_line(BROKEN_TENANT, lines[i], later);
+        end
+        command_when_free(SCOPE_TENANT, BROKEN_TENANT);
+      end
+      model.command_written();
+      wait_invalidate_done();
+      model.close_change();
+      foreach (later[i]) begin
+        push_probe(later[i]);
+      end
+      expect_cached(BROKEN_TENANT, lines, "command on a nearly full fill buffer");
+    end
+
     // commands with nothing in flight, probed as soon as they are answered
     for (int round = 0; round < 2; round++) begin
       logic [39:0] later [$];
@@ -1856,6 +1942,7 @@ module route_tb;
       "errors":     max_cycles = 40000;
       "invalidate": max_cycles = 100000;
       "registers":  max_cycles = 20000;
+      "fills":      max_cycles = 60000;
       default:      max_cycles = 40000;
     endcase
     void'($value$plusargs("max_cycles=%d", max_cycles));
