@@ -3,8 +3,9 @@
 # and detailed routing get more threads than the other stages.
 PNR_THREADS   ?= 4
 ROUTE_THREADS ?= 8
-PNR_RUN       := laypnr -exit -no_splash -no_init -threads $(PNR_THREADS)
-ROUTE_RUN     := laypnr -exit -no_splash -no_init -threads $(ROUTE_THREADS)
+PNR_HOOKS     := tools/pnr_hooks.tcl
+PNR_RUN       := FLOW_ROUTER_HOOKS=$(PNR_HOOKS) laypnr -exit -no_splash -no_init -threads $(PNR_THREADS)
+ROUTE_RUN     := FLOW_ROUTER_HOOKS=$(PNR_HOOKS) laypnr -exit -no_splash -no_init -threads $(ROUTE_THREADS)
 
 # OpenROAD reads the DEF for the floorplan check and draws the pictures.
 LAYOUT_CHECK_RUN := openroad -exit -no_splash -threads 1
