@@ -70,9 +70,9 @@ set_multicycle_path -setup -start 2 -from $port_reset -to [get_clocks csr_clk_ou
 set_multicycle_path -hold -start 1 -from $port_reset -to [get_clocks csr_clk_out]
 
 # EAST: SCAN PORTS
-# The test controller samples scan_out only in shift mode, so functional mode leaves the whole period to the
-# path from the far banks' chain ends across the die.
-set_input_delay {*}$outside -max 0 [get_ports {scan_en scan_in*}]
+# The test controller samples scan_out only in shift mode, so functional mode gives the scan ports a 50 ps
+# outside share and leaves the rest of the period to the path from the far banks' chain ends across the die.
+set_input_delay {*}$outside -max 50 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max 0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 50 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

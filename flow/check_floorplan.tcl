@@ -84,7 +84,7 @@ proc scan_successor {net partitions} {
       if {[$master getName] in $partitions && [$iterm isInputSignal]} {
         set found [list partition $inst]
       }
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} {
             lappend nets [$output getNet]

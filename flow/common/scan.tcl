@@ -30,7 +30,7 @@ proc scan_swap {} {
       }
     }
     [$scan_inst findITerm SE] connect $scan_enable
-    # The new flop takes the old one's place in a placement group, such as the top's steering region.
+    # The new flop takes the old one's place in a placement group, if it had one.
     if {$group ne "NULL"} {
       $group addInst $scan_inst
     }

@@ -44,15 +44,25 @@ proc instances_of {master_name} {
   return [lsort -dictionary $found]
 }
 
+# Settings that only the router's own commands can give are kept with the tool, in the file that
+# FLOW_ROUTER_HOOKS names. It reads the level's settings.
+proc router_hooks {} {
+  if {[info exists ::env(FLOW_ROUTER_HOOKS)]} {
+    uplevel #0 [list source $::env(FLOW_ROUTER_HOOKS)]
+  }
+}
+
 proc load_netlist {netlist} {
   global level
   read_verilog $netlist
   link_design $level
+  router_hooks
 }
 
 proc load_stage {stage} {
   global layout_dir
   read_db $layout_dir/$stage.odb
+  router_hooks
 }
 
 # Drivers stay out of the views' SDC, so that the clock port's driving cell is not counted into every arc.

@@ -61,21 +61,15 @@ place_edge_pins south [expr {$middle + 2.0}] [expr {$middle + 60.0}] {mem_r* mem
 place_edge_pins west 2.0 [expr {$die_height - 2.0}] {csr_*}
 place_edge_pins east 2.0 [expr {$die_height - 2.0}] {scan_en scan_in* scan_out*}
 
-# STEERING REGION
-# The tenant enables are placed in the middle of the north channel, halfway between the end banks,
-# because the enable of each request reaches every bank in one cycle. Their writes come from the
-# register port on csr_clk, which has time to cross from the west column.
-set block [ord::get_db_block]
+# NORTH KEEP-OUT
+# The placer keeps cells out of the middle of the north channel, between the north pins and the chunk
+# stage's pins. The lane and result buses fan out from there to the banks on both sides, and with
+# cells and their local wires there too the horizontal layers overflowed. The blockage is soft, because
+# the taps stand in those rows.
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
-set region [odb::dbRegion_create $block steering]
-set steering_x0 [expr {$middle - $steering_width / 2}]
-set steering_y0 [expr {$partition_bottom + $partition_height + $macro_halo}]
-odb::dbBox_create $region [expr {round($steering_x0 * $units)}] [expr {round($steering_y0 * $units)}] \
-  [expr {round(($steering_x0 + $steering_width) * $units)}] [expr {round(($core_margin + $core_height) * $units)}]
-set group [odb::dbGroup_create $region steering]
-foreach inst [$block getInsts] {
-  if {[string match $steering_cells [$inst getName]]} {
-    $group addInst $inst
-  }
-}
-puts "steering region: [llength [$group getInsts]] cells"
+set keepout_x0 [expr {$middle - $north_keepout_width / 2}]
+set keepout_y0 [expr {$partition_bottom + $partition_height + $macro_halo}]
+set keepout [odb::dbBlockage_create [ord::get_db_block] \
+  [expr {round($keepout_x0 * $units)}] [expr {round($keepout_y0 * $units)}] \
+  [expr {round(($keepout_x0 + $north_keepout_width) * $units)}] [expr {round(($core_margin + $core_height) * $units)}]]
+$keepout setSoft

@@ -16,5 +16,7 @@ set hold_margin 10               ;# ps
 set routed_hold_margin 10        ;# ps, sign-off has read hold up to 9 ps worse than the router
 
 # ROUTING
-set routing_adjustment 0.25
+# With a reserve of 25% the global router stopped on a few dozen gcell edges west of the north
+# keep-out that were over the reserve but all had free tracks, as on chunk_fill.
+set routing_adjustment 0.10
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

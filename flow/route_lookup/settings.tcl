@@ -6,13 +6,12 @@ set partition_masters {lookup_bank chunk_fill}
 # FLOORPLAN
 set site asap7sc7p5t
 set core_margin 1.08
-set channel_rows 40              ;# 10.8 um north and south of the partitions
+set channel_rows 44              ;# 11.88 um north and south of the partitions
 set partition_gap 4.32           ;# taken up by the two halos, so no row is left between partitions
 set east_margin 8.64             ;# room for the scan wires from the east pins, no rows
 set west_column_width 36.0       ;# register port and tenant table
 set macro_halo 2.16
-set steering_cells u_tenant_enables.*
-set steering_width 60.0          ;# um, centred in the north channel
+set north_keepout_width 60.0     ;# um, centred in the north channel
 
 # PINS
 set pin_layer_horizontal_edge M5
@@ -27,6 +26,11 @@ set dense_sram_masters {}
 set place_density 0.6
 set min_routing_layer M2
 set max_routing_layer M7
+
+# REPAIR
+# Buffering against crosstalk stays off, because no limit asks for it. On the global routes it
+# doubled the cells, on wires over the partitions.
+set crosstalk_repair 0
 
 # SCAN
 set scan_chains 16
