@@ -702,6 +702,19 @@ module route_lookup
   );
 
   // CHUNK AND FILL
+  // FIXED READ ATTRIBUTES
+  // These AXI4 fields are constant by specification. The top drives them from its own ties, because the
+  // partition's timing view carries no arc to a constant pin, so the top's ports would have no timed driver.
+  logic [7:0] chunk_arlen;
+  logic [1:0] chunk_arburst;
+  logic [3:0] chunk_arcache;
+  logic [2:0] chunk_arprot;
+
+  assign mem_arlen = {3'b000, chunk_arlen[4:0]};
+  assign mem_arburst = 2'b01;
+  assign mem_arcache = 4'b0011;
+  assign mem_arprot = 3'b000;
+
   chunk_fill u_chunk_fill (
     .clk                (clk),
     .rst_n              (rst_chunk_q),
@@ -782,11 +795,11 @@ module route_lookup
     .mem_arready        (mem_arready),
     .mem_araddr         (mem_araddr),
     .mem_arid           (mem_arid),
-    .mem_arlen          (mem_arlen),
+    .mem_arlen          (chunk_arlen),
     .mem_arsize         (mem_arsize),
-    .mem_arburst        (mem_arburst),
-    .mem_arcache        (mem_arcache),
-    .mem_arprot         (mem_arprot),
+    .mem_arburst        (chunk_arburst),
+    .mem_arcache        (chunk_arcache),
+    .mem_arprot         (chunk_arprot),
     .mem_rvalid         (mem_rvalid),
     .mem_rready         (mem_rready),
     .mem_rdata          (mem_rdata),

@@ -46,3 +46,8 @@ input_ns = [0.0, 0.050]
 output_ns = [0.0, 0.050]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+[[allow]]
+what = "constant_output"
+names = ["mem_arburst", "mem_arcache", "mem_arprot", "mem_arlen[7]", "mem_arlen[6]", "mem_arlen[5]"]
+reason = "the read master issues only INCR bursts, cacheable and modifiable, unprivileged and secure, of 1 or 32 beats"
