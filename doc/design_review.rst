@@ -10,8 +10,9 @@ the plan with those fixes in, and each of them failed that version.
 
 Tests are testbench runs named by their plusarg: ``+test=workload``,
 ``latency``, ``misses``, ``errors``, ``invalidate``, ``reset_core``,
-``reset_csr``, ``reset_both``, ``tenants`` and ``registers``. The
-``invalidate`` and ``reset_core`` runs are made with seeds 1 and 2. The two
+``fills``, ``reset_csr``, ``reset_both``, ``tenants`` and ``registers``. The
+``invalidate`` run is made with seeds 1 and 2. Rows L1 to L4 were found later,
+by the layout and the sign-off runs, and name the runs of the runs record. The two
 Murphi models (the message model and the pipeline model of Route lookup
 engine: specification, section Model checking) run with ``make model``, and
 ``make model-fixes-off`` shows the failing case of each model-checked row
@@ -185,6 +186,41 @@ again.
        install in that cycle included. On a match the lookup returns to the
        chunk stage.
      - pipeline model (double CAM match); ``+test=misses``
+   * - L1
+     - Layout of the top, first placement. The functional constraints gave the
+       scan ports the 470 ps south budget, and the chain ends of ``u_bank0``
+       are 630 um from the east pins, so placement read -410.7 ps.
+     - moderate
+     - The test controller samples the scan outputs only in shift mode, so the
+       scan ports take a 50 ps outside share in func mode and 4 ns in shift.
+     - runs 3 and 10; ``signoff run --early``
+   * - L2
+     - Layout of the top. The tenant-enable select ran from the request pins
+       to the bank lane valids in the input cycle, and the enable flops were
+       placed in the west column, so the path missed by 87 ps.
+     - moderate
+     - The request is registered at edge 0, and the enable bit, decoded
+       one-hot from the registered tenant, gates the lane valids in the next
+       cycle. Latency is unchanged.
+     - runs 3 and 10; ``+test=latency``, ``+test=tenants``
+   * - L3
+     - Layout of the top, first global route. Every horizontal top wire runs
+       in the channels, and at the centre of the north channel the buses to
+       the west banks meet the top's own result return: 26,118 overflow, and
+       repair buffered 16,667 nets against crosstalk.
+     - serious
+     - Crosstalk buffering off at the top (no limit asks for it), channels of
+       44 rows (11.88 um), a soft blockage at the north centre and a 10%
+       routing reserve: no overflow, no routing violation.
+     - runs 9 and 10
+   * - L4
+     - Sign-off of the top. The constant AXI4 read attributes came from
+       ``chunk_fill``, whose timing view has no arc to a constant pin, so the
+       top's ``mem_arburst``, ``mem_arcache``, ``mem_arprot`` and
+       ``mem_arlen[7:5]`` had no timed driver.
+     - minor
+     - The top drives these fields from its own ties.
+     - top sign-off, check constrained
 
 Recomputed and found sound: starting utilization (bank 54%, ``chunk_fill``
 52% at about 0.13 um² a cell), the outline of about 740 × 123 um at 6:1, macro
@@ -196,6 +232,6 @@ which the first global route must confirm.
 
 The first synthesis and placement have since replaced three of these
 estimates (Route lookup engine: specification, sections Floorplan and Scan).
-The die is 682.4 × 123.1 um with 10.8 um channels, there are 88 scan chains,
-and the channels beside ``chunk_fill`` now come to 95 to 99% of about 295
-usable tracks.
+The die is 715.4 × 125.3 um with 11.88 um channels and there are 88 scan
+chains. The channel count was not sound: row L3 gives the overflow that the
+first global route of the top found and its fix.

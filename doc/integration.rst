@@ -2,7 +2,7 @@ Route lookup engine: integration notes
 ======================================
 
 ``route_lookup`` is one IPv4 route lookup engine, one per 2 × 400 Gb/s complex
-of the DPU. It is a strip in ASAP7, 682.4 × 123.1 um in the first placed run,
+of the DPU. It is a strip in ASAP7, 715.4 × 125.3 um as routed (run 10),
 placed between the packet cluster to the north and the memory network to the
 south, and it runs at 1.0625 GHz. It holds four hardened ``lookup_bank``
 partitions and one ``chunk_fill`` partition in a row, 31 SRAM macros in all,
@@ -180,10 +180,6 @@ README. Until every level gives SIGNOFF PASS, the views handed over come from
 the best routed database, and the README says that the block is not signed
 off.
 
-The scan chain counts are set from the first synthesis. The channels beside
-``chunk_fill`` are at 95 to 99% of their usable tracks with the 10.8 um
-channels of the first placed run, and the first global route must confirm
-them. The first placed run had 16 fill-buffer entries per bank, against 24
-now, so the banks and the die come out a few um wider. An overflow may also
-narrow the register bus or change the floorplan, and with it the outline
-given here.
+The scan chain counts are set from the first synthesis. The outline above is
+that of the routed top, with 24 fill-buffer entries per bank and 11.88 um
+channels.

@@ -915,16 +915,16 @@ that.
      - outline (um)
      - starting utilization
    * - bank
-     - 103.9 × 97.2
-     - 106.1 × 99.4
+     - 112.0 × 97.2
+     - 114.2 × 99.4
      - 54.0%
    * - ``chunk_fill``
-     - 187.7 × 97.2
-     - 189.8 × 99.4
+     - 188.1 × 97.2
+     - 190.2 × 99.4
      - 52.0%
    * - top
      -
-     - 682.4 × 123.1
+     - 715.4 × 125.3
      -
 
 Outline
@@ -937,9 +937,10 @@ below them for the port registers. A partition's width follows from its area
 at the starting utilization, snapped to the 0.054 um site.
 
 The top is one row of partitions between a north and a south channel of
-10.8 um each (40 rows) inside a margin of 1.08 um, so the die is
-99.36 + 21.6 + 2.16 = 123.12 um tall. From west to east, as in the first
-placed run:
+11.88 um each (44 rows) inside a margin of 1.08 um, so the die is
+99.36 + 23.76 + 2.16 = 125.28 um tall. The first placed run had 40-row
+channels, which overflowed at global route (see Channels and tracks). From
+west to east, as in the routed top (run 10):
 
 .. list-table::
    :header-rows: 1
@@ -960,46 +961,46 @@ placed run:
      - 4.3
    * - ``u_bank0`` (R0)
      - 41.4
-     - 147.5
-     - 106.1
+     - 155.6
+     - 114.2
    * - gap
-     - 147.5
-     - 151.8
+     - 155.6
+     - 160.0
      - 4.3
    * - ``u_bank1`` (R0)
-     - 151.8
-     - 257.9
-     - 106.1
+     - 160.0
+     - 274.2
+     - 114.2
    * - gap
-     - 257.9
-     - 262.2
+     - 274.2
+     - 278.5
      - 4.3
    * - ``u_chunk_fill`` (R0)
-     - 262.2
-     - 452.0
-     - 189.8
+     - 278.5
+     - 468.8
+     - 190.2
    * - gap
-     - 452.0
-     - 456.4
+     - 468.8
+     - 473.1
      - 4.3
    * - ``u_bank2`` (MY)
-     - 456.4
-     - 562.4
-     - 106.1
+     - 473.1
+     - 587.3
+     - 114.2
    * - gap
-     - 562.4
-     - 566.8
+     - 587.3
+     - 591.7
      - 4.3
    * - ``u_bank3`` (MY)
-     - 566.8
-     - 672.8
-     - 106.1
+     - 591.7
+     - 705.9
+     - 114.2
    * - east strip (scan fan-out)
-     - 672.8
-     - 682.4
+     - 705.9
+     - 715.4
      - 9.6
 
-The die is 682.4 × 123.1 um, a 5.5:1 strip. The partitions sit 11.9 um above
+The die is 715.4 × 125.3 um, a 5.7:1 strip. The partitions sit 12.96 um above
 the south die edge. The gaps between partitions carry no signals, because the
 top's buses run in the two channels and its vertical wires cross the
 partitions on M7. A gap is 4.32 um, taken up by the halos of its two
@@ -1108,13 +1109,23 @@ and the chains of ``chunk_fill`` and of the top in the north channel.
      - 223: bank3 misses and fills 151, chains of bank0 to bank2 72
 
 With the 10.8 um channels of the first placed run and 88 chains, the gaps
-beside ``chunk_fill`` are the tightest: 95% (north) and 99% (south) of the
-usable tracks between bank1 and ``chunk_fill``, and 97% in the north channel
-between ``chunk_fill`` and bank2. The first global route must confirm them. If
-the north channel overflows, the register bus is the first to narrow: a
-read-back copy of the enable words in the west column removes its 32
-read-data wires.
+beside ``chunk_fill`` were the tightest on paper: 95% (north) and 99% (south)
+of the usable tracks between bank1 and ``chunk_fill``. The first global route
+of the top (run 9) overflowed in the north channel between x 200 and 400 um,
+at up to 1.6 times the horizontal capacity of M2, M4 and M6. The count above
+leaves out the top's own wiring there: the north ports, the enable select and
+the result return sit at the centre of the north channel, and their local nets
+compete with the buses. Repair on the detoured routes then buffered 16,667 nets
+against crosstalk, which no limit asks for, and doubled the top's cells.
 
+The routed top (run 10) differs in four points: the router's crosstalk
+buffering is off at the top, the channels have 44 rows (11.88 um, inside the
+12 um limit, 247 M4 and 185 M6 tracks), a soft placement blockage of 60 um at
+the middle of the north channel spreads the north ports and the enable select
+to both sides of it, and the global route keeps a reserve of 10% of each layer.
+Global route then ends with no overflow before and after repair, and detailed
+routing with no violation. The enable flops sit in the west column beside the
+register port, and the enable select gates stand at the centre.
 
 Clock distribution
 ------------------
