@@ -4,6 +4,7 @@
 PNR_THREADS   ?= 4
 ROUTE_THREADS ?= 8
 PNR_HOOKS     := tools/pnr_hooks.tcl
+PNR_VERSION   := $(shell laypnr -version 2>/dev/null | head -n 1)
 PNR_RUN       := FLOW_ROUTER_HOOKS=$(PNR_HOOKS) laypnr -exit -no_splash -no_init -threads $(PNR_THREADS)
 ROUTE_RUN     := FLOW_ROUTER_HOOKS=$(PNR_HOOKS) laypnr -exit -no_splash -no_init -threads $(ROUTE_THREADS)
 
