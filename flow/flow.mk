@@ -22,6 +22,17 @@ flow_sdc      = $($(call flow_upper,$(1))_SDC)
 flow_settings = flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl
 flow_env      = FLOW_LEVEL=$(1) FLOW_LAYOUT_DIR=build/$(1)/layout FLOW_NETLIST=$(call flow_netlist,$(1)) FLOW_SDC=$(call flow_sdc,$(1))
 
+# CONTENT STAMPS
+# Each stage depends on a stamp that holds the sha256 of its own sources and is rewritten only when they
+# change, so that a fresh checkout beside a kept build folder redoes only the stages whose sources
+# changed. Build products (databases, netlists, views) pass between stages by date as usual.
+# $(call flow_stamp,FILES)
+define flow_stamp
+@mkdir -p $(@D)
+@{ printf '%s\n' '$(PNR_VERSION)' 'threads $(PNR_THREADS) $(ROUTE_THREADS)'; sha256sum $(1); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
 # The top holds the routed partitions as hardened blocks.
 FLOW_VIEWS := $(foreach p,$(FLOW_PARTITIONS),build/$(p)/views/$(p).lef build/$(p)/views/$(p)_ss.lib build/$(p)/views/$(p)_ff.lib)
 
@@ -30,14 +41,17 @@ FLOW_VIEWS := $(foreach p,$(FLOW_PARTITIONS),build/$(p)/views/$(p).lef build/$(p
         layout check-floorplan check-floorplan-cases pictures
 
 # Every stage's database is kept for the stages that restart from it.
-.SECONDARY: $(foreach l,$(FLOW_LEVELS),$(foreach s,1_floorplan 2_scan_pdn 3_place 4_cts 5_1_grt 5_route 6_final,build/$(l)/layout/$(s).odb))
+.SECONDARY: $(foreach l,$(FLOW_LEVELS),$(foreach s,1_floorplan 2_scan_pdn 3_place 4_cts 5_1_grt 5_route 6_final,build/$(l)/layout/$(s).odb build/$(l)/layout/$(s).sources))
 
 layout: $(foreach l,$(FLOW_LEVELS),build/$(l)/layout/3_place.odb)
 
 # FLOORPLAN
 $(foreach l,$(FLOW_LEVELS),$(eval floorplan-$(l): build/$(l)/layout/1_floorplan.odb))
-$(foreach p,$(FLOW_PARTITIONS),$(eval build/$(p)/layout/1_floorplan.odb: $(call flow_netlist,$(p)) $(call flow_sdc,$(p)) $(call flow_settings,$(p)) $(FLOW_COMMON)))
-build/route_lookup/layout/1_floorplan.odb: $(ROUTE_LOOKUP_NETLIST) $(ROUTE_LOOKUP_SDC) $(call flow_settings,route_lookup) $(FLOW_COMMON) $(FLOW_VIEWS)
+build/%/layout/1_floorplan.sources: FORCE
+	$(call flow_stamp,$(call flow_sdc,$*) $(call flow_settings,$*) $(FLOW_COMMON) tools/pnr.mk tools/pnr_hooks.tcl)
+
+$(foreach p,$(FLOW_PARTITIONS),$(eval build/$(p)/layout/1_floorplan.odb: $(call flow_netlist,$(p)) build/$(p)/layout/1_floorplan.sources))
+build/route_lookup/layout/1_floorplan.odb: $(ROUTE_LOOKUP_NETLIST) build/route_lookup/layout/1_floorplan.sources $(FLOW_VIEWS)
 
 build/%/layout/1_floorplan.odb:
 	mkdir -p $(@D)
@@ -54,23 +68,35 @@ build/%/layout/3_place.odb: build/%/layout/2_scan_pdn.odb
 
 # CLOCK TREE AND TIMING REPAIR
 $(foreach l,$(FLOW_LEVELS),$(eval cts-$(l): build/$(l)/layout/4_cts.odb))
-build/%/layout/4_cts.odb: build/%/layout/3_place.odb flow/common/cts.tcl flow/common/scan.tcl $(FLOW_TIMED) flow/%/route_settings.tcl
+build/%/layout/4_cts.sources: FORCE
+	$(call flow_stamp,flow/common/cts.tcl flow/common/scan.tcl $(FLOW_TIMED) flow/$*/route_settings.tcl)
+
+build/%/layout/4_cts.odb: build/%/layout/3_place.odb build/%/layout/4_cts.sources
 	$(call flow_env,$*) $(PNR_RUN) -log $(@D)/4_cts.log flow/common/cts.tcl
 
 # GLOBAL ROUTE
 # Its congestion report and picture are read before detailed routing starts.
 $(foreach l,$(FLOW_LEVELS),$(eval grt-$(l): build/$(l)/layout/5_1_grt.odb))
-build/%/layout/5_1_grt.odb: build/%/layout/4_cts.odb flow/common/global_route.tcl $(FLOW_TIMED) flow/%/route_settings.tcl
+build/%/layout/5_1_grt.sources: FORCE
+	$(call flow_stamp,flow/common/global_route.tcl $(FLOW_TIMED) flow/$*/route_settings.tcl)
+
+build/%/layout/5_1_grt.odb: build/%/layout/4_cts.odb build/%/layout/5_1_grt.sources
 	$(call flow_env,$*) $(ROUTE_RUN) -log $(@D)/5_1_grt.log flow/common/global_route.tcl
 
 # DETAILED ROUTE
 $(foreach l,$(FLOW_LEVELS),$(eval route-$(l): build/$(l)/layout/5_route.odb))
-build/%/layout/5_route.odb: build/%/layout/5_1_grt.odb flow/common/route.tcl $(FLOW_TIMED)
+build/%/layout/5_route.sources: FORCE
+	$(call flow_stamp,flow/common/route.tcl $(FLOW_TIMED))
+
+build/%/layout/5_route.odb: build/%/layout/5_1_grt.odb build/%/layout/5_route.sources
 	$(call flow_env,$*) $(ROUTE_RUN) -log $(@D)/5_route.log flow/common/route.tcl
 
 # FILL AND FINAL DATABASE
 $(foreach l,$(FLOW_LEVELS),$(eval final-$(l): build/$(l)/layout/6_final.odb))
-build/%/layout/6_final.odb: build/%/layout/5_route.odb flow/common/finish.tcl $(FLOW_TIMED)
+build/%/layout/6_final.sources: FORCE
+	$(call flow_stamp,flow/common/finish.tcl $(FLOW_TIMED))
+
+build/%/layout/6_final.odb: build/%/layout/5_route.odb build/%/layout/6_final.sources
 	$(call flow_env,$*) $(PNR_RUN) -log $(@D)/6_final.log flow/common/finish.tcl
 
 # GDS
@@ -84,7 +110,10 @@ GDS_CELLS   := $(foreach v,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(v)_220121a.g
 gds_partitions = $(if $(filter route_lookup,$(1)),$(FLOW_PARTITIONS))
 
 $(foreach l,$(FLOW_LEVELS),$(eval gds-$(l): build/$(l)/layout/6_final.gds))
-build/%/layout/6_final.gds: build/%/layout/6_final.odb flow/common/gds.py \
+build/%/layout/6_final.gds.sources: FORCE
+	$(call flow_stamp,flow/common/gds.py $(GDS_LEFS) $(GDS_CELLS))
+
+build/%/layout/6_final.gds: build/%/layout/6_final.odb build/%/layout/6_final.gds.sources \
     $$(foreach p,$$(call gds_partitions,$$*),build/$$(p)/layout/6_final.gds build/$$(p)/views/$$(p).lef)
 	$(PYTHON_EXE) flow/common/gds.py --def $(@D)/6_final.def $(addprefix --lef ,$(GDS_LEFS)) \
 	  $(foreach p,$(call gds_partitions,$*),--lef build/$(p)/views/$(p).lef) \
@@ -98,10 +127,13 @@ build/%/layout/6_final.gds: build/%/layout/6_final.odb flow/common/gds.py \
 # typical view serves sign-off at the top, which layout does not read.
 define flow_views
 views-$(1): build/$(1)/views/$(1).lef build/$(1)/views/$(1)_ss.lib build/$(1)/views/$(1)_tt.lib build/$(1)/views/$(1)_ff.lib
-build/$(1)/views/$(1).lef: build/$(1)/layout/6_final.odb flow/common/views.tcl $(FLOW_TIMED)
+build/$(1)/views/sources: FORCE
+	$$(call flow_stamp,flow/common/views.tcl $(FLOW_TIMED) $(call flow_sdc,$(1)))
+
+build/$(1)/views/$(1).lef: build/$(1)/layout/6_final.odb build/$(1)/views/sources
 	mkdir -p $$(@D)
 	$(call flow_env,$(1)) FLOW_CORNERS=ss FLOW_VIEW=lef $$(PNR_RUN) -log $$(@D)/lef.log flow/common/views.tcl
-build/$(1)/views/$(1)_%.lib: build/$(1)/layout/6_final.odb flow/common/views.tcl $(FLOW_TIMED)
+build/$(1)/views/$(1)_%.lib: build/$(1)/layout/6_final.odb build/$(1)/views/sources
 	mkdir -p $$(@D)
 	$(call flow_env,$(1)) FLOW_CORNERS=$$* FLOW_VIEW=lib $$(PNR_RUN) -log $$(@D)/$$*.log flow/common/views.tcl
 endef
