@@ -92,7 +92,7 @@ rests on typical-only views, so every figure that crosses an SRAM is an estimate
      - `r07 <records/r07_chunk_congestion_ir.rst>`_
    * - 8
      - lookup_bank
-     - GDS, whole sign-off
+     - GDS, SIGNOFF PASS
      - +42.9 *signoff*
      - 0
      - +12.8 *signoff*
@@ -102,7 +102,7 @@ rests on typical-only views, so every figure that crosses an SRAM is an estimate
      - `r08 <records/r08_partitions_final.rst>`_
    * - 8
      - chunk_fill
-     - GDS
+     - GDS, SIGNOFF PASS
      - +40.4 *signoff*
      - 0
      - +5.2 *signoff*
@@ -120,3 +120,23 @@ rests on typical-only views, so every figure that crosses an SRAM is an estimate
      - not run
      - 2,771.3 after the tree
      - `r09 <records/r09_top_overflow.rst>`_
+   * - 10
+     - route_lookup
+     - GDS
+     - +8.4 *signoff*
+     - 0
+     - +16.0 *signoff*
+     - 0
+     - 0
+     - 3,156.1
+     - `r10 <records/r10_top_routed.rst>`_
+   * - 11
+     - route_lookup
+     - GDS, whole sign-off
+     - +0.7
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 3,126.0
+     - `r10 <records/r10_top_routed.rst>`_

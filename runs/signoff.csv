@@ -16,3 +16,20 @@ chunk_fill,setup_slack_ns,0.040412
 chunk_fill,synth_cells,22854
 chunk_fill,timed_endpoints,29708
 chunk_fill,wire_length_um,271844
+lookup_bank,bench_chunk_latency,10
+lookup_bank,bench_first_level_latency,5
+lookup_bank,bench_lookups_per_cycle,1.997
+lookup_bank,bench_window_end_ns,22996.2
+lookup_bank,bench_window_start_ns,4176.2
+lookup_bank,cell_area_um2,2250.67
+lookup_bank,core_area_um2,10891.3
+lookup_bank,die_area_um2,11347.9
+lookup_bank,excepted_endpoints,0
+lookup_bank,exceptions,2
+lookup_bank,hold_slack_ns,0.012813
+lookup_bank,period_ns,0.941
+lookup_bank,power_mw,28.1408
+lookup_bank,setup_slack_ns,0.042921
+lookup_bank,synth_cells,8952
+lookup_bank,timed_endpoints,15140
+lookup_bank,wire_length_um,104759

@@ -36,7 +36,11 @@ Insertion from the clk pin to the port registers (views, without the driving cel
 lookup_bank 164.4 / 168.3 / 184.4 ps at SS and 98.2 / 101.9 / 107.9 ps at FF; chunk_fill 179.7 / 190.0 /
 218.4 ps at SS and 108.1 / 115.7 / 131.8 ps at FF.
 
-The whole sign-off of lookup_bank on this layout (``runs/signoff_lookup_bank.txt``) passed every check but
-``mutants`` (25 of 30 caught, 26 needed) and ``record`` (no row yet in the record file). chunk_fill's port
+The first whole sign-off of lookup_bank on this layout passed every check but ``mutants`` (25 of 30 caught,
+26 needed) and ``record`` (no row yet in the record file), and chunk_fill's failed ``structure`` (its constant
+AXI4 attribute outputs were not listed) and ``gatesim`` (the fills run hit its cycle limit on the synthesized
+netlist). After the testbench's fill-buffer tests and the listing of those outputs, the whole sign-off of
+both partitions on this same layout, at commit 4528556 with ``--record``, gave SIGNOFF PASS
+(``runs/signoff_lookup_bank.txt``, ``runs/signoff_chunk_fill.txt``). chunk_fill's port
 registers spread 38.7 ps at SS, up to +28.4 ps from their mean against the 30 ps that sign-off allows, which
 leaves little margin.
