@@ -85,7 +85,53 @@ if missing:
     print("cells without GDS: " + " ".join(sorted(missing)[:20]), file=sys.stderr)
     sys.exit(1)
 
+# MIRRORED BLOCKS
+# The DEF reader places a flipped hardened block about its own origin, as if it had no width, so a bank
+# placed FN landed one width west of its place. Each block instance is set again from its DEF place and
+# orientation and the SIZE in its LEF, so that its outline's lower left corner lies at the DEF place.
+sizes = {}
+for path in args.lef:
+    with open(path) as lef:
+        for name, body in re.findall(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\b", lef.read(), re.MULTILINE | re.DOTALL):
+            if re.search(r"^\s*CLASS\s+BLOCK\b", body, re.MULTILINE):
+                size = re.search(r"^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)", body, re.MULTILINE)
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
+
+with open(args.def_file) as source:
+    text = source.read()
+units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+orientations = {"N": db.Trans.R0, "S": db.Trans.R180, "W": db.Trans.R90, "E": db.Trans.R270,
+                "FN": db.Trans.M90, "FS": db.Trans.M0, "FW": db.Trans.M45, "FE": db.Trans.M135}
+places = {}
+for master, x, y, orientation in re.findall(
+        r"^\s*-\s+\S+\s+(\S+)\s+.*?\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", text, re.MULTILINE):
+    if master in sizes:
+        places.setdefault(master, []).append((int(x) / units, int(y) / units, orientation))
+
+top = layout.top_cell()
+moved = 0
+for instance in list(top.each_inst()):
+    name = instance.cell.name
+    if name not in sizes:
+        continue
+    width, height = sizes[name]
+    found = [p for p in places.get(name, [])
+             if abs(instance.dcplx_trans.disp.x - p[0]) < 1e-3 and abs(instance.dcplx_trans.disp.y - p[1]) < 1e-3]
+    if len(found) != 1:
+        continue
+    x, y, orientation = found[0]
+    rotation = db.DTrans(orientations[orientation], db.DVector(0, 0))
+    outline = rotation * db.DBox(0, 0, width, height)
+    wanted = db.DCplxTrans(db.DTrans(orientations[orientation], db.DVector(x - outline.left, y - outline.bottom)))
+    placed = instance.dcplx_trans * db.DBox(0, 0, width, height)
+    if abs(placed.left - x) > 1e-3 or abs(placed.bottom - y) > 1e-3:
+        instance.dcplx_trans = wanted
+        moved += 1
+print(f"{moved} block instances set again from their DEF place and orientation")
+
 save = db.SaveLayoutOptions()
 save.format = "GDS2"
+# No dates in the header, so that the same layout always gives the same file.
+save.gds2_write_timestamps = False
 layout.write(args.output, save)
 print(f"wrote {args.output}: {layout.cells()} cells")
