@@ -116,6 +116,26 @@ dict for {name buffer} $sram_buffers {
   }
 }
 
+# An SRAM that a leaf near the root reaches well ahead of the registers widens the skew of its level.
+# Where the level's settings give sram_clock_earliness, buffers at its pin delay it until it lies no
+# more than that ahead of the registers' mean at ss, a buffer at a time, up to sram_clock_buffers.
+if {[info exists sram_clock_earliness]} {
+  dict for {name buffer} $sram_buffers {
+    set clock_pin [get_pins $name/clk]
+    set arrival [clock_arrival $clock_pin ss]
+    set target [expr {$register_mean - $sram_clock_earliness}]
+    for {set added 0} {$added < $sram_clock_buffers && $arrival < $target} {incr added} {
+      insert_buffer -buffer_cell $partition_clock_buffer -load_pins $clock_pin -buffer_name sram_clock_delay \
+        -net_name sram_clock_delay
+      detailed_placement
+      estimate_parasitics -placement
+      set arrival [clock_arrival $clock_pin ss]
+    }
+    puts [format "SRAM clock %s/clk at %.1f ps after %d delay buffers, registers' mean %.1f ps" $name $arrival \
+      $added $register_mean]
+  }
+}
+
 # PARTITION CLOCK PINS
 # The tree balances a partition by the latest insertion in its timing view, which puts its port
 # registers ahead of this level's. Buffers at the partition's clock pin delay it until the pin arrival
@@ -162,6 +182,27 @@ if {[llength $partition_masters] > 0} {
         }
         set arrival $later
       }
+      # A buffer step moves the pin by 20 ps or more. Where the level's settings list trim cells, the
+      # buffer at the pin takes the one of them that brings the arrival nearest the target.
+      set driver [clock_driver [$clock_pin getNet]]
+      if {[info exists partition_clock_trim_cells] && $added > 0 && $driver ne "" &&
+          [string match partition_clock* [$driver getName]]} {
+        set best_cell [[$driver getMaster] getName]
+        set best_miss [expr {abs([clock_arrival [get_pins $name/clk] ss] - $target)}]
+        foreach cell $partition_clock_trim_cells {
+          replace_cell [get_cells [$driver getName]] [get_lib_cells $cell]
+          estimate_parasitics -placement
+          set miss [expr {abs([clock_arrival [get_pins $name/clk] ss] - $target)}]
+          if {$miss < $best_miss} {
+            set best_cell $cell
+            set best_miss $miss
+          }
+        }
+        replace_cell [get_cells [$driver getName]] [get_lib_cells $best_cell]
+        detailed_placement
+        estimate_parasitics -placement
+        puts "partition clock $name/clk: the buffer at the pin is $best_cell"
+      }
       puts [format "partition clock %s/clk at %.1f ps after %d buffers, target %.1f ps" $name \
         [clock_arrival [get_pins $name/clk] ss] $added $target]
     }
@@ -180,7 +221,7 @@ load_tree_constraints
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 

@@ -36,7 +36,7 @@ detailed_route -output_drc $layout_dir/5_route_drc.rpt -bottom_routing_layer $mi
 load_routed_parasitics
 if {[worst_slack -min -corner ff] < $routed_hold_margin} {
   global_route -start_incremental
-  repair_timing -hold -hold_margin $routed_hold_margin
+  repair_hold $routed_hold_margin
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $layout_dir/5_route_drc.rpt -bottom_routing_layer $min_routing_layer \

@@ -109,6 +109,24 @@ proc report_clock_insertion {file} {
   close $output
 }
 
+# HOLD REPAIR
+# A level's route settings may name delay cells (hold_delay_cells) that hold repair alone may use:
+# they are freed for it and barred again after it.
+proc repair_hold {margin} {
+  global hold_delay_cells
+  set cells {}
+  if {[info exists hold_delay_cells]} {
+    set cells [get_lib_cells $hold_delay_cells]
+  }
+  if {[llength $cells] > 0} {
+    unset_dont_use $cells
+  }
+  repair_timing -hold -hold_margin $margin
+  if {[llength $cells] > 0} {
+    set_dont_use $cells
+  }
+}
+
 # TIMED STAGE SUMMARY
 # Setup at ss and hold at ff with propagated clocks, and the hold cells that repair put in.
 proc report_timed_stage {stage} {

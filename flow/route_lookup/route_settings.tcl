@@ -6,17 +6,28 @@ set clock_wire_layer M5
 set min_clock_layer M4
 set clock_skew_limit 30          ;# ps
 set sram_clock_lateness 0        ;# ps after the registers' mean at ss
+set sram_clock_earliness 10      ;# ps ahead of the registers' mean at ss, at most
+set sram_clock_buffers 4         ;# at most, an SRAM
 set partition_clock_buffer BUFx4_ASAP7_75t_L
 set partition_clock_buffers 6    ;# at most, a partition
 set partition_clock_tolerance 8  ;# ps
+set partition_clock_trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L \
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # TIMING REPAIR
 set setup_margin 10              ;# ps
 set hold_margin 10               ;# ps
 set routed_hold_margin 10        ;# ps, sign-off has read hold up to 9 ps worse than the router
+set eco_setup_margin 10          ;# ps, sign-off has read setup 5.5 ps worse than the router (run 11)
 
 # ROUTING
 # With a reserve of 25% the global router stopped on a few dozen gcell edges west of the north
 # keep-out that were over the reserve but all had free tracks, as on chunk_fill.
 set routing_adjustment 0.10
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# HOLD DELAY CELLS
+# Most of the top's hold repair pads scan shift paths, from Q to SI of neighbouring flops. The HB delay
+# cells give several times a BUFx2's delay for at most 1.4 times its area, so hold repair at the top may
+# use them; every other repair leaves them out, as the platform does.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
