@@ -19,7 +19,7 @@ ROUTE_LOOKUP_SDC     ?= constraints/route_lookup_func.sdc
 flow_upper    = $(shell echo $(1) | tr a-z A-Z)
 flow_netlist  = $($(call flow_upper,$(1))_NETLIST)
 flow_sdc      = $($(call flow_upper,$(1))_SDC)
-flow_settings = flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl
+flow_settings = flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl $(wildcard constraints/$(1)_layout.sdc)
 flow_env      = FLOW_LEVEL=$(1) FLOW_LAYOUT_DIR=build/$(1)/layout FLOW_NETLIST=$(call flow_netlist,$(1)) FLOW_SDC=$(call flow_sdc,$(1))
 
 # CONTENT STAMPS
@@ -36,12 +36,12 @@ endef
 # The top holds the routed partitions as hardened blocks.
 FLOW_VIEWS := $(foreach p,$(FLOW_PARTITIONS),build/$(p)/views/$(p).lef build/$(p)/views/$(p)_ss.lib build/$(p)/views/$(p)_ff.lib)
 
-.PHONY: $(foreach l,$(FLOW_LEVELS),floorplan-$(l) place-$(l) cts-$(l) grt-$(l) route-$(l) final-$(l) gds-$(l) views-$(l) \
+.PHONY: $(foreach l,$(FLOW_LEVELS),floorplan-$(l) place-$(l) cts-$(l) grt-$(l) route-$(l) eco-$(l) final-$(l) gds-$(l) views-$(l) \
           check-floorplan-$(l) picture-$(l) picture-grt-$(l)) \
         layout check-floorplan check-floorplan-cases pictures
 
 # Every stage's database is kept for the stages that restart from it.
-.SECONDARY: $(foreach l,$(FLOW_LEVELS),$(foreach s,1_floorplan 2_scan_pdn 3_place 4_cts 5_1_grt 5_route 6_final,build/$(l)/layout/$(s).odb build/$(l)/layout/$(s).sources))
+.SECONDARY: $(foreach l,$(FLOW_LEVELS),$(foreach s,1_floorplan 2_scan_pdn 3_place 4_cts 5_1_grt 5_route 5_2_eco 6_final,build/$(l)/layout/$(s).odb build/$(l)/layout/$(s).sources))
 
 layout: $(foreach l,$(FLOW_LEVELS),build/$(l)/layout/3_place.odb)
 
@@ -91,12 +91,22 @@ build/%/layout/5_route.sources: FORCE
 build/%/layout/5_route.odb: build/%/layout/5_1_grt.odb build/%/layout/5_route.sources
 	$(call flow_env,$*) $(ROUTE_RUN) -log $(@D)/5_route.log flow/common/route.tcl
 
+# ECO ON THE ROUTED DATABASE
+# Hold cells come out of paths that miss the level's setup margin, and the changed nets are routed
+# again. A level with no such path passes through unchanged.
+$(foreach l,$(FLOW_LEVELS),$(eval eco-$(l): build/$(l)/layout/5_2_eco.odb))
+build/%/layout/5_2_eco.sources: FORCE
+	$(call flow_stamp,flow/common/eco.tcl $(FLOW_TIMED) flow/$*/route_settings.tcl)
+
+build/%/layout/5_2_eco.odb: build/%/layout/5_route.odb build/%/layout/5_2_eco.sources
+	$(call flow_env,$*) $(ROUTE_RUN) -log $(@D)/5_2_eco.log flow/common/eco.tcl
+
 # FILL AND FINAL DATABASE
 $(foreach l,$(FLOW_LEVELS),$(eval final-$(l): build/$(l)/layout/6_final.odb))
 build/%/layout/6_final.sources: FORCE
 	$(call flow_stamp,flow/common/finish.tcl $(FLOW_TIMED))
 
-build/%/layout/6_final.odb: build/%/layout/5_route.odb build/%/layout/6_final.sources
+build/%/layout/6_final.odb: build/%/layout/5_2_eco.odb build/%/layout/6_final.sources
 	$(call flow_env,$*) $(PNR_RUN) -log $(@D)/6_final.log flow/common/finish.tcl
 
 # GDS

@@ -3,7 +3,7 @@ source flow/$level/route_settings.tcl
 source flow/common/report.tcl
 source flow/common/timing.tcl
 
-load_stage 5_route
+load_stage 5_2_eco
 load_tree_constraints
 
 # FILL

@@ -85,6 +85,11 @@ proc load_constraints {{without_drivers 0}} {
     close $output
   }
   read_sdc $sdc
+  # A level's settings may name constraints that only the layout reads, after its own.
+  global layout_sdc
+  if {[info exists layout_sdc]} {
+    read_sdc $layout_sdc
+  }
   source $platform_dir/setRC.tcl
 }
 

@@ -22,6 +22,10 @@ set grid_kind top
 set supply_pin_layer M9
 set dense_sram_masters {}
 
+# CONSTRAINTS
+# Read after the func SDC in every stage: the hold that shift mode asks of the register port's inputs.
+set layout_sdc constraints/route_lookup_layout.sdc
+
 # PLACEMENT
 set place_density 0.6
 set min_routing_layer M2

@@ -1,0 +1,10 @@
+# LAYOUT ADDITIONS
+# Read by the layout flow after route_lookup_func.sdc, never by sign-off. The flow times func mode
+# alone, but shift mode drives every input on clk with 0 ps minimum from the mean clock arrival
+# (route_lookup_shift.sdc), the register port's inputs too, while func mode times those against the
+# forwarded clock. The extra minimum delay below gives hold repair the shift-mode requirement on
+# them. It adds no maximum, so it asks nothing of setup.
+source /opt/signoff/sdc.tcl
+set shift_reference [at_mean_arrival clk]
+set csr_inputs [delete_from_list [get_ports -filter "direction == input" csr_*] [get_ports csr_rst_n]]
+set_input_delay {*}$shift_reference -min 0 -add_delay $csr_inputs

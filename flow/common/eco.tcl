@@ -1,0 +1,127 @@
+source flow/common/setup.tcl
+source flow/$level/route_settings.tcl
+source flow/common/report.tcl
+source flow/common/timing.tcl
+
+# ECO ON THE ROUTED DATABASE
+# Hold repair pads a path on the global routes' view of the clock tree, which reads the tree's far leaves
+# later than extraction does, and pads each stage again on top of the last. A path that it padded so can
+# then miss setup on the routed layout while its hold has tens of ps to spare. This stage takes hold
+# cells out of each path that misses the level's setup margin at ss, the slowest first, where every
+# path through the cell keeps the routed hold margin at ff and at ss. Timing repair then takes what is
+# left, hold repair restores the margin, and the changed nets are routed again. A level with no
+# path under the margin passes through unchanged.
+load_stage 5_route
+load_tree_constraints
+load_routed_parasitics
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin 0
+}
+set block [ord::get_db_block]
+
+proc setup_misses {margin} {
+  find_timing_paths -path_delay max -corner ss -slack_max $margin -group_path_count 1000 -endpoint_path_count 1
+}
+
+# The worst hold slack through a pin at a corner, and the delay that the cell driving it adds there.
+proc hold_through {pin corner} {
+  set ends [find_timing_paths -path_delay min -corner $corner -through $pin]
+  if {[llength $ends] == 0} {
+    return [list 1e9 0]
+  }
+  set end [lindex $ends 0]
+  set previous ""
+  set delay 0
+  foreach point [get_property $end points] {
+    set name [get_full_name [get_property $point pin]]
+    if {$name eq [get_full_name $pin]} {
+      set delay [expr {[get_property $point arrival] - $previous}]
+      break
+    }
+    set previous [get_property $point arrival]
+  }
+  return [list [get_property $end slack] $delay]
+}
+
+proc is_hold_cell {inst_name} {
+  global block
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || ![string match hold* $inst_name]} {
+    return 0
+  }
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match HB* $master]}]
+}
+
+set misses [setup_misses $eco_setup_margin]
+puts "ECO: [llength $misses] endpoints under $eco_setup_margin ps of setup at ss"
+set removed {}
+set touched_nets {}
+if {[llength $misses] > 0} {
+  global_route -start_incremental
+  foreach end $misses {
+    set endpoint [get_full_name [get_property $end endpoint]]
+    # Hold cells on the worst setup path, the slowest first
+    set candidates {}
+    set previous ""
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      set name [get_full_name $pin]
+      set arrival [get_property $point arrival]
+      if {[regexp {^(.*)/Y$} $name -> inst_name] && [is_hold_cell $inst_name] && $inst_name ni $removed} {
+        lappend candidates [list $inst_name [expr {$arrival - $previous}]]
+      }
+      set previous $arrival
+    }
+    foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+      lassign $candidate inst_name setup_delay
+      set slack [get_property [lindex [find_timing_paths -path_delay max -corner ss -to [get_pins $endpoint]] 0] slack]
+      if {$slack >= $eco_setup_margin} {
+        break
+      }
+      set output [get_pins $inst_name/Y]
+      lassign [hold_through $output ff] hold_ff delay_ff
+      lassign [hold_through $output ss] hold_ss delay_ss
+      if {$hold_ff - $delay_ff < $routed_hold_margin || $hold_ss - $delay_ss < $routed_hold_margin} {
+        continue
+      }
+      set inst [$block findInst $inst_name]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          lappend touched_nets [$net getName]
+        }
+      }
+      remove_buffers $inst_name
+      lappend removed $inst_name
+      puts [format "ECO: %s out of the path to %s (%.1f ps at ss; hold %.1f ps at ff and %.1f at ss before)" \
+        $inst_name $endpoint $setup_delay $hold_ff $hold_ss]
+    }
+  }
+
+  # What trimming left is repaired as usual, and hold is restored to the routed margin.
+  set left [setup_misses $eco_setup_margin]
+  if {[llength $left] > 0} {
+    puts "ECO: [llength $left] endpoints still under the margin, repaired"
+    repair_timing -setup -setup_margin $eco_setup_margin -few_cells
+  }
+  repair_hold $routed_hold_margin
+  detailed_placement
+
+  # The nets that a removed cell joined are routed again in full.
+  foreach name [lsort -unique $touched_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $layout_dir/5_2_eco_drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -or_seed 1 -verbose 1
+}
+puts "ECO: [llength $removed] hold cells taken out"
+
+save_stage 5_2_eco
+load_routed_parasitics
+report_timed_stage 5_2_eco
