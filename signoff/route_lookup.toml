@@ -51,3 +51,8 @@ load_ff = 10.0
 what = "constant_output"
 names = ["mem_arburst", "mem_arcache", "mem_arprot", "mem_arlen[7]", "mem_arlen[6]", "mem_arlen[5]"]
 reason = "the read master issues only INCR bursts, cacheable and modifiable, unprivileged and secure, of 1 or 32 beats"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_awaddr[0]", "csr_awaddr[1]", "csr_araddr[0]", "csr_araddr[1]", "csr_awprot*", "csr_arprot*", "csr_wstrb*"]
+reason = "AXI4-Lite inputs that the register port ignores by its interface: registers are 32-bit words, so address bits 1:0 are unused, every write is a full word (no byte strobes), and the protection attributes do not change any access"
