@@ -16,7 +16,22 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 if {$grid_kind eq "top"} {
   # V6 cuts at 0.078 and V8 cuts at 0.114 keep the deck's via spacing.
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.6 -pitch 8.64 -offset 2.0
+  # Sign-off feeds a hardened block's current into its supply pins at the block's centre, so the M7
+  # straps are laid out for a VDD strap to cross the centre of the block that the settings name (the
+  # others then lie within 1.4 um of one). The offset counts to the first strap, VSS, from the core.
+  set m7_offset 2.0
+  if {[info exists strap_centre_instance]} {
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set centre_box [[[ord::get_db_block] findInst $strap_centre_instance] getBBox]
+    set centre [expr {([$centre_box xMin] + [$centre_box xMax]) / 2.0 / $units}]
+    set core_left [expr {double([[[ord::get_db_block] getCoreArea] xMin]) / $units}]
+    set m7_offset [expr {fmod($centre - $core_left - (0.544 + 0.6), 8.64)}]
+    if {$m7_offset < 0} {
+      set m7_offset [expr {$m7_offset + 8.64}]
+    }
+    puts [format "M7 straps: offset %.3f um, a VDD strap at %.3f um" $m7_offset $centre]
+  }
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.6 -pitch 8.64 -offset $m7_offset
   add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 17.28 -offset 3.0
   add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 17.28 -offset 3.0
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078

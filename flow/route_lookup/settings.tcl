@@ -20,6 +20,7 @@ set pin_layer_vertical_edge M4
 # POWER
 set grid_kind top
 set supply_pin_layer M9
+set strap_centre_instance u_chunk_fill   ;# a VDD strap on M7 crosses its centre
 set dense_sram_masters {}
 
 # CONSTRAINTS
