@@ -18,6 +18,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 if {![info exists eco_setup_margin]} {
   set eco_setup_margin 0
 }
+# Hold cells come out of paths under the trim margin, which may be wider than the setup margin that
+# timing repair then aims at, since taking a cell out only where hold keeps its margin costs nothing.
+if {![info exists eco_trim_margin]} {
+  set eco_trim_margin $eco_setup_margin
+}
 set block [ord::get_db_block]
 
 proc setup_misses {margin} {
@@ -54,14 +59,15 @@ proc is_hold_cell {inst_name} {
   return [expr {[string match BUF* $master] || [string match HB* $master]}]
 }
 
-set misses [setup_misses $eco_setup_margin]
-puts "ECO: [llength $misses] endpoints under $eco_setup_margin ps of setup at ss"
+set misses [setup_misses $eco_trim_margin]
+puts "ECO: [llength $misses] endpoints under $eco_trim_margin ps of setup at ss"
 set removed {}
 set touched_nets {}
 if {[llength $misses] > 0} {
   global_route -start_incremental
   foreach end $misses {
-    set endpoint [get_full_name [get_property $end endpoint]]
+    set endpoint_pin [get_property $end endpoint]
+    set endpoint [get_full_name $endpoint_pin]
     # Hold cells on the worst setup path, the slowest first
     set candidates {}
     set previous ""
@@ -76,8 +82,8 @@ if {[llength $misses] > 0} {
     }
     foreach candidate [lsort -real -decreasing -index 1 $candidates] {
       lassign $candidate inst_name setup_delay
-      set slack [get_property [lindex [find_timing_paths -path_delay max -corner ss -to [get_pins $endpoint]] 0] slack]
-      if {$slack >= $eco_setup_margin} {
+      set slack [get_property [lindex [find_timing_paths -path_delay max -corner ss -to $endpoint_pin] 0] slack]
+      if {$slack >= $eco_trim_margin} {
         break
       }
       set output [get_pins $inst_name/Y]
@@ -102,11 +108,13 @@ if {[llength $misses] > 0} {
 
   # What trimming left is repaired as usual, and hold is restored to the routed margin.
   set left [setup_misses $eco_setup_margin]
-  if {[llength $left] > 0} {
+  if {[llength $left] > 0 && $eco_setup_margin > 0} {
     puts "ECO: [llength $left] endpoints still under the margin, repaired"
     repair_timing -setup -setup_margin $eco_setup_margin -few_cells
   }
-  repair_hold $routed_hold_margin
+  if {[worst_slack -min -corner ff] < $routed_hold_margin || [worst_slack -min -corner ss] < $routed_hold_margin} {
+    repair_hold $routed_hold_margin
+  }
   detailed_placement
 
   # The nets that a removed cell joined are routed again in full.

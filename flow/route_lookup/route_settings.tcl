@@ -19,6 +19,7 @@ set setup_margin 10              ;# ps
 set hold_margin 10               ;# ps
 set routed_hold_margin 10        ;# ps, sign-off has read hold up to 9 ps worse than the router
 set eco_setup_margin 10          ;# ps, sign-off has read setup 5.5 ps worse than the router (run 11)
+set eco_trim_margin 40           ;# ps, the flat run counts port budgets from both levels' mean, up to 30 ps later
 
 # ROUTING
 # With a reserve of 25% the global router stopped on a few dozen gcell edges west of the north
