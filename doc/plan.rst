@@ -1166,6 +1166,12 @@ view, and its figures are in the runs record.
 ``csr_clk`` branches from the west end of the spine to its gate in the west
 column, which drives the register port's flops and the ``csr_clk`` pin buffer.
 
+Added buffers come in steps of 20 ps or more, so the buffer at each partition's
+clock pin is then sized to bring the pin nearest its target. An SRAM whose
+nearest leaf reaches it more than 10 ps ahead of the registers' mean gets a
+delay buffer at its pin: the tenant table's SRAM, near the root, came 40 ps
+early and set the skew across both levels.
+
 
 Timing budgets
 --------------
@@ -1174,9 +1180,9 @@ Setup uncertainty is 25 ps and hold uncertainty 10 ps in both modes. Budgets
 count from the mean clock arrival at the registers, except AXI4-Lite, which
 counts from the forwarded clock at its pin.
 
-The scan ports take no outside share in ``func``. The test controller samples
-``scan_out`` only in ``shift``, and the path from the far banks' chain ends
-crosses the die, so it keeps the whole cycle. The register port's reset
+The scan ports take an outside share of 50 ps in ``func``. The test controller
+samples ``scan_out`` only in ``shift``, and the path from the far banks' chain
+ends crosses the die, so it keeps the rest of the cycle. The register port's reset
 state has two ``clk`` periods to its gated outputs (section Resets).
 
 .. list-table::
@@ -1201,7 +1207,7 @@ state has two ``clk`` periods to its gated outputs (section Resets).
      - 0
      - ``csr_clk`` at its pin
    * - east: ``scan_*`` in ``func``
-     - 0 ps
+     - 50 ps
      - 0
      - mean ``clk`` arrival
    * - every port in ``shift``
@@ -1212,6 +1218,19 @@ state has two ``clk`` periods to its gated outputs (section Resets).
      - 600 ps
      - −20 ps
      - the partition's mean ``clk`` arrival
+
+``csr_rst_n`` comes from the reset controller on ``clk``, as ``rst_n`` does,
+so its budget counts from the mean ``clk`` arrival. The specification's limits
+also match it with the AXI4-Lite ports, whose budgets count from a pin edge;
+sign-off then judges it against the ``clk`` pin edge, with a minimum of 0 there.
+The two readings cannot both hold on one path (about 560 ps of delay at SS for
+the minimum at the pin, under 390 ps for the maximum from the mean arrival), so
+the constraints follow this section and the item stays open.
+
+In ``shift`` every input, the AXI4-Lite ones too, is driven on ``clk`` with a
+minimum of 0 from the mean arrival. The layout flow times ``func`` alone, where
+the AXI4-Lite inputs count from the forwarded clock, so a layout-only
+constraint file gives hold repair the ``shift`` minimum on them as well.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
@@ -1267,6 +1286,13 @@ Partitions have M1 and M2 rails and M5 and M6 straps, with supply pins on M6.
 SRAMs take their supply from M4 bars across the macro, reached from the M5
 straps that pass over them. The top adds M7 straps, joined to the partitions'
 M6, and M8 and M9 straps fed at bump points on M9.
+
+Sign-off feeds each hardened block's current into its supply pins at the
+block's centre, and the top's drop is then set by the M6 pin strap and via
+from that point to the nearest M7 strap (0.38 ohm a square on a 0.288 um strap).
+The M7 straps keep their pitch of 8.64 um but are laid out so that a VDD strap
+crosses the centre of ``chunk_fill``, which draws most; the banks' centres then
+lie within 1.4 um of a VDD strap.
 
 The static drop limit of 3% per rail is split between the levels, because
 their drops add: 1% inside a partition and 2% at the top. SRAM power is taken
