@@ -39,6 +39,25 @@ foreach {path spef} $parasitics {
   }
 }
 
+# THE DIVIDER'S CLOCK GATE IN SHIFT MODE
+# With its test enable held high the timer passes no edge through the divider's clock gate, so csr_clk
+# would start at the gate's output with none of the tree ahead of it. In shift mode csr_clk is clk through
+# the open gate. The gate's test enable is held low for a moment, so that the timer traces csr_clk from
+# clk through the gate; csr_clk's early and late arrival at the gate's output then become its source
+# latency, with the test enable high again. An arrival that cannot be read stops the run.
+if {$mode eq "shift"} {
+  set gate u_csr_clock_gate.u_icg
+  set_case_analysis 0 [get_pins $gate/SE]
+  with_output_to_variable text [list report_arrival -digits 4 [get_pins $gate/GCLK]]
+  unset_case_analysis [get_pins $gate/SE]
+  if {![regexp {\(csr_clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising arrival of csr_clk at $gate/GCLK: $text"
+  }
+  set_clock_latency -source -early $early [get_clocks csr_clk]
+  set_clock_latency -source -late $late [get_clocks csr_clk]
+  puts "csr_clk source latency in shift mode: $early ps early, $late ps late, at $gate/GCLK"
+}
+
 # SLACK
 # Setup is judged at ss only; hold at both corners.
 set checks [expr {$corner eq "ss" ? {max min} : {min}}]
