@@ -11,7 +11,7 @@ the plan with those fixes in, and each of them failed that version.
 Tests are testbench runs named by their plusarg: ``+test=workload``,
 ``latency``, ``misses``, ``errors``, ``invalidate``, ``reset_core``,
 ``fills``, ``reset_csr``, ``reset_both``, ``tenants`` and ``registers``. The
-``invalidate`` run is made with seeds 1 and 2. Rows L1 to L4 were found later,
+``invalidate`` run is made with seeds 1 and 2. Rows L1 to L9 were found later,
 by the layout and the sign-off runs, and name the runs of the runs record. The two
 Murphi models (the message model and the pipeline model of Route lookup
 engine: specification, section Model checking) run with ``make model``, and
@@ -221,6 +221,44 @@ again.
      - minor
      - The top drives these fields from its own ties.
      - top sign-off, check constrained
+   * - L5
+     - Sign-off of the top. The GDS merge placed the two mirrored banks
+       (``u_bank2``, ``u_bank3``, orientation FN) one width west of their
+       places, over ``chunk_fill``.
+     - serious
+     - The merge sets each block instance from its DEF place, orientation and
+       LEF size.
+     - run 11 sign-off, checks lvs and drc; passed from run 12
+   * - L6
+     - Sign-off of the top. In ``shift`` the register port's inputs are
+       driven on ``clk`` with a minimum of 0 from the mean arrival, which the
+       layout flow, timing ``func`` alone, never saw: hold -16.6 ps at FF.
+     - minor
+     - A layout-only constraint file gives hold repair that minimum.
+     - run 11 sign-off, check slack; passed from run 12
+   * - L7
+     - Sign-off of the top. Static drop 2.23% against 2%: a block's current
+       enters its M6 pins at its centre, 2.08 um from the nearest M7 VDD strap.
+     - minor
+     - The M7 straps keep pitch and width, laid out so that a VDD strap
+       crosses ``chunk_fill``'s centre.
+     - run 11 sign-off, check ir; 0.65% in run 13
+   * - L8
+     - Sign-off of the top. Hold repair on the global routes' view of the tree
+       over-padded ``mem_rst_n``, which then missed setup by 4.8 ps.
+     - minor
+     - An ECO stage on the routed database takes hold cells out of paths
+       under the setup margin where hold keeps its routed margin.
+     - run 11 sign-off, check slack; passed from run 12
+   * - L9
+     - Sign-off of the top. The limits match ``csr_rst_n`` with both the
+       ``clk`` ports and the AXI4-Lite ports timed against a pin, and sign-off
+       asks for a minimum of 0 at the ``clk`` pin, which contradicts the
+       requirements' budget from the mean arrival.
+     - minor
+     - None in the design: the item stays open as a limit that misstates the
+       requirements.
+     - run 11 and run 13 sign-off, check sdc (open)
 
 Recomputed and found sound: starting utilization (bank 54%, ``chunk_fill``
 52% at about 0.13 um² a cell), the outline of about 740 × 123 um at 6:1, macro
