@@ -32,7 +32,8 @@ if {$grid_kind eq "top"} {
     puts [format "M7 straps: offset %.3f um, a VDD strap at %.3f um" $m7_offset $centre]
   }
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.6 -pitch 8.64 -offset $m7_offset
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 17.28 -offset 3.0
+  # M8 at the pitch of M7, so that a block's current runs at most 4.32 um along an M7 strap to M8.
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 8.64 -offset 3.0
   add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 17.28 -offset 3.0
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid core -layers {M7 M8}
