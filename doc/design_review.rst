@@ -228,7 +228,7 @@ again.
      - serious
      - The merge sets each block instance from its DEF place, orientation and
        LEF size.
-     - run 11 sign-off, checks lvs and drc; passed from run 12
+     - run 11 sign-off, checks lvs and drc; lvs passed from run 12
    * - L6
      - Sign-off of the top. In ``shift`` the register port's inputs are
        driven on ``clk`` with a minimum of 0 from the mean arrival, which the
@@ -241,8 +241,9 @@ again.
        enters its M6 pins at its centre, 2.08 um from the nearest M7 VDD strap.
      - minor
      - The M7 straps keep pitch and width, laid out so that a VDD strap
-       crosses ``chunk_fill``'s centre.
-     - run 11 sign-off, check ir; 0.65% in run 13
+       crosses ``chunk_fill``'s centre, and M8 takes the pitch of M7.
+     - run 11 sign-off, check ir; run 13 still read 2.13% on VSS, run 14
+       passed
    * - L8
      - Sign-off of the top. Hold repair on the global routes' view of the tree
        over-padded ``mem_rst_n``, which then missed setup by 4.8 ps.
@@ -258,7 +259,7 @@ again.
      - minor
      - None in the design: the item stays open as a limit that misstates the
        requirements.
-     - run 11 and run 13 sign-off, check sdc (open)
+     - run 11, 13 and 14 sign-off, check sdc (open)
 
 Recomputed and found sound: starting utilization (bank 54%, ``chunk_fill``
 52% at about 0.13 um² a cell), the outline of about 740 × 123 um at 6:1, macro

@@ -1288,11 +1288,13 @@ straps that pass over them. The top adds M7 straps, joined to the partitions'
 M6, and M8 and M9 straps fed at bump points on M9.
 
 Sign-off feeds each hardened block's current into its supply pins at the
-block's centre, and the top's drop is then set by the M6 pin strap and via
-from that point to the nearest M7 strap (0.38 ohm a square on a 0.288 um strap).
-The M7 straps keep their pitch of 8.64 um but are laid out so that a VDD strap
-crosses the centre of ``chunk_fill``, which draws most; the banks' centres then
-lie within 1.4 um of a VDD strap.
+block's centre, and the top's drop is then set by the run of M6 pin strap from
+that point to the nearest M7 strap (0.38 ohm a square on 0.288 um) and by the
+run along the M7 strap (0.4 ohm a square on 0.544 um) to M8. The M7 straps keep
+their pitch of 8.64 um but are laid out so that a VDD strap crosses the centre
+of ``chunk_fill``, which draws most (the banks' centres then lie within 1.4 um
+of a VDD strap, and ``chunk_fill``'s VSS strap 1.144 um away), and M8 takes the
+pitch of M7, so that no M7 run to M8 exceeds 4.32 um.
 
 The static drop limit of 3% per rail is split between the levels, because
 their drops add: 1% inside a partition and 2% at the top. SRAM power is taken
