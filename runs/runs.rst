@@ -132,11 +132,41 @@ rests on typical-only views, so every figure that crosses an SRAM is an estimate
      - `r10 <records/r10_top_routed.rst>`_
    * - 11
      - route_lookup
-     - GDS, whole sign-off
-     - +0.7
+     - GDS, whole sign-off failed
+     - +0.7; -4.8 *signoff*
      - 0
-     - +14.0
+     - +14.0; -16.6 *signoff* (shift)
      - 0
      - 0
      - 3,126.0
-     - `r10 <records/r10_top_routed.rst>`_
+     - `r10 <records/r10_top_routed.rst>`_, `r11 <records/r11_top_signoff.rst>`_
+   * - 12
+     - route_lookup
+     - GDS, partial sign-off
+     - +23.8; +17.6 *signoff*
+     - 0
+     - +15.8; +15.4 *signoff*
+     - 0
+     - 0
+     - 2,982.7
+     - `r11 <records/r11_top_signoff.rst>`_
+   * - 13
+     - route_lookup
+     - GDS, whole sign-off stopped in drc (ir failed)
+     - +41.6; slack passed *signoff*
+     - 0
+     - +11.1; slack passed *signoff*
+     - 0
+     - 0
+     - 2,912.7
+     - `r11 <records/r11_top_signoff.rst>`_
+   * - 14
+     - route_lookup
+     - GDS, whole sign-off
+     - +20.5; +1.8 *signoff*
+     - 0
+     - +15.9; +15.9 *signoff*
+     - 0
+     - 0
+     - 2,994.3
+     - `r11 <records/r11_top_signoff.rst>`_
