@@ -1166,6 +1166,12 @@ view, and its figures are in the runs record.
 ``csr_clk`` branches from the west end of the spine to its gate in the west
 column, which drives the register port's flops and the ``csr_clk`` pin buffer.
 
+As built, the tree under ``clk`` comes from the router's tree builder, bounded to
+30 ps of skew and with non-default rules on its upper levels, rather than from
+a trunk and spine placed by hand; the scripts then hang the SRAMs on the
+register tree and set each partition's pin arrival as above. The clock table
+in the runs record gives the insertion and skew that result.
+
 Added buffers come in steps of 20 ps or more, so the buffer at each partition's
 clock pin is then sized to bring the pin nearest its target. An SRAM whose
 nearest leaf reaches it more than 10 ps ahead of the registers' mean gets a
