@@ -35,6 +35,7 @@ name = ["req*", "res*"]
 modes = ["func"]
 input_ns = [0.0, 0.380]
 output_ns = [0.0, 0.380]
+against = "mean"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
@@ -43,6 +44,7 @@ name = ["clk", "rst_n", "csr_rst_n", "mem_*"]
 modes = ["func"]
 input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.470]
+against = "mean"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
@@ -74,3 +76,7 @@ max = 7
 [[goal]]
 figure = "bench_chunk_latency"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 90000
