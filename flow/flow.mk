@@ -7,7 +7,8 @@ include tools/pnr.mk
 FLOW_PARTITIONS := lookup_bank chunk_fill
 FLOW_LEVELS     := $(FLOW_PARTITIONS) route_lookup
 FLOW_COMMON     := $(addprefix flow/common/,setup.tcl lefs.tcl floorplan.tcl scan.tcl scan_pdn.tcl grid.tcl place.tcl report.tcl)
-FLOW_TIMED      := flow/common/setup.tcl flow/common/lefs.tcl flow/common/report.tcl flow/common/timing.tcl
+FLOW_TIMED      := flow/common/setup.tcl flow/common/lefs.tcl flow/common/report.tcl flow/common/timing.tcl \
+                   flow/common/extract.tcl
 
 LOOKUP_BANK_NETLIST  ?= build/lookup_bank/synth/netlist.v
 CHUNK_FILL_NETLIST   ?= build/chunk_fill/synth/netlist.v

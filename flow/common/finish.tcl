@@ -16,6 +16,5 @@ detailed_route -check_only -output_drc $layout_dir/6_final_drc.rpt
 
 save_stage 6_final
 write_verilog $layout_dir/6_final.v
-load_routed_parasitics
-write_spef $layout_dir/6_final.spef
+load_routed_parasitics $layout_dir/6_final.spef
 report_timed_stage 6_final

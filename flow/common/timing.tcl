@@ -5,14 +5,55 @@
 proc load_tree_constraints {{without_drivers 0}} {
   global clock_wire_layer
   set ::clock_tree_built 1
+  set ::constraints_without_drivers $without_drivers
   load_constraints $without_drivers
   set_wire_rc -clock -layer $clock_wire_layer
   set_propagated_clock [all_clocks]
 }
 
-proc load_routed_parasitics {} {
-  global platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+# ROUTED PARASITICS
+# The router's own extraction read the top's worst path 19 ps better than sign-off (run 14), so the
+# routed layout is extracted as sign-off extracts it, by OpenROAD from the DEF, and the SPEF is read
+# for each corner. The SDC is then read again, because the mean clock arrival that the port budgets
+# count from is computed when it is read.
+proc load_routed_parasitics {{kept_spef ""}} {
+  global layout_dir corners
+  if {![info exists ::env(FLOW_EXTRACTOR)]} {
+    error "FLOW_EXTRACTOR names no extraction command"
+  }
+  set extractor $::env(FLOW_EXTRACTOR)
+  set def $layout_dir/extract_[pid].def
+  set spef [expr {$kept_spef ne "" ? $kept_spef : "$layout_dir/extract_[pid].spef"}]
+  set log $layout_dir/extract_[pid].log
+  write_def $def
+  file delete -force $spef
+  if {[catch {exec env FLOW_EXTRACT_DEF=$def FLOW_EXTRACT_SPEF=$spef {*}$extractor flow/common/extract.tcl \
+      > $log 2>@1} message] || ![file exists $spef]} {
+    error "extraction failed, see $log: $message"
+  }
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+  file delete $def $log
+  if {$kept_spef eq ""} {
+    file delete $spef
+  }
+  set without_drivers [expr {[info exists ::constraints_without_drivers] ? $::constraints_without_drivers : 0}]
+  load_tree_constraints $without_drivers
+}
+
+# The final stage keeps its SPEF, which the partition views read again.
+proc load_final_parasitics {} {
+  global layout_dir corners
+  set spef $layout_dir/6_final.spef
+  if {![file exists $spef]} {
+    error "no parasitics of the final stage: $spef"
+  }
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+  set without_drivers [expr {[info exists ::constraints_without_drivers] ? $::constraints_without_drivers : 0}]
+  load_tree_constraints $without_drivers
 }
 
 # CLOCK ARRIVAL

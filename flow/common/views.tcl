@@ -26,7 +26,7 @@ if {$::env(FLOW_VIEW) eq "lef"} {
   # The SDC is read without its driving cells, which the model would count into every arc from the clock port.
   set corner [lindex $corners 0]
   load_tree_constraints 1
-  load_routed_parasitics
+  load_final_parasitics
   write_timing_model -corner $corner -library_name ${level}_$corner $views_dir/${level}_$corner.lib
   report_clock_insertion $views_dir/${level}_$corner.clock
 }
