@@ -16,7 +16,7 @@ load_tree_constraints
 load_routed_parasitics
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 if {![info exists eco_setup_margin]} {
-  set eco_setup_margin 0
+  set eco_setup_margin $setup_margin
 }
 # Hold cells come out of paths under the trim margin, which may be wider than the setup margin that
 # timing repair then aims at, since taking a cell out only where hold keeps its margin costs nothing.
@@ -65,9 +65,12 @@ set removed {}
 set touched_nets {}
 if {[llength $misses] > 0} {
   global_route -start_incremental
-  foreach end $misses {
-    set endpoint_pin [get_property $end endpoint]
+  # Each path is found again before it is read, because a cell taken out for an earlier endpoint
+  # may have lain on it.
+  set endpoint_pins [lmap end $misses {get_property $end endpoint}]
+  foreach endpoint_pin $endpoint_pins {
     set endpoint [get_full_name $endpoint_pin]
+    set end [lindex [find_timing_paths -path_delay max -corner ss -to $endpoint_pin] 0]
     # Hold cells on the worst setup path, the slowest first
     set candidates {}
     set previous ""
