@@ -30,3 +30,8 @@ set_input_delay {*}$outside -max 600 $inputs
 set_input_delay {*}$outside -min -20 $inputs
 set_output_delay {*}$outside -max 600 [all_outputs]
 set_output_delay {*}$outside -min -20 [all_outputs]
+
+# The tenant inputs and the read requests to the die's pins take slightly more than 600 ps at the top
+# (run 14), so these ports give the top that share and some margin.
+set_input_delay {*}$outside -max 640 [get_ports {chunk0_tenant* chunk1_tenant*}]
+set_output_delay {*}$outside -max 640 [get_ports {mem_araddr* mem_arid* mem_arlen* mem_arsize* mem_arvalid mem_rready}]

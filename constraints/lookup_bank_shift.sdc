@@ -22,11 +22,12 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
-# Shift allows 4 ns outside, counted from this partition's mean clock arrival.
+# Shift allows 5 ns outside, counted from this partition's mean clock arrival: the top's own 4 ns at the
+# die's pins and up to 0.6 ns of scan and memory wires across the die (run 14).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max 4000 $inputs
+set_input_delay {*}$outside -max 5000 $inputs
 set_input_delay {*}$outside -min -20 $inputs
-set_output_delay {*}$outside -max 4000 [all_outputs]
+set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min -20 [all_outputs]

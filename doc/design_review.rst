@@ -252,14 +252,16 @@ again.
        under the setup margin where hold keeps its routed margin.
      - run 11 sign-off, check slack; passed from run 12
    * - L9
-     - Sign-off of the top. The limits match ``csr_rst_n`` with both the
-       ``clk`` ports and the AXI4-Lite ports timed against a pin, and sign-off
-       asks for a minimum of 0 at the ``clk`` pin, which contradicts the
-       requirements' budget from the mean arrival.
+     - Sign-off of the top. The limits bind each key to the first entry that
+       sets it, so ``csr_rst_n`` took the pin reference of the AXI4-Lite
+       entry. Sign-off asked for a minimum of 0 at the ``clk`` pin, which
+       contradicts the requirements' budget from the mean arrival.
      - minor
-     - None in the design: the item stays open as a limit that misstates the
-       requirements.
-     - run 11, 13 and 14 sign-off, check sdc (open)
+     - None in the design. The corrected limits name the mean arrival for
+       the ``clk`` and lane ports, and ``csr_rst_n`` is held to [0, 470] ps
+       from it.
+     - run 14 sign-off, check sdc: open on runs 11 to 14, passed with the
+       corrected limits
 
 Recomputed and found sound: starting utilization (bank 54%, ``chunk_fill``
 52% at about 0.13 um² a cell), the outline of about 740 × 123 um at 6:1, macro

@@ -940,7 +940,7 @@ The top is one row of partitions between a north and a south channel of
 11.88 um each (44 rows) inside a margin of 1.08 um, so the die is
 99.36 + 23.76 + 2.16 = 125.28 um tall. The first placed run had 40-row
 channels, which overflowed at global route (see Channels and tracks). From
-west to east, as in the routed top (run 10):
+west to east, as in the routed top (run 15):
 
 .. list-table::
    :header-rows: 1
@@ -952,7 +952,7 @@ west to east, as in the routed top (run 10):
      - width (um)
    * - west column (register port, tenant table, ``csr_clk`` gate), with the
        die margin
-     - 0
+     - 0.0
      - 37.1
      - 37.1
    * - gap
@@ -965,42 +965,44 @@ west to east, as in the routed top (run 10):
      - 114.2
    * - gap
      - 155.6
-     - 160.0
-     - 4.3
+     - 159.9
+     - 4.4
    * - ``u_bank1`` (R0)
-     - 160.0
-     - 274.2
+     - 159.9
+     - 274.1
      - 114.2
    * - gap
-     - 274.2
-     - 278.5
-     - 4.3
+     - 274.1
+     - 278.4
+     - 4.4
    * - ``u_chunk_fill`` (R0)
-     - 278.5
-     - 468.8
+     - 278.4
+     - 468.7
      - 190.2
    * - gap
-     - 468.8
-     - 473.1
+     - 468.7
+     - 473.0
      - 4.3
    * - ``u_bank2`` (MY)
-     - 473.1
-     - 587.3
+     - 473.0
+     - 587.2
      - 114.2
    * - gap
-     - 587.3
-     - 591.7
-     - 4.3
+     - 587.2
+     - 591.5
+     - 4.4
    * - ``u_bank3`` (MY)
-     - 591.7
-     - 705.9
+     - 591.5
+     - 705.7
      - 114.2
    * - east strip (scan fan-out)
-     - 705.9
-     - 715.4
-     - 9.6
+     - 705.7
+     - 715.2
+     - 9.5
 
-The die is 715.4 × 125.3 um, a 5.7:1 strip. The partitions sit 12.96 um above
+The die is 715.2 × 125.3 um (89,604 um², against the specification's goal of at most
+90,000 um²), a 5.7:1 strip. A bank is 114.2 × 99.4 um (11,342 um², goal 11,400) and
+``chunk_fill`` 190.2 × 99.4 um (18,902 um², goal 19,000). The partitions sit 12.96 um above
 the south die edge. The gaps between partitions carry no signals, because the
 top's buses run in the two channels and its vertical wires cross the
 partitions on M7. A gap is 4.32 um, taken up by the halos of its two
@@ -1220,18 +1222,22 @@ state has two ``clk`` periods to its gated outputs (section Resets).
      - 4 ns
      - 0
      - mean ``clk`` arrival
-   * - partition ports, every level and bank position
-     - 600 ps
+   * - partition ports in ``func``, every bank position
+     - 600 ps, up to 720 ps for some groups (section Partition budgets)
+     - −20 ps
+     - the partition's mean ``clk`` arrival
+   * - partition ports in ``shift``
+     - 5 ns
      - −20 ps
      - the partition's mean ``clk`` arrival
 
 ``csr_rst_n`` comes from the reset controller on ``clk``, as ``rst_n`` does,
-so its budget counts from the mean ``clk`` arrival. The specification's limits
-also match it with the AXI4-Lite ports, whose budgets count from a pin edge;
-sign-off then judges it against the ``clk`` pin edge, with a minimum of 0 there.
-The two readings cannot both hold on one path (about 560 ps of delay at SS for
-the minimum at the pin, under 390 ps for the maximum from the mean arrival), so
-the constraints follow this section and the item stays open.
+so its budget of [0, 470] ps counts from the mean ``clk`` arrival. The limits
+bind each key to the first entry that sets it. While the ``clk`` ports' entry
+did not name its reference, ``csr_rst_n`` took the pin reference of the
+AXI4-Lite entry. The limits now name the mean arrival for the ``clk`` ports and
+for the lane ports, and sign-off reads ``csr_rst_n`` as this section gives it
+(run 14, check sdc).
 
 In ``shift`` every input, the AXI4-Lite ones too, is driven on ``clk`` with a
 minimum of 0 from the mean arrival. The layout flow times ``func`` alone, where
@@ -1247,9 +1253,66 @@ about 240 ps from the pin to the first register (or from the last register to
 the pin). That is why every partition port is registered at its pin. The
 longest outside path runs from the top's north input register through the
 steering (enable lookup, bank select, credit check) and about 300 um of
-repeated channel wire to an end bank. We estimate 50 ps clock to output,
-250 ps of steering and 150 ps of wire, about 450 ps of the 600. These are
-estimates until the first global route.
+repeated channel wire to an end bank. We estimated 50 ps clock to output,
+250 ps of steering and 150 ps of wire, about 450 ps of the 600.
+
+A budget must hold in every position where the partition is placed. On the
+routed top of run 14, the hand-off's budget table (``make handoff``) measured
+the top's share at every partition pin in all four bank positions. A few port
+groups took more than 600 ps in the worst position, so their share was raised
+to that figure with about 40 ps of margin, and the partitions were closed to the
+smaller inside share. In ``shift`` the top's own 4 ns at the die's pins comes on
+top of the scan and memory wires across the die, so each partition allows 5 ns
+outside, of its 10 ns period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - ports
+     - mode
+     - outside, max
+     - top's share, worst position (run 14)
+   * - both
+     - every other port
+     - ``func``
+     - 600 ps
+     - under 600 ps
+   * - ``lookup_bank``
+     - ``hit_*`` (out)
+     - ``func``
+     - 720 ps
+     - 680 ps, ``hit_valid`` at ``u_bank3``
+   * - ``lookup_bank``
+     - ``lane0_valid``, ``lane1_valid``
+     - ``func``
+     - 680 ps
+     - 648 ps, ``lane1_valid`` at ``u_bank3``
+   * - ``lookup_bank``
+     - ``scan_in``, ``scan_out``
+     - ``func``
+     - 680 ps
+     - 637 ps, ``scan_out[5]`` at ``u_bank0``
+   * - ``chunk_fill``
+     - ``chunk0_tenant``, ``chunk1_tenant``
+     - ``func``
+     - 640 ps
+     - 601 ps
+   * - ``chunk_fill``
+     - ``mem_ar*`` and ``mem_rready`` (out)
+     - ``func``
+     - 640 ps
+     - 604 ps, ``mem_araddr[3]``
+   * - both
+     - every port
+     - ``shift``
+     - 5,000 ps
+     - 4,587 ps, ``scan_out[5]`` at ``u_bank0``
+
+The minimum stays at −20 ps for every port and mode. The table's shares count
+from the partition's own reference register as its sign-off SDC reads it,
+which includes the driving cell of its ``clk`` port, so they may be up to
+about 20 ps off; the margins allow for that.
 
 Boundary hold
 ~~~~~~~~~~~~~
