@@ -528,10 +528,21 @@ AXI4 read master
 AXI4-Lite register port
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-- AW and W may arrive in either order, and B follows both. Responses are OKAY
-  or SLVERR, never DECERR.
-- Writes are answered in the order they are accepted, and so are reads. How
-  many accesses the port takes before it answers is not specified.
+- AW and W may arrive in either order, any number of edges apart, and B
+  follows both. Responses are OKAY or SLVERR, never DECERR.
+- The port holds one write address, one write data word and one read address.
+  ``csr_awready`` is low from the edge after an AW handshake until the edge at
+  which that write's ``csr_bvalid`` rises, and ``csr_wready`` likewise after a
+  W handshake. ``csr_arready`` is low from the edge after an AR handshake until
+  the edge at which that read's ``csr_rvalid`` rises. A host may offer the next
+  address or data word at once, and it is taken when the ready rises again.
+- Writes are answered in the order they are accepted, and so are reads.
+- With the port otherwise idle and the core out of reset, a TENANT_TABLE write
+  is answered (``csr_bvalid`` high) at the fourth ``csr_clk`` edge after the
+  later of its AW and W handshakes, and a TENANT_TABLE read (``csr_rvalid``
+  high) at the fourth or fifth edge after its AR handshake. This holds while
+  the fill engine reads the tenant table, because a register access waits at
+  most one cycle for the table's SRAM.
 - A read accepted after the response of a write to the same register returns
   the written value. A read and a write of one register that are in flight
   together may be served in either order.
@@ -602,9 +613,10 @@ Register port reset (``csr_rst_n``), with C the first edge at which it is low:
      - behaviour
    * - ``csr_awready``, ``csr_wready``, ``csr_arready``
      - a handshake at a ``csr_clk`` edge up to C+2 is discarded without a
-       response; low at every ``csr_clk`` edge from C+3, and at the first four
-       ``csr_clk`` edges at which ``csr_rst_n`` is high again; high (if the
-       core is out of reset) no later than the eighth
+       response; low at every ``csr_clk`` edge from C+3 on; once ``csr_rst_n``
+       is sampled high again at a ``clk`` edge H, low at the first five
+       ``csr_clk`` edges after H and high at the sixth (if the core is out of
+       reset)
    * - ``csr_bvalid``, ``csr_rvalid``
      - low at every ``csr_clk`` edge from C+3; a response owed at C is
        dropped
@@ -618,8 +630,8 @@ Both ``rst_n`` and ``csr_rst_n`` low together: ``csr_clk`` stops low within
 2 cycles of both being sampled low and restarts within 2 cycles of either
 being sampled high. ``csr_awready``, ``csr_wready``, ``csr_arready``,
 ``csr_bvalid`` and ``csr_rvalid`` are low all the while, although the register
-port's flops see no clock edge then. The port's own reset then lasts for four
-``csr_clk`` edges after ``csr_rst_n`` is high, as above. Every other port
+port's flops see no clock edge then. The readies then rise at the sixth
+``csr_clk`` edge after ``csr_rst_n`` is sampled high, as above. Every other port
 behaves as for each reset alone.
 
 ``mem_rst_n`` is asserted only while ``rst_n`` is low. It clears the in-flight
@@ -642,8 +654,9 @@ Where requests meet
    * - case
      - outcome
    * - both lanes send lookups to one bank in one cycle
-     - both are taken; the bank serves its lanes one a cycle in round robin,
-       and each lookup gets its own result, in either order
+     - both are taken; the bank serves its lanes one a cycle in turn, the lane
+       that did not issue last first, and each lookup gets its own result, in
+       either order
    * - two lookups of the same tenant and address
      - each gets its own result with its own ID; the results are equal unless
        a command lies between their acceptance
@@ -694,8 +707,11 @@ Where requests meet
        ``addr[19:12] ^ tenant``; it may also drop the lines of the other three
        banks that share the line's address bits 31:12 and tenant, which are
        read again on their next miss
-   * - a register write and a fill-engine read of the tenant table in one cycle
-     - either order; the read returns the entry before or after the write
+   * - a register access and a fill-engine read of the tenant table in one
+       cycle
+     - the read goes first and returns the entry as it was before a write; the
+       register access goes next, ahead of any other queued read, and a read
+       queued behind a write returns the written entry
    * - a TENANT_TABLE write while the tenant is enabled
      - against the host rules; results of that tenant are not specified until
        a TENANT command written after it has reported done

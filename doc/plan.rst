@@ -145,15 +145,26 @@ cycle a lookup of it is issued is not seen by that lookup, which misses.
   epoch, and the top sends it on to the chunk stage.
 - A miss in tags and fill buffer goes to ``chunk_fill`` as a full request.
 
-Each bank has a queue of ``BANK_QUEUE_DEPTH`` (6) entries per lane. One access
-a cycle goes to the macros, chosen in this order: install and invalidate work,
-the reset walk, then the lane heads in round robin. An empty queue is bypassed,
-so an uncontended lookup reads the macros at the edge after it arrives. A
-lookup is issued only while the bank holds a result credit for its lane and a
-miss credit, so nothing after the macro read ever stalls. The credit that its
-outcome does not use comes back inside the bank one edge after the outcome is
-loaded into the output register: a hit returns its miss credit and a miss its
-result credit.
+Each bank has a queue of ``BANK_QUEUE_DEPTH`` (6) entries per lane. An empty
+queue is bypassed, so an uncontended lookup reads the macros at the edge after
+it arrives. A lookup is issued only while the bank holds a result credit for its
+lane and a miss credit, so nothing after the macro read ever stalls. The credit
+that its outcome does not use comes back inside the bank one edge after the
+outcome is loaded into the output register: a hit returns its miss credit and a
+miss its result credit.
+
+One access a cycle goes to the macros. The write slot of a read-modify-write
+always has the cycle after its read. Otherwise table work (the reset walk,
+installs and invalidate tag walks) and the lane heads take turns:
+
+- When work and a lookup both wait, work goes first unless the last grant of
+  the two went to work. Work goes first on the first such cycle after reset.
+  A tag walk therefore holds off a waiting lookup for at most one work access
+  (with its write slot, if it has one), and lookups hold off work for at most
+  one cycle.
+- When both lane heads wait, the lane that did not issue last goes first, and
+  lane 0 goes first after reset. A lane head therefore waits for at most one
+  issue of the other lane.
 
 Chunk stage
 ~~~~~~~~~~~
@@ -182,8 +193,16 @@ holds results and pointers in arrival order. A result at its head goes to the
 north arbiter of its lane, and a pointer at its head goes to the pointer
 arbiter of its lane, which sends one pointer a cycle to ``chunk_fill`` while it
 holds a chunk credit for that lane. The north arbiter of each lane takes one
-result a cycle from its six FIFOs in round robin. A result for one lane never
-waits behind a result for the other.
+result a cycle from its six FIFOs. A result for one lane never waits behind a
+result for the other.
+
+Both arbiters of a lane serve in round robin. The north arbiter orders its
+sources bank 0 to 3, ``chunk_fill``, disabled results, and the pointer arbiter
+orders banks 0 to 3. After a grant, the next grant goes to the first waiting
+source after the one just served in that order, wrapping around, and after
+reset the order starts at source 0. A head that waits is therefore served
+within five grants to other sources at the north arbiter, and within three
+grants at the pointer arbiter.
 
 The top counts lookups in flight for each epoch. A count rises when a request
 is accepted and falls when its result leaves on ``res0`` or ``res1``. Results
@@ -450,7 +469,14 @@ Reads
 ~~~~~
 
 Each new entry reads the tenant's base and default hop from the top's tenant
-table, then issues its AR. The addresses, burst fields and data placement are
+table, then issues its AR. The table's SRAM takes one access a cycle. Tenant
+reads queue in order (``TENANT_READS``, 4) and the register port's accesses
+come one at a time. When both want the SRAM in one cycle, the tenant read goes
+first and the register access waits. The register access then goes first in
+the next cycle, whatever reads are queued, so it waits at most one cycle and a
+tenant read at most one cycle behind it. A tenant read that wins returns the
+entry as it was before the register write, and one queued behind the write
+returns the written entry. The addresses, burst fields and data placement are
 given in Route lookup engine: interface, section Tables in host memory. The
 read master keeps one bit per ARID in its in-flight mask, so at most one read
 per ARID is outstanding. Read data of different ARIDs may interleave.
@@ -503,9 +529,18 @@ needs no fill credit.
 A bank writes each fill into a fill-buffer entry, which serves lookups from
 then on. The install reads the set's tag row, then writes the tag row and the
 data way. A line already present in a way is a duplicate and is dropped without
-a write. The victim is the first invalid way, else the way under a round-robin
-pointer. The fill-buffer entry frees when the write is done or dropped, and
-lookups issued between the two slots still hit in the buffer.
+a write. The victim is the first invalid way. When every way is valid it is
+the way under the bank's victim pointer, one pointer for all sets of the bank.
+The pointer starts at way 0 after reset and steps to the next way (0, 1, 2, 3,
+0) after each install into a full set, so four installs into full sets of one
+bank replace four different ways. The fill-buffer entry frees when the write is
+done or dropped, and lookups issued between the two slots still hit in the
+buffer.
+
+An install takes the lowest valid fill-buffer entry when it starts and keeps
+that entry, its key and its data until the write slot. A line that arrives
+meanwhile in a lower entry, which happens when installs drain a buffer filled
+during a tag walk and fills go on, waits for the next install.
 
 Deadlock rules
 ~~~~~~~~~~~~~~
@@ -820,10 +855,13 @@ Reset of each domain
        and ``csr_rst_n`` pulses leave the mask alone.
 
 The register port's own reset is generated in the ``clk`` domain. A counter,
-cleared while ``csr_rst_n`` is low, counts ``csr_clk`` rising edges after it
-rises, and the port stays in reset until four have passed. The port's flops
-therefore see reset edges even when ``csr_clk`` was stopped by a reset of both
-domains. Its readies are low while either reset is active. While ``csr_clk`` is
+cleared while ``csr_rst_pin_q`` is low, counts the ``csr_clk`` rising edges
+after the first ``clk`` edge that samples ``csr_rst_n`` high. The port reset
+ends at the fourth of these edges and the port's flops leave reset at the
+fifth, so the readies are low at the first five and high at the sixth if the
+core is out of reset. The port's flops therefore see reset edges even when
+``csr_clk`` was stopped by a reset of both domains. Its readies are low while
+either reset is active. While ``csr_clk`` is
 stopped its flops see no edge at all, so the three readies and ``csr_bvalid``
 and ``csr_rvalid`` are gated at the pins by the port's reset state, which is a
 ``clk`` register. The host then sees them low, as AXI requires during reset.
@@ -1364,3 +1402,99 @@ an inverted output, so each chain inverts at every flop.
 The chain counts follow from the flop counts of the first synthesis (section
 Size). Each level's chains hold its flops with some room, the bank's with the
 least, a few percent.
+
+
+Test plan
+---------
+
+One self-checking testbench serves all three levels, with the engine as its
+design. Every run checks each result against the reference model, the request
+and AXI rules of the ports in reset and in operation, and the register port's
+holding rule and reset length (Route lookup engine: interface, section AXI4-Lite
+register port). A run is chosen with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - run
+     - scenario
+     - what is checked
+   * - ``workload``
+     - tenants 5 and 6 with 128 warmed lines each, both lanes at full rate
+       for a 20,000-cycle window
+     - results; the figure ``lookups_per_cycle``
+   * - ``latency``
+     - two tenants whose pointers share eight chunks, then 256 single
+       lookups of warmed lines; four lines fill a set and the addresses one
+       tag bit away are looked up
+     - no read for a warmed line or chunk; the figures
+       ``first_level_latency`` and ``chunk_latency``; every neighbour misses
+   * - ``misses``
+     - 48 waiters on one cold line, every waiter slot held, more chunks than
+       CAM slots, cold misses with and without backpressure
+     - no second read of an address that is being read; no chunk read twice
+       while it stays cached
+   * - ``errors``
+     - parity errors, flagged chunk entries and memory errors on lines and
+       chunks, with AR stalls and idle read data
+     - each of MEMORY, TABLE and HOP is seen, and every result matches
+   * - ``invalidate``, ``invalidate +seed=2``
+     - 30 rounds of LINE, TENANT and ALL commands, chunk rewrites and tenant
+       moves in traffic, with read data held as the command arrives
+     - no lookup returns a stale or mixed table version
+   * - ``reset_core``
+     - three core resets in traffic, one with an AR held across the reset
+     - ports low in reset, ``csr_clk`` keeps dividing, the beats of abandoned
+       reads come late and are discarded, the enables are cleared
+   * - ``fills``
+     - bursts of lines for bank 0 during tag walks, a full fill buffer, and
+       commands on a nearly full buffer
+     - the lines stay cached after their fills; refused commands answer
+       SLVERR
+   * - ``reset_csr``
+     - three register port resets of 6 to 30 cycles in traffic
+     - readies low, the registers keep their values, a command completes
+   * - ``reset_both``
+     - core and register port resets together, and a memory reset inside a
+       core reset
+     - ``csr_clk`` stops while both are low, readies low, abandoned reads
+   * - ``tenants``
+     - lookups with no tenant enabled, then enables written while lines of
+       those tenants are cached
+     - DISABLED or HOP as the enables allow
+   * - ``registers``
+     - every register read and written, unmapped offsets, address bits 1:0,
+       a command while one is busy, accesses around a core reset, a command
+       before READY
+     - data and responses, SLVERR where required, INV_BUSY and INV_DONE
+   * - ``registers``
+     - two writes with AW and W 1 to 3 edges apart, address first and data
+       first, the next write's channel offered at once
+     - both registers read back; no ready while its channel is held
+   * - ``registers``
+     - misses of one bank go on through a TENANT tag walk of an idle tenant,
+       then every line read is looked up again
+     - results from the macros match memory, so an install kept its own
+       fill-buffer entry
+   * - ``reset_csr``
+     - two short register port resets that end on either ``csr_clk`` phase
+     - readies low at the first five ``csr_clk`` edges after H and high at
+       the sixth
+   * - ``tenants``
+     - a TENANT_TABLE write or read 0 to 15 cycles after a burst of eight
+       misses, so that it meets the fill engine's tenant reads
+     - a write answered at the fourth ``csr_clk`` edge, a read by the fifth,
+       and the data read back
+   * - ``latency``
+     - four lines fill a set and four more follow, in two banks
+     - no read when the last four are looked up again
+   * - ``latency``
+     - lane 0 streams pointers to bank 0 and lane 1 to bank 1, each with a
+       pointer to a higher bank every 50 lookups
+     - every result within 100 cycles
+   * - ``workload``
+     - both lanes send every lookup to bank 2 for 1,000 cycles, then a
+       TENANT command for an idle tenant walks the tags
+     - each lane takes at least 40% of the cycles; every result within 24
+       cycles, and within 48 during the walk

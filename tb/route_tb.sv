@@ -312,26 +312,44 @@ module route_tb;
   bit              csr_busy = 1'b0;
   bit              csr_eager = 1'b0;    // address and data together, response taken at once
   longint unsigned csr_start = 0;
+  int unsigned     csr_answer_edges = 0;   // csr_clk edges from the last handshake to the response
 
-  // The port reset is held for four csr_clk edges after csr_rst_n rises, so the readies must also be
-  // low at the first four of them.
+  // The port reset ends at the fourth csr_clk edge after the clk edge that first samples csr_rst_n
+  // high, and the readies follow two csr_clk edges later. They are low at the first five of those
+  // edges and all high at the sixth, unless the core is in reset.
+  localparam int CSR_READY_EDGE = 6;
+
   int unsigned csr_edges_since_reset = 0;
   bit          csr_reset_long = 1'b0;
+  bit          csr_rst_n_before = 1'b0;     // csr_rst_n as sampled one clk edge earlier
+  int unsigned rst_high_edges = 0;
+
+  // A channel that has been taken keeps its ready low until the response of its access rises.
+  bit          address_held = 1'b0;
+  bit          data_held = 1'b0;
+  bit          read_held = 1'b0;
 
   always @(negedge clk) begin
+    csr_rst_n_before <= csr_rst_n;
+    rst_high_edges <= rst_n ? rst_high_edges + 1 : 0;
     if (!csr_rst_n) begin
       csr_edges_since_reset <= 0;
       csr_reset_long <= csr_rst_low_edges >= CSR_RESET_EDGES;
-    end else if (csr_edges != csr_edges_done) begin
+    end else if (csr_edges != csr_edges_done && csr_rst_n_before) begin
       csr_edges_since_reset <= csr_edges_since_reset + 1;
     end
     if (csr_edges != csr_edges_done) begin
       csr_edges_done <= csr_edges;
       if (checks_on && (rst_low_edges >= CSR_RESET_EDGES || csr_rst_low_edges >= CSR_RESET_EDGES
-                        || (csr_rst_n && csr_reset_long && csr_edges_since_reset < 4))
+                        || (csr_rst_n && csr_reset_long && csr_edges_since_reset < CSR_READY_EDGE - 1))
           && (seen_awready || seen_wready || seen_arready)) begin
         fail($sformatf("register port ready (aw %b w %b ar %b) while a reset is active",
                        seen_awready, seen_wready, seen_arready));
+      end
+      if (checks_on && csr_rst_n && csr_reset_long && csr_edges_since_reset == CSR_READY_EDGE - 1
+          && rst_high_edges > 4 && !(seen_awready && seen_wready && seen_arready)) begin
+        fail($sformatf("register port readies (aw %b w %b ar %b) not all high at csr_clk edge %0d after its reset",
+                       seen_awready, seen_wready, seen_arready, CSR_READY_EDGE));
       end
       if (csr_checks_on && seen_bvalid && !write_open && !csr_bready) begin
         fail("csr_bvalid without a write");
@@ -339,6 +357,14 @@ module route_tb;
       if (csr_checks_on && seen_rvalid && !read_open && !csr_rready) begin
         fail("csr_rvalid without a read");
       end
+      if (csr_checks_on && ((address_held && seen_awready && !seen_bvalid) || (data_held && seen_wready && !seen_bvalid)
+                            || (read_held && seen_arready && !seen_rvalid))) begin
+        fail($sformatf("register port ready before the response of the access it holds (aw %b w %b ar %b)",
+                       seen_awready, seen_wready, seen_arready));
+      end
+      address_held <= csr_rst_n && ((address_held && !seen_bvalid) || (csr_awvalid && seen_awready));
+      data_held <= csr_rst_n && ((data_held && !seen_bvalid) || (csr_wvalid && seen_wready));
+      read_held <= csr_rst_n && ((read_held && !seen_rvalid) || (csr_arvalid && seen_arready));
     end
   end
 
@@ -370,6 +396,7 @@ module route_tb;
   int unsigned            chunk_max = 0;
   int unsigned            first_level_samples = 0;
   int unsigned            chunk_samples = 0;
+  int unsigned            latency_limit = 0;       // every result's latency, while not zero
 
   initial begin
     for (int lane = 0; lane < 2; lane++) begin
@@ -495,6 +522,10 @@ module route_tb;
                            result_text(seen), allowed));
           end
           latency = int'(cycle - lookup.accept_cycle) - 1;
+          if (latency_limit != 0 && latency > int'(latency_limit)) begin
+            fail($sformatf("lane %0d ID %0d tenant %0d address %h returned %0d cycles after it was accepted, limit %0d",
+                           lane, seen_res_id[lane], lookup.tenant, lookup.address, latency, latency_limit));
+          end
           if (measure_latency && seen.status == STATUS_HOP) begin
             if (chunk_level) begin
               chunk_samples++;
@@ -573,8 +604,12 @@ module route_tb;
     drive_bready = csr_eager || ($urandom_range(3) != 0);
     waiting = 1'b0;
     held = '0;
+    csr_answer_edges = 0;
     forever begin
       csr_edge();
+      if (!waiting) begin
+        csr_answer_edges++;
+      end
       if (waiting && (!seen_bvalid || seen_bresp != held)) begin
         fail("csr_bvalid or csr_bresp changed before csr_bready");
       end
@@ -608,11 +643,15 @@ module route_tb;
       end
     end
     drive_arvalid = 1'b0;
-    drive_rready = ($urandom_range(3) != 0);
+    drive_rready = csr_eager || ($urandom_range(3) != 0);
     waiting = 1'b0;
     held = '0;
+    csr_answer_edges = 0;
     forever begin
       csr_edge();
+      if (!waiting) begin
+        csr_answer_edges++;
+      end
       if (waiting && (!seen_rvalid || {seen_rresp, seen_rdata} != held)) begin
         fail("csr_rvalid, csr_rdata or csr_rresp changed before csr_rready");
       end
@@ -645,6 +684,57 @@ module route_tb;
     if (response != expected || data != expected_data) begin
       fail($sformatf("read %h: %h response %b, expected %h response %b", address, data, response, expected_data, expected));
     end
+  endtask
+
+  // Two writes with the second address or data word offered as soon as the first is taken. The
+  // other channel follows the given number of edges later. Both responses must be OKAY.
+  task automatic overlapped_writes(bit data_first, int lag, logic [11:0] address [2], logic [31:0] data [2]);
+    int addresses_taken;
+    int words_taken;
+    int responses;
+    int edges;
+    csr_claim();
+    write_open = 1'b1;
+    drive_bready = 1'b1;
+    drive_awaddr = address[0];
+    drive_wdata = data[0];
+    drive_wstrb = 4'($urandom());
+    drive_awvalid = !data_first;
+    drive_wvalid = data_first;
+    addresses_taken = 0;
+    words_taken = 0;
+    responses = 0;
+    edges = 0;
+    while (responses < 2) begin
+      csr_edge();
+      edges++;
+      if (seen_bvalid) begin
+        if (addresses_taken <= responses || words_taken <= responses) begin
+          fail($sformatf("csr_bvalid for write %0d before its address and data were taken", responses));
+        end
+        if (seen_bresp != OKAY) begin
+          fail($sformatf("write %h to %h: response %b", data[responses], address[responses], seen_bresp));
+        end
+        responses++;
+      end
+      if (csr_awvalid && seen_awready) begin
+        addresses_taken++;
+        drive_awvalid = (addresses_taken < 2);
+        drive_awaddr = address[addresses_taken % 2];
+      end
+      if (csr_wvalid && seen_wready) begin
+        words_taken++;
+        drive_wvalid = (words_taken < 2);
+        drive_wdata = data[words_taken % 2];
+      end
+      if (edges == lag) begin
+        drive_awvalid = (addresses_taken < 2);
+        drive_wvalid = (words_taken < 2);
+      end
+    end
+    drive_bready = 1'b0;
+    write_open = 1'b0;
+    csr_busy = 1'b0;
   endtask
 
   // HOST OPERATIONS
@@ -950,7 +1040,50 @@ module route_tb;
     if (u_memory.line_reads + u_memory.chunk_reads != start_reads) begin
       $display("note: %0d reads inside the window", u_memory.line_reads + u_memory.chunk_reads - start_reads);
     end
+    bank_turns();
     finish_run();
+  endtask
+
+  // BANK TURNS
+  // Both lanes send every lookup to bank 2. A lookup then finds at most five ahead of it in its lane
+  // queue and alternates with the other lane. A command's tag walk of an idle tenant follows, and the
+  // lookups left in the bank queues must take turns with it.
+  localparam int TURN_WINDOW = 1000;
+  localparam int TURN_LIMIT  = 24;
+  localparam int WALK_LIMIT  = 48;
+
+  task automatic bank_turns();
+    logic [31:0]     lines [$];
+    longint unsigned start_accepted [2];
+    traffic_on = 1'b0;
+    wait_idle();
+    work_tenant.delete();
+    work_line.delete();
+    for (int tenant = 5; tenant <= 6; tenant++) begin
+      set_lines(16, 2 ^ (tenant % 4), 40, lines);
+      foreach (lines[i]) begin
+        work_tenant.push_back(8'(tenant));
+        work_line.push_back(lines[i]);
+      end
+    end
+    warm_work_lines();
+    wait_idle();
+    traffic_on = 1'b1;
+    repeat (100) @(negedge clk);
+    start_accepted = accepted;
+    latency_limit = TURN_LIMIT;
+    repeat (TURN_WINDOW) @(negedge clk);
+    for (int lane = 0; lane < 2; lane++) begin
+      if (accepted[lane] - start_accepted[lane] < TURN_WINDOW * 2 / 5) begin
+        fail($sformatf("lane %0d took %0d lookups for one bank in %0d cycles", lane, accepted[lane] - start_accepted[lane],
+                       TURN_WINDOW));
+      end
+    end
+    latency_limit = WALK_LIMIT;
+    model.open_change();
+    invalidate(SCOPE_TENANT, 200, '0);
+    repeat (100) @(negedge clk);
+    latency_limit = 0;
   endtask
 
   // ALIASES
@@ -1009,7 +1142,71 @@ module route_tb;
     end
   endtask
 
+  // Lines with the given address bits 11:10, each in a set of its own.
+  task automatic set_lines(int count, int bank_bits, int first_set, output logic [31:0] lines [$]);
+    for (int i = 0; i < count; i++) begin
+      lines.push_back({12'($urandom()), 8'(first_set + i), 2'(bank_bits), 10'b0});
+    end
+  endtask
+
+  // Four lines fill the ways of a set and four more follow. The victim pointer visits every way once
+  // in four installs into a full set, so the last four lines must all stay cached.
+  task automatic victim_order(int tenant, int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      logic [31:0] lines [8];
+      logic [7:0]  set_index;
+      int unsigned reads;
+      set_index = 8'(250 - round);
+      for (int i = 0; i < 8; i++) begin
+        lines[i] = {4'(i), 8'($urandom()), set_index, 2'(round), 10'b0};
+        push_probe(probe_of(tenant, lines[i], $urandom_range(3)));
+        wait_idle();
+        repeat (30) @(negedge clk);
+      end
+      reads = u_memory.line_reads;
+      for (int i = 4; i < 8; i++) begin
+        for (int entry = 0; entry < 4; entry++) begin
+          push_probe(probe_of(tenant, lines[i], entry));
+        end
+      end
+      wait_idle();
+      if (u_memory.line_reads != reads) begin
+        fail($sformatf("%0d of the last four lines installed in set %0d were read again", u_memory.line_reads - reads,
+                       set_index ^ 8'(tenant)));
+      end
+    end
+  endtask
+
+  // Each lane keeps one bank busy with pointers, lane 0 bank 0 and lane 1 bank 1, so that the pointer
+  // arbiters run out of chunk credits. Now and then a lane sends a pointer to a higher bank, whose
+  // turn must come while the stream goes on.
+  task automatic pointer_turns(int tenant);
+    logic [31:0] lines [4][$];
+    int          bank;
+    for (bank = 0; bank < 4; bank++) begin
+      set_lines(8, bank ^ (tenant % 4), 150, lines[bank]);
+      foreach (lines[bank][i]) begin
+        for (int entry = 0; entry < 4; entry++) begin
+          push_probe(probe_of(tenant, lines[bank][i], entry));
+        end
+      end
+    end
+    wait_idle();
+    repeat (50) @(negedge clk);
+    latency_limit = POINTER_LIMIT;
+    for (int i = 0; i < 600; i++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        bank = (i % 50 == 25) ? lane + 2 : lane;
+        probes[lane].push_back(probe_of(tenant, lines[bank][$urandom_range(7)], $urandom_range(3)));
+      end
+    end
+    wait_idle();
+    latency_limit = 0;
+  endtask
+
   // LATENCY
+  localparam int POINTER_LIMIT = 100;
+
   task automatic test_latency();
     table_profile shared;
     table_profile plain;
@@ -1058,6 +1255,8 @@ module route_tb;
     $display("FIGURE first_level_latency %0d", first_level_max);
     $display("FIGURE chunk_latency %0d", chunk_max);
     tag_neighbours(53, 8);
+    victim_order(53, 2);
+    pointer_turns(35);
     finish_run();
   endtask
 
@@ -1486,6 +1685,16 @@ module route_tb;
       model.open_change();
       invalidate(SCOPE_TENANT, 41, '0);
     end
+
+    // short resets that end on either phase of csr_clk
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      csr_edge();
+      drive_csr_rst_n = 1'b0;
+      repeat (CSR_RESET_EDGES + 1 + pulse) @(negedge clk);
+      drive_csr_rst_n = 1'b1;
+      repeat (2 * CSR_READY_EDGE + 4) @(negedge clk);
+      read_expect(ENABLE_BASE + 12'(4 * 1), enable_words[1], OKAY);
+    end
     repeat (1000) @(negedge clk);
     finish_run();
   endtask
@@ -1524,7 +1733,12 @@ module route_tb;
   endtask
 
   // TENANTS
+  // csr_clk edges from the last handshake to the response of a tenant table access
+  localparam int TABLE_WRITE_EDGES = 4;
+  localparam int TABLE_READ_EDGES  = 5;
+
   task automatic test_tenants();
+    logic [31:0] table_words [16];
     power_up();
     for (int tenant = 40; tenant <= 47; tenant++) begin
       configure_tenant(tenant, home_base(tenant), 14'(3000 + tenant));
@@ -1555,6 +1769,39 @@ module route_tb;
       write_enables(1, 32'h0000_ff00);
       repeat ($urandom_range(600, 100)) @(negedge clk);
     end
+
+    // tenant table accesses against bursts of tenant reads from the fill engine
+    any_tenant_percent = 0;
+    traffic_on = 1'b0;
+    wait_idle();
+    csr_eager = 1'b1;
+    for (int offset = 0; offset < 32; offset++) begin
+      logic [11:0] address;
+      logic [31:0] data;
+      logic [1:0]  response;
+      address = TABLE_BASE + 12'(4 * (208 + offset % 16));
+      for (int i = 0; i < 8; i++) begin
+        probes[i % 2].push_back({8'(40 + i), 32'($urandom())});
+      end
+      repeat (offset % 16) @(negedge clk);
+      if (offset < 16) begin
+        table_words[offset] = $urandom() & 32'h3fff_3fff;
+        write_expect(address, table_words[offset], OKAY);
+        if (csr_answer_edges > TABLE_WRITE_EDGES) begin
+          fail($sformatf("TENANT_TABLE write answered at csr_clk edge %0d, limit %0d", csr_answer_edges, TABLE_WRITE_EDGES));
+        end
+      end else begin
+        csr_read(address, data, response);
+        if (response != OKAY || data != table_words[offset % 16]) begin
+          fail($sformatf("read %h: %h response %b, expected %h", address, data, response, table_words[offset % 16]));
+        end
+        if (csr_answer_edges > TABLE_READ_EDGES) begin
+          fail($sformatf("TENANT_TABLE read answered at csr_clk edge %0d, limit %0d", csr_answer_edges, TABLE_READ_EDGES));
+        end
+      end
+      wait_idle();
+    end
+    csr_eager = 1'b0;
     finish_run();
   endtask
 
@@ -1596,6 +1843,21 @@ module route_tb;
       read_expect(TABLE_BASE + 12'(4 * tenant), data & 32'h3fff_3fff, OKAY);
     end
 
+    // write address and data apart, in both orders, with the next write offered at once
+    for (int round = 0; round < 6; round++) begin
+      logic [11:0] pair_address [2];
+      logic [31:0] pair_data [2];
+      int          arg_index;
+      arg_index = round % 2;
+      pair_address[arg_index] = INV_ARG;
+      pair_address[1 - arg_index] = TABLE_BASE + 12'(4 * (200 + round));
+      pair_data[0] = $urandom();
+      pair_data[1] = $urandom();
+      overlapped_writes(round >= 3, 1 + round % 3, pair_address, pair_data);
+      read_expect(INV_ARG, pair_data[arg_index] & 32'h003f_ffff, OKAY);
+      read_expect(pair_address[1 - arg_index], pair_data[1 - arg_index] & 32'h3fff_3fff, OKAY);
+    end
+
     // unmapped offsets answer SLVERR and read as zero
     unmapped = '{12'h00c, 12'h010, 12'h020, 12'h03c, 12'h060, 12'h07c, 12'h100, 12'h3fc, 12'h800, 12'hffc};
     for (int i = 0; i < 6; i++) begin
@@ -1633,6 +1895,35 @@ module route_tb;
     end
     wait_invalidate_done();
     model.close_change();
+
+    // misses of one bank through a tag walk
+    // Lines wait in the fill buffer during the walk, and after it new lines take the entries that the
+    // first installs free. Every line is then looked up again in the macros.
+    cold_tenant.push_back(8'd50);
+    cold_bank = 2;
+    cold_percent = 100;
+    rate_percent = 100;
+    u_memory.lines_taken.delete();
+    repeat (200) @(negedge clk);
+    model.open_change();
+    invalidate(SCOPE_TENANT, 51, '0);
+    repeat (300) @(negedge clk);
+    traffic_on = 1'b0;
+    wait_idle();
+    foreach (u_memory.lines_taken[i]) begin
+      logic [39:0] address;
+      address = u_memory.lines_taken[i];
+      if (!address[25] && address[39:26] == tenant_base[50]) begin
+        for (int entry = 0; entry < 4; entry++) begin
+          push_probe(probe_of(50, {address[24:3], 10'b0}, entry));
+        end
+      end
+    end
+    wait_idle();
+    cold_percent = 0;
+    cold_bank = -1;
+    rate_percent = 50;
+    traffic_on = 1'b1;
 
     // accesses around a core reset
     repeat (500) @(negedge clk);
