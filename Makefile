@@ -39,6 +39,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include model/model.mk
 -include scripts/checks.mk
+-include scripts/handoff.mk
 -include proofs/proofs.mk
 
 # SYNTHESIS
@@ -106,17 +107,19 @@ ci:
 	test $$failed -eq 0
 
 # SIGN-OFF
-# Every level from its sources to GDS, the partitions first, since the top reads their views and their
-# sign-off reports. Then the project's own checks. Outside CI.
+# Every level from its sources to GDS, the two partitions side by side and then the top, which reads
+# their views and their sign-off reports. Then the project's own checks. Outside CI. SIGNOFF_FLAGS
+# passes --release or --record to every level's run.
 SIGNOFF_PARTITIONS := lookup_bank chunk_fill
+SIGNOFF_FLAGS ?=
+
+signoff-level-%: FORCE
+	$(MAKE) --no-print-directory gds-$* $(if $(filter $*,$(SIGNOFF_PARTITIONS)),views-$*)
+	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/$*.toml
 
 signoff:
 	@status=0; \
-	for level in $(SIGNOFF_PARTITIONS); do \
-	  $(MAKE) --no-print-directory gds-$$level views-$$level || status=1; \
-	  $(SIGNOFF) signoff/$$level.toml || status=1; \
-	done; \
-	$(MAKE) --no-print-directory gds-route_lookup || status=1; \
-	$(SIGNOFF) signoff/route_lookup.toml || status=1; \
+	$(MAKE) --no-print-directory -j 2 --output-sync=target $(addprefix signoff-level-,$(SIGNOFF_PARTITIONS)) || status=1; \
+	$(MAKE) --no-print-directory signoff-level-route_lookup || status=1; \
 	$(MAKE) --no-print-directory checks proofs || status=1; \
 	exit $$status

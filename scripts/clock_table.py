@@ -65,26 +65,28 @@ def arrivals(args, level, stage, corner):
     return table
 
 
-def spread(values):
-    return min(values), max(values)
+def mean(values):
+    return sum(values) / len(values)
 
 
 def check(args):
     os.makedirs(args.out, exist_ok=True)
     stages = {level: tree_stage(args.build, level, args.stages.split()) for level in LEVELS}
-    lines = []
+    lines = ["# made by scripts/clock_table.py"]
     failures = []
     for corner in CORNERS:
         levels = {level: arrivals(args, level, stages[level], corner) for level in LEVELS}
         for level in LEVELS:
             lines.append(f"{level}: {levels[level]['stage']}, parasitics {levels[level]['parasitics']}, {corner}")
 
-        # Rows: the top's own registers by clock, then each partition instance
+        # Rows: the top's own registers by clock, then each partition instance. A partition's clock pin
+        # has as target the mean of the top's clk registers less the mean inside the partition.
         rows = []
         top_registers = levels[TOP]["registers"]
         for clock in sorted({register[2] for register in top_registers}):
             times = [register[3] for register in top_registers if register[2] == clock]
-            rows.append((f"{TOP} ({clock})", clock, 0.0, min(times), max(times), len(times)))
+            rows.append((f"{TOP} ({clock})", clock, 0.0, None, min(times), max(times), len(times)))
+        top_mean = mean([register[3] for register in top_registers if register[2] == "clk"])
         instances = levels[TOP]["partitions"]
         if len(instances) != 5:
             raise CheckFailure(f"{len(instances)} partition clock pins at the top, expected 5")
@@ -92,24 +94,27 @@ def check(args):
             inner = [register[3] for register in levels[master]["registers"] if register[2] == "clk"]
             if not inner:
                 raise CheckFailure(f"no clk registers in {master}")
-            rows.append((name, clock, insertion, min(inner), max(inner), len(inner)))
+            rows.append((name, clock, insertion, top_mean - mean(inner), min(inner), max(inner), len(inner)))
 
         lines.append("")
         lines.append(f"Corner {corner}: late arrival of the rising edge in ps, derates applied. Registers include SRAMs.")
-        lines.append(f"{'instance':<24}{'clock':<9}{'port':>8}{'internal':>10}{'internal':>10}{'total':>8}{'registers':>11}")
-        lines.append(f"{'':<24}{'':<9}{'':>8}{'earliest':>10}{'latest':>10}{'latest':>8}")
-        for name, clock, insertion, earliest, latest, count in rows:
-            port = f"{'-':>8}" if name.startswith(TOP) else f"{insertion:8.1f}"
-            lines.append(f"{name:<24}{clock:<9}{port}{earliest:10.1f}{latest:10.1f}{insertion + latest:8.1f}{count:11d}")
-        for name, clock, insertion, earliest, latest, count in rows:
+        lines.append(f"{'instance':<24}{'clock':<9}{'port':>8}{'target':>8}{'internal':>10}{'internal':>10}"
+                     f"{'total':>8}{'limit':>7}{'registers':>11}")
+        lines.append(f"{'':<24}{'':<9}{'':>8}{'':>8}{'earliest':>10}{'latest':>10}{'latest':>8}")
+        for name, clock, insertion, target, earliest, latest, count in rows:
+            port = f"{'-':>8}{'-':>8}" if target is None else f"{insertion:8.1f}{target:8.1f}"
+            limit = INSERTION_LIMIT.get(clock, float("nan"))
+            lines.append(f"{name:<24}{clock:<9}{port}{earliest:10.1f}{latest:10.1f}{insertion + latest:8.1f}"
+                         f"{limit:7.0f}{count:11d}")
+        for name, clock, insertion, target, earliest, latest, count in rows:
             limit = INSERTION_LIMIT.get(clock)
             if limit is None:
                 failures.append(f"no insertion limit for clock {clock}")
             elif insertion + latest > limit:
                 failures.append(f"{name} insertion {insertion + latest:.1f} ps over {limit:.0f} at {corner}")
         core = [row for row in rows if row[1] == "clk"]
-        latest = max(row[2] + row[4] for row in core)
-        skew = latest - min(row[2] + row[3] for row in core)
+        latest = max(row[2] + row[5] for row in core)
+        skew = latest - min(row[2] + row[4] for row in core)
         lines.append(f"{'PASS' if latest <= INSERTION_LIMIT['clk'] else 'FAIL'} insertion of clk at {corner}: "
                      f"{latest:.1f} ps, limit {INSERTION_LIMIT['clk']:.0f} ps")
         lines.append(f"{'PASS' if skew <= SKEW_LIMIT else 'FAIL'} skew of clk over both levels at {corner}: "
