@@ -162,7 +162,9 @@ Pointers from the top enter ``chunk_fill`` through one input queue per lane
 (``CHUNK_QUEUE_DEPTH``, 6). A 32-entry CAM on ``{valid, tenant, pointer}``
 gives the chunk slot. Slot ``c`` and entry ``e = addr[7:0]`` lie in macro
 ``e[4:2]``, row ``{c[4:0], e[7:5]}``, bits ``[16*e[1:0]+15:16*e[1:0]]``. When
-both lanes need the same macro in one cycle, one of them waits a cycle. A chunk
+both lanes need the same macro in one cycle, one of them waits a cycle. A replay
+wins the macro. Otherwise the lanes take turns by cycle, so a pointer from the
+top waits at most one cycle for a pointer of the other lane. A chunk
 entry with its flag set or a failed parity returns status TABLE. A CAM miss
 goes to the miss-merge file.
 
@@ -430,8 +432,10 @@ bank miss queues, the chunk misses and the parked waiters.
 - An old-epoch miss (section Epochs and the stale rule) may join a live entry
   of its key, stale or not. When a stale and a non-stale entry both match, it
   joins the non-stale one.
-- A miss may join an entry whose data has already returned, and it is answered
-  from the data that the entry holds.
+- A miss never joins an entry whose data has returned, because the walk of that
+  entry may already have read its last waiter. A line miss then reads the line
+  again. A chunk miss replays if its chunk is installed or installing, and
+  otherwise reads it again (a chunk that failed or went stale).
 - An old-epoch miss that joins no entry allocates its entry stale, whatever the
   scope of the command. Its data answers its waiters but is never installed.
 - A line read takes an entry only while more than ``MERGE_CHUNK_RESERVE`` (4)
@@ -439,7 +443,8 @@ bank miss queues, the chunk misses and the parked waiters.
 - When a chunk miss allocates an entry, the CAM is checked again. Unlike the
   compare of the chunk stage, this check also sees an install made in the same
   cycle. On a match the lookup goes back to the chunk stage instead of
-  reading, so one chunk never holds two slots.
+  reading, so one chunk never holds two slots. The check compares the whole
+  key, so tenants that use the same pointers never share a slot.
 
 The waiter store holds ``WAITERS`` (64) waiters in two ``fakeram7_64x28``
 macros. A waiter's payload is ``{lane, id, tenant, addr[31:0], epoch}``. The
@@ -455,6 +460,11 @@ given in Route lookup engine: interface, section Tables in host memory. The
 read master keeps one bit per ARID in its in-flight mask, so at most one read
 per ARID is outstanding. Read data of different ARIDs may interleave.
 
+Only a beat taken with RVALID and RREADY both high counts. In other cycles the
+memory network may drive anything on RID, RDATA, RRESP and RLAST, and the read
+master ignores them. An ARID leaves the in-flight mask at the taken beat that
+carries RLAST.
+
 Before a line goes on the fill bus, is answered or a chunk is written, each
 entry with flag 0, value 0 and good parity is replaced by the tenant's default
 hop, with its parity recomputed. An RRESP other than OKAY on any beat makes the
@@ -468,6 +478,11 @@ Answers
 Line waiters are answered from the returned line, entry ``addr[9:8]``. A next
 hop or a table error becomes a result. A pointer sends the waiter on to the
 chunk stage through the replay input, still holding its slot.
+
+The waiter walk and the merge stage share the waiter store's port, and a miss
+at the merge stage has it first. When the walk loses the port, the merge stage
+takes no miss in the next cycle, so the walk never waits more than two cycles
+for the port, even while misses arrive every cycle.
 
 A chunk slot is allocated when the chunk read is issued: first an invalid slot,
 else round robin, among slots that no live entry owns. The slot's CAM entry is
@@ -782,6 +797,10 @@ cycles after the top's own logic, all at the same edges.
   ``STATUS.READY`` is set when every bank has ended its walk.
 - Tenant enables, ``INV_ARG``, the epoch, the in-flight counts and the
   invalidate state are cleared. The tenant table is not.
+- Misses waiting in the bank miss queues, the merge inputs and the chunk miss
+  queues are dropped with their lookups, and every merge entry and waiter list
+  is cleared. A command in progress is dropped as well, and ``chunk_fill``
+  sends no invalidate for it on the fill bus after the reset.
 - During a core reset ``mem_rready`` is low. Afterwards the read master accepts
   and discards the beats of each abandoned read up to its RLAST before it
   reuses that ARID, so old data never lands in a new read.

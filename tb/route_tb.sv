@@ -370,6 +370,9 @@ module route_tb;
   int unsigned            chunk_max = 0;
   int unsigned            first_level_samples = 0;
   int unsigned            chunk_samples = 0;
+  int unsigned            chunk_lane_max [2] = '{0, 0};
+  logic [39:0]            watched = '0;              // {tenant, address} of a lookup whose result is timed
+  longint unsigned        watched_cycle = 0;
 
   initial begin
     for (int lane = 0; lane < 2; lane++) begin
@@ -499,10 +502,14 @@ module route_tb;
             if (chunk_level) begin
               chunk_samples++;
               if (latency > chunk_max) chunk_max = latency;
+              if (latency > chunk_lane_max[lane]) chunk_lane_max[lane] = latency;
             end else begin
               first_level_samples++;
               if (latency > first_level_max) first_level_max = latency;
             end
+          end
+          if ({lookup.tenant, lookup.address} == watched) begin
+            watched_cycle = cycle;
           end
           inflight[lane][seen_res_id[lane]].active = 1'b0;
           free_ids[lane].push_back(seen_res_id[lane]);
@@ -1170,7 +1177,125 @@ module route_tb;
         fail($sformatf("chunk at %h read %0d times while it stayed cached", 40'(key), u_memory.read_count[key]));
       end
     end
+
+    alias_tenants();
+    macro_clash();
+    walk_under_joins();
     finish_run();
+  endtask
+
+  // CAM ALIAS AND MACRO CLASH
+  // Tenants 18 and 16 differ only in bit 1 and use the same 32 pointers, one for each line entry.
+  localparam int ALIAS_TENANT_HIGH = 18;
+  localparam int ALIAS_TENANT_LOW  = 16;
+  localparam int ALIAS_POINTER     = 6000;
+  localparam int CLASH_LATENCY_MAX = 20;
+
+  logic [31:0] alias_lines [2][8];
+
+  task automatic alias_tenants();
+    int tenants [2];
+    tenants = '{ALIAS_TENANT_HIGH, ALIAS_TENANT_LOW};
+    settings.latency_min = 4;
+    settings.latency_max = 12;
+    settings.r_idle_percent = 0;
+    foreach (tenants[t]) begin
+      configure_tenant(tenants[t], home_base(tenants[t]), 14'(1600 + tenants[t]));
+      set_enable(tenants[t], 1'b1);
+    end
+
+    // one line in each bank and set, the CAM cleared
+    model.open_change();
+    foreach (tenants[t]) begin
+      for (int i = 0; i < 8; i++) begin
+        alias_lines[t][i] = {12'($urandom()), 8'(i * 37 + 5), 2'(i) ^ 2'(tenants[t]), 10'b0};
+        for (int entry = 0; entry < 4; entry++) begin
+          model.write_entry(model.entry_address(tenants[t], {alias_lines[t][i][31:10], 2'(entry), 8'b0}, model.version),
+                            flagged_entry(14'(ALIAS_POINTER + 4 * i + entry)));
+        end
+      end
+    end
+    invalidate(SCOPE_ALL, 0, '0);
+
+    // Chunks of tenant 18 fill CAM slots 0 to 26 in order. A lookup of tenant 16 with the pointer of slot 26
+    // must then read its own chunk.
+    for (int pointer = 0; pointer < 27; pointer++) begin
+      push_probe(probe_of(ALIAS_TENANT_HIGH, alias_lines[0][pointer / 4], pointer % 4));
+      wait_idle();
+    end
+    for (int pointer = 26; pointer >= 0; pointer -= 13) begin
+      push_probe(probe_of(ALIAS_TENANT_LOW, alias_lines[1][pointer / 4], pointer % 4));
+      wait_idle();
+    end
+  endtask
+
+  // Lane 0 streams chunk hits on one macro while lane 1 sends a hit on the same macro now and then. The
+  // lanes take turns on a clash, so lane 1 must keep the latency of an uncontended chunk hit.
+  task automatic macro_clash();
+    logic [7:0] low;
+    chunk_lane_max = '{0, 0};
+    measure_latency = 1'b1;
+    for (int i = 0; i < 240; i++) begin
+      low = {3'($urandom()), 3'b101, 2'($urandom())};
+      probes[0].push_back({8'(ALIAS_TENANT_HIGH), alias_lines[0][0][31:10], 2'd0, low});
+    end
+    repeat (20) @(negedge clk);
+    for (int i = 0; i < 8; i++) begin
+      low = {3'($urandom()), 3'b101, 2'($urandom())};
+      probes[1].push_back({8'(ALIAS_TENANT_HIGH), alias_lines[0][1][31:10], 2'd0, low});
+      repeat (25) @(negedge clk);
+    end
+    wait_idle();
+    measure_latency = 1'b0;
+    $display("macro clash: chunk hit latency %0d on lane 0, %0d on lane 1", chunk_lane_max[0], chunk_lane_max[1]);
+    if (chunk_lane_max[1] > CLASH_LATENCY_MAX) begin
+      fail($sformatf("lane 1 chunk hit took %0d cycles against a stream on lane 0", chunk_lane_max[1]));
+    end
+  endtask
+
+  // WALK UNDER A STREAM OF JOINS
+  // Lines A0 to A2 sit in banks 0 to 2 and cannot be read while ARREADY is held, so their misses keep
+  // joining their entries. Line B in bank 3 returns meanwhile, and the walk must answer its waiter
+  // although the misses compete for the waiter store port.
+  localparam int WALK_ANSWER_MAX = 30;
+
+  task automatic walk_under_joins();
+    logic [31:0]     lines_a [3];
+    logic [31:0]     address_b;
+    longint unsigned beat_cycle;
+    bit              chunk_level;
+    result_t         expected;
+    for (int bank = 0; bank < 3; bank++) begin
+      lines_a[bank] = {12'($urandom()), 8'(77 + bank), 2'(bank) ^ 2'(ALIAS_TENANT_HIGH), 10'b0};
+    end
+    do begin
+      address_b = {12'($urandom()), 8'd91, 2'd3 ^ 2'(ALIAS_TENANT_HIGH), 10'($urandom())};
+      expected = model.expected(ALIAS_TENANT_HIGH, address_b, model.version, chunk_level);
+    end while (chunk_level);
+    hold_data(3000);
+    watched = {8'(ALIAS_TENANT_HIGH), address_b};
+    probes[1].push_back(watched);
+    wait_outstanding(1, 200);
+    settings.ar_hold = 1'b1;
+    for (int i = 0; i < 60; i++) begin
+      probes[i % 2].push_back({8'(ALIAS_TENANT_HIGH), lines_a[(i / 2) % 3][31:10], 10'($urandom())});
+    end
+    repeat (16) @(negedge clk);
+    u_memory.lines_taken.delete();
+    settings.r_hold = 1'b0;
+    while (u_memory.lines_taken.size() == 0) begin
+      @(negedge clk);
+    end
+    beat_cycle = cycle;
+    while (watched_cycle < beat_cycle && cycle < beat_cycle + 500) begin
+      @(negedge clk);
+    end
+    if (watched_cycle < beat_cycle || watched_cycle > beat_cycle + WALK_ANSWER_MAX) begin
+      fail($sformatf("a returned line was answered %0d cycles after its beat under a stream of joins",
+                     int'(watched_cycle) - int'(beat_cycle)));
+    end
+    settings.ar_hold = 1'b0;
+    wait_idle();
   endtask
 
   // ERRORS
@@ -1211,7 +1336,93 @@ module route_tb;
     if (status_count[STATUS_MEMORY] == 0 || status_count[STATUS_TABLE] == 0 || status_count[STATUS_HOP] == 0) begin
       fail("the error run saw no memory error, table error or next hop");
     end
+    failed_chunk_rejoin();
     finish_run();
+  endtask
+
+  // FAILED CHUNK
+  // Every chunk of tenant 15 fails, so none is installed and its lookups keep missing. Held line reads and
+  // chunk reads take merge entries 0 to 29, and lookups of the chunk read under ID 30 arrive while it
+  // returns. A miss after the return must read the chunk again rather than join the answered entry.
+  localparam int FAILED_TENANT  = 15;
+  localparam int FAILED_POINTER = 7000;
+
+  function automatic int beats_sent_under(logic [4:0] id);
+    foreach (u_memory.reads[i]) begin
+      if (u_memory.reads[i].id == id) begin
+        return u_memory.reads[i].sent;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic failed_chunk_rejoin();
+    table_profile failing;
+    logic [31:0]  lines [8];
+    logic [39:0]  address;
+    int           pick;
+    failing = new();
+    failing.pointer_percent = 0;
+    failing.chunk_error_permille = 1000;
+    memory.use_profile(home_base(FAILED_TENANT), memory.add_profile(failing));
+    settings.ar_stall_percent = 0;
+    settings.r_idle_percent = 0;
+    configure_tenant(FAILED_TENANT, home_base(FAILED_TENANT), 14'd1515);
+    set_enable(FAILED_TENANT, 1'b1);
+
+    // entry 1 of each line points to a chunk of its own, entry 0 is warmed
+    model.open_change();
+    for (int i = 0; i < 8; i++) begin
+      lines[i] = {12'($urandom()), 8'(i * 29 + 1), 2'(i) ^ 2'(FAILED_TENANT), 10'b0};
+      model.write_entry(model.entry_address(FAILED_TENANT, {lines[i][31:10], 2'd1, 8'b0}, model.version),
+                        flagged_entry(14'(FAILED_POINTER + i)));
+    end
+    model.close_change();
+    for (int i = 0; i < 8; i++) begin
+      push_probe(probe_of(FAILED_TENANT, lines[i], 0));
+    end
+    wait_idle();
+    wait_reads_quiet(50);
+
+    // line reads up to the reserve, then chunk reads
+    hold_data(4000);
+    for (int i = 0; i < 28; i++) begin
+      push_probe({8'(FAILED_TENANT), 12'($urandom()), 8'(i * 7 + 2), 2'(i), 10'($urandom())});
+    end
+    wait_probes();
+    wait_reads_quiet(40);
+    for (int i = 0; i < 8; i++) begin
+      push_probe(probe_of(FAILED_TENANT, lines[i], 1));
+    end
+    wait_probes();
+    wait_reads_quiet(40);
+    pick = -1;
+    foreach (u_memory.reads[i]) begin
+      if (u_memory.reads[i].id == 5'd30 && u_memory.reads[i].beats > 1) begin
+        address = u_memory.reads[i].address;
+        pick = int'(address[22:9]) - FAILED_POINTER;
+      end
+    end
+    if (pick < 0 || pick > 7) begin
+      fail("bench: no chunk read of tenant 15 under ID 30");
+      settings.r_hold = 1'b0;
+      return;
+    end
+
+    // Release the data and send lookups of that chunk from its last beats on. One lookup every four cycles
+    // lets the walker catch up with the waiter list, so a miss follows soon after the last waiter is read.
+    settings.r_hold = 1'b0;
+    while (u_memory.busy_ids[30] && beats_sent_under(30) < 20) begin
+      @(negedge clk);
+    end
+    for (int i = 0; i < 100; i++) begin
+      probes[0].push_back(probe_of(FAILED_TENANT, lines[pick], 1));
+      repeat (4) @(negedge clk);
+    end
+    wait_idle();
+    if (u_memory.read_count[{24'b0, address}] < 2) begin
+      fail("a failed chunk was read once, though misses came after its answered entry");
+    end
   endtask
 
   // INVALIDATES
@@ -1458,11 +1669,36 @@ module route_tb;
       end
       reenable_after_core_reset();
     end
+    held_reads_reset();
     repeat (1500) @(negedge clk);
     if (u_memory.late_beats == 0) begin
       fail("no beat of an abandoned read came after a core reset");
     end
     finish_run();
+  endtask
+
+  // A core reset abandons 24 line reads whose data the memory network holds. Their IDs stay in flight
+  // until the last beats are taken, so the misses after the reset must read under the other IDs.
+  task automatic held_reads_reset();
+    traffic_on = 1'b0;
+    wait_idle();
+    wait_reads_quiet(100);
+    hold_data(3000);
+    for (int i = 0; i < 24; i++) begin
+      push_probe({8'd41, 12'($urandom()), 8'(i * 11 + 3), 2'(i) ^ 2'd1, 10'($urandom())});
+    end
+    wait_outstanding(24, 600);
+    core_reset(8);
+    reenable_after_core_reset();
+    wait_ready();
+    for (int i = 0; i < 8; i++) begin
+      push_probe({8'd41, 12'($urandom()), 8'(i * 11 + 7), 2'(i) ^ 2'd1, 10'($urandom())});
+    end
+    wait_probes();
+    repeat (300) @(negedge clk);
+    settings.r_hold = 1'b0;
+    wait_idle();
+    traffic_on = 1'b1;
   endtask
 
   task automatic test_reset_csr();
@@ -1866,9 +2102,14 @@ module route_tb;
       repeat (30) @(negedge clk);
       u_memory.lines_taken.delete();
       settings.r_hold = 1'b0;
-      wait_lines_taken(FILL_BUFFER_ENTRIES, 600);
-      for (int entry = 0; entry < FILL_BUFFER_ENTRIES; entry++) begin
+      wait_lines_taken(FILL_BUFFER_ENTRIES + 1, 600);
+      for (int entry = 0; entry <= FILL_BUFFER_ENTRIES; entry++) begin
         entry_line.push_back({u_memory.lines_taken[entry][24:3], 10'b0});
+      end
+
+      // The line without a credit has been answered but not yet filled, so a lookup of it reads it again.
+      for (int entry = 0; entry < 4; entry++) begin
+        push_probe(probe_of(BROKEN_TENANT, entry_line[FILL_BUFFER_ENTRIES], entry));
       end
       for (int entry = 8; entry < FILL_BUFFER_ENTRIES; entry++) begin
         push_probe(probe_of(BROKEN_TENANT, entry_line[entry], (entry + round) % 4));
