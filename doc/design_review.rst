@@ -11,8 +11,9 @@ the plan with those fixes in, and each of them failed that version.
 Tests are testbench runs named by their plusarg: ``+test=workload``,
 ``latency``, ``misses``, ``errors``, ``invalidate``, ``reset_core``,
 ``fills``, ``reset_csr``, ``reset_both``, ``tenants`` and ``registers``. The
-``invalidate`` run is made with seeds 1 and 2. Rows L1 to L9 were found later,
-by the layout and the sign-off runs, and name the runs of the runs record. The two
+``invalidate`` run is made with seeds 1 and 2. Rows L1 to L11 were found later,
+by the layout, sign-off and hand-off runs, and name the runs of the runs record. Rows T1 to T7 come
+from mutants that survived the bench, each a case that no run exercised. The two
 Murphi models (the message model and the pipeline model of Route lookup
 engine: specification, section Model checking) run with ``make model``, and
 ``make model-fixes-off`` shows the failing case of each model-checked row
@@ -262,6 +263,94 @@ again.
        from it.
      - run 14 sign-off, check sdc: open on runs 11 to 14, passed with the
        corrected limits
+
+   * - L10
+     - Sign-off of the top, run 14. The router read the worst setup path at
+       +20.5 ps and sign-off at +1.8 ps, so repair and the ECO stage judged a
+       margin that was not there. The router's own extraction had no coupling
+       capacitance and faster clock branches, and the flow read the SDC before
+       extraction, so port budgets counted from an estimated tree.
+     - moderate
+     - The routed stages extract with OpenROAD as sign-off does and read the
+       SDC after the SPEF. Flow and sign-off now agree within 3 ps at every
+       level.
+     - run 15 (record r15), check slack
+   * - L11
+     - Hand-off of run 14. The partitions' 600 ps budgets were missed by up to
+       80 ps in some bank positions (``hit_valid`` of ``u_bank3``), and every
+       scan and memory budget in ``shift`` by about 0.6 ns, while the top
+       passed because every partition port is registered at its pin.
+     - moderate
+     - The port groups that need it take the worst position's share with
+       margin, up to 720 ps, and 5 ns in ``shift``. The partitions are closed
+       to the smaller inside share.
+     - run 15, ``make handoff`` budget table in all four positions
+   * - T1
+     - Mutant of ``bank_issue`` (work turn). The specification gave install
+       and invalidate work strict priority over lookups, but the design
+       alternates work and lookups, and the two lanes, when both wait. No run
+       looked at the order.
+     - minor
+     - The specification states the turns and their bounds. The design stays
+       as it is.
+     - ``+test=workload`` (all to bank 2, lane shares and result latency
+       bounds) and ``+test=registers`` (a tag walk with lookups waiting)
+   * - T2
+     - Mutant of ``top_tenant_table``. A register access and a fill-engine read
+       of the tenant table in one cycle was neither specified nor tested.
+     - minor
+     - The fill-engine read wins, returns the entry as it was, and the register
+       access goes first in the next cycle.
+     - ``+test=tenants``, register accesses 0 to 15 cycles after miss bursts,
+       answer latency checked
+   * - T3
+     - Mutants of ``top_register_port`` and ``top_csr_clock``. The bench sent
+       AW and W together only, and checked that the port's reset ends, not
+       when.
+     - minor
+     - The interface states the accepted orders and the exact ready edge after
+       a register-port reset.
+     - every run (holding rule and reset length); ``+test=registers`` (both
+       orders, back to back); ``+test=reset_csr``
+   * - T4
+     - Mutants of ``bank_result`` (victim pointer), ``top_round_robin`` and
+       ``bank_engine``. The victim order, the result return's service order
+       and an install that falls due during a tag walk were not checked.
+     - minor
+     - The specification states the victim order, the arbiters' order and
+       bounds, and that an install keeps its fill-buffer entry.
+     - ``+test=latency`` (no reads after four installs into a full set, a
+       100-cycle result bound), ``+test=registers`` (lines installed during a
+       tag walk looked up again)
+
+   * - T5
+     - Mutant of ``merge_file`` (``joinable``). The specification said that a
+       miss may join an entry whose data has returned and is answered from
+       it; the design never joins such an entry, and a design that did would
+       lose the waiter once the entry's walk is over. No run had a miss
+       arrive in that window.
+     - moderate
+     - The specification states the design's rule: a returned entry is not
+       joined, and the miss reads the line or chunk again.
+     - ``+test=errors`` (a failed chunk looked up every four cycles from its
+       last beats) and ``+test=fills``
+   * - T6
+     - Mutants of ``chunk_cam`` (recheck) and ``chunk_stage`` (replay). Two
+       tenants one bit apart with the same pointers, and a replayed lookup
+       meeting a new one on a macro, were not exercised.
+     - minor
+     - The specification states that the recheck compares the whole tenant
+       and pointer key and how the lanes take turns on a macro.
+     - ``+test=misses``
+   * - T7
+     - Mutant of ``fill_read_master``. No ARID was in flight across a core
+       reset with idle cycles after it, so a read master that freed an ARID
+       on a beat without valid went unseen.
+     - minor
+     - The specification states that only a taken beat with RLAST frees an
+       ARID. The test memory drives random RID, RDATA, RRESP and RLAST while
+       RVALID is low in every run.
+     - ``+test=reset_core`` (24 held reads abandoned, 8 new misses)
 
 Recomputed and found sound: starting utilization (bank 54%, ``chunk_fill``
 52% at about 0.13 um² a cell), the outline of about 740 × 123 um at 6:1, macro

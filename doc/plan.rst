@@ -173,7 +173,9 @@ Pointers from the top enter ``chunk_fill`` through one input queue per lane
 (``CHUNK_QUEUE_DEPTH``, 6). A 32-entry CAM on ``{valid, tenant, pointer}``
 gives the chunk slot. Slot ``c`` and entry ``e = addr[7:0]`` lie in macro
 ``e[4:2]``, row ``{c[4:0], e[7:5]}``, bits ``[16*e[1:0]+15:16*e[1:0]]``. When
-both lanes need the same macro in one cycle, one of them waits a cycle. A chunk
+both lanes need the same macro in one cycle, one of them waits a cycle. A replay
+wins the macro. Otherwise the lanes take turns by cycle, so a pointer from the
+top waits at most one cycle for a pointer of the other lane. A chunk
 entry with its flag set or a failed parity returns status TABLE. A CAM miss
 goes to the miss-merge file.
 
@@ -449,8 +451,10 @@ bank miss queues, the chunk misses and the parked waiters.
 - An old-epoch miss (section Epochs and the stale rule) may join a live entry
   of its key, stale or not. When a stale and a non-stale entry both match, it
   joins the non-stale one.
-- A miss may join an entry whose data has already returned, and it is answered
-  from the data that the entry holds.
+- A miss never joins an entry whose data has returned, because the walk of that
+  entry may already have read its last waiter. A line miss then reads the line
+  again. A chunk miss replays if its chunk is installed or installing, and
+  otherwise reads it again (a chunk that failed or went stale).
 - An old-epoch miss that joins no entry allocates its entry stale, whatever the
   scope of the command. Its data answers its waiters but is never installed.
 - A line read takes an entry only while more than ``MERGE_CHUNK_RESERVE`` (4)
@@ -458,7 +462,8 @@ bank miss queues, the chunk misses and the parked waiters.
 - When a chunk miss allocates an entry, the CAM is checked again. Unlike the
   compare of the chunk stage, this check also sees an install made in the same
   cycle. On a match the lookup goes back to the chunk stage instead of
-  reading, so one chunk never holds two slots.
+  reading, so one chunk never holds two slots. The check compares the whole
+  key, so tenants that use the same pointers never share a slot.
 
 The waiter store holds ``WAITERS`` (64) waiters in two ``fakeram7_64x28``
 macros. A waiter's payload is ``{lane, id, tenant, addr[31:0], epoch}``. The
@@ -481,6 +486,11 @@ given in Route lookup engine: interface, section Tables in host memory. The
 read master keeps one bit per ARID in its in-flight mask, so at most one read
 per ARID is outstanding. Read data of different ARIDs may interleave.
 
+Only a beat taken with RVALID and RREADY both high counts. In other cycles the
+memory network may drive anything on RID, RDATA, RRESP and RLAST, and the read
+master ignores them. An ARID leaves the in-flight mask at the taken beat that
+carries RLAST.
+
 Before a line goes on the fill bus, is answered or a chunk is written, each
 entry with flag 0, value 0 and good parity is replaced by the tenant's default
 hop, with its parity recomputed. An RRESP other than OKAY on any beat makes the
@@ -494,6 +504,11 @@ Answers
 Line waiters are answered from the returned line, entry ``addr[9:8]``. A next
 hop or a table error becomes a result. A pointer sends the waiter on to the
 chunk stage through the replay input, still holding its slot.
+
+The waiter walk and the merge stage share the waiter store's port, and a miss
+at the merge stage has it first. When the walk loses the port, the merge stage
+takes no miss in the next cycle, so the walk never waits more than two cycles
+for the port, even while misses arrive every cycle.
 
 A chunk slot is allocated when the chunk read is issued: first an invalid slot,
 else round robin, among slots that no live entry owns. The slot's CAM entry is
@@ -817,6 +832,10 @@ cycles after the top's own logic, all at the same edges.
   ``STATUS.READY`` is set when every bank has ended its walk.
 - Tenant enables, ``INV_ARG``, the epoch, the in-flight counts and the
   invalidate state are cleared. The tenant table is not.
+- Misses waiting in the bank miss queues, the merge inputs and the chunk miss
+  queues are dropped with their lookups, and every merge entry and waiter list
+  is cleared. A command in progress is dropped as well, and ``chunk_fill``
+  sends no invalidate for it on the fill bus after the reset.
 - During a core reset ``mem_rready`` is low. Afterwards the read master accepts
   and discards the beats of each abandoned read up to its RLAST before it
   reuses that ARID, so old data never lands in a new read.
@@ -1542,8 +1561,8 @@ register port). A run is chosen with ``+test=NAME``.
        fill-buffer entry
    * - ``reset_csr``
      - two short register port resets that end on either ``csr_clk`` phase
-     - readies low at the first five ``csr_clk`` edges after H and high at
-       the sixth
+     - readies low at the first five ``csr_clk`` edges after the release and
+       high at the sixth
    * - ``tenants``
      - a TENANT_TABLE write or read 0 to 15 cycles after a burst of eight
        misses, so that it meets the fill engine's tenant reads
@@ -1561,3 +1580,46 @@ register port). A run is chosen with ``+test=NAME``.
        TENANT command for an idle tenant walks the tags
      - each lane takes at least 40% of the cycles; every result within 24
        cycles, and within 48 during the walk
+   * - every run
+     - The memory network drives random RID, RDATA, RRESP and RLAST in every
+       cycle where RVALID is low, from the run's seed.
+     - The read master ignores them. An ARID stays in flight until its taken
+       RLAST beat, so no ARID is reused while its read is outstanding.
+   * - ``misses``
+     - Tenants 18 and 16 differ only in tenant bit 1 and use the same 32
+       pointers. After an ALL command clears the CAM, chunks of tenant 18 fill
+       slots 0 to 26 in order. Tenant 16 then looks up the pointers held in
+       slots 26, 13 and 0.
+     - Each lookup of tenant 16 reads its own chunk and returns its own entry.
+       A recheck that took the slot of tenant 18 would replay forever and
+       trip the hang watchdog.
+   * - ``misses``
+     - Lane 0 streams 240 chunk hits on macro 5 while lane 1 sends one chunk
+       hit on the same macro every 25 cycles.
+     - Every chunk hit of lane 1 returns within 20 cycles, so the lanes take
+       turns on the macro. The ``misses`` run measures 11 on lane 1, against
+       the chunk latency of 10 from the ``latency`` run.
+   * - ``misses``
+     - The memory network holds ARREADY low, so the reads of lines A0 to A2
+       (banks 0 to 2) stay in the read master while 60 lookups of them join
+       their entries. The data of line B (bank 3), read earlier, returns
+       during that stream.
+     - The waiter of line B is answered within 30 cycles of its beat, so the
+       walk still gets the waiter store port. The ``misses`` run measures 9.
+   * - ``errors``
+     - Every chunk of tenant 15 fails. Held line reads and chunk reads take
+       merge entries 0 to 29, so one failed chunk is read under ARID 30. From
+       its last beats on, a lookup of that chunk arrives every four cycles.
+     - Every lookup is answered MEMORY. Misses after the entry was answered
+       read the chunk again (at least two reads) and never join the answered
+       entry, whose walk may already be over.
+   * - ``reset_core``
+     - A core reset abandons 24 line reads whose data the memory network
+       holds. Eight new misses follow the reset before the data is released.
+     - The new reads use ARIDs outside the abandoned ones, the late beats are
+       dropped and every later lookup returns the model's result.
+   * - ``fills``
+     - In each round of the nearly full fill buffer, the line that waits for
+       a fill credit is looked up once it has been answered.
+     - The lookups read the line again and are answered. None joins the
+       answered entry.
