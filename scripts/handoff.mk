@@ -191,6 +191,10 @@ handoff-cases: $(HANDOFF)/spef/lookup_bank_ss.spef $(HANDOFF_BOUNDARY) \
 	sed -i -f $(HANDOFF_CASE_FILES)/cut_boundary.sed $(HANDOFF_CASES)/budgets/boundary_func_ss.tsv
 	$(call handoff_case,cut-boundary,not understood,\
 	  $(PYTHON) scripts/partition_budgets.py --work $(HANDOFF_CASES)/budgets --sdc $(HANDOFF)/sdc --out $(HANDOFF_CASES)/budgets/out)
+	cp $(HANDOFF_WORK)/*.tsv $(HANDOFF_CASES)/budgets/
+	sed -i -f $(HANDOFF_CASE_FILES)/late_arrival.sed $(HANDOFF_CASES)/budgets/boundary_func_ss.tsv
+	$(call handoff_case,late-arrival,MISSED,\
+	  $(PYTHON) scripts/partition_budgets.py --work $(HANDOFF_CASES)/budgets --sdc $(HANDOFF)/sdc --out $(HANDOFF_CASES)/budgets/out)
 	$(call handoff_case,missing-boundary,no boundary timing,\
 	  $(PYTHON) scripts/partition_budgets.py --work $(HANDOFF_CASES)/missing --sdc $(HANDOFF)/sdc --out $(HANDOFF_CASES)/budgets/out)
 	$(call handoff_case,missing-clock-tree,no clock tree,\

@@ -220,6 +220,9 @@ def main():
     except (BudgetError, OSError, ValueError, KeyError) as error:
         print(f"partition budgets: {error}", file=sys.stderr)
         return 1
+    if missed:
+        print(f"partition budgets: MISSED {len(missed)} pin budgets, see {args.out}/summary.txt", file=sys.stderr)
+        return 2
     return 0
 
 
