@@ -170,3 +170,33 @@ rests on typical-only views, so every figure that crosses an SRAM is an estimate
      - 0
      - 2,994.3
      - `r11 <records/r11_top_signoff.rst>`_
+   * - 15
+     - lookup_bank
+     - GDS, sign-off (commit 336fcd8)
+     - +11.5; +14.4 *signoff*
+     - 0
+     - +10.0; +10.6 *signoff*
+     - 0
+     - 0
+     - 2,276.8
+     - `r15 <records/r15_correlation_budgets.rst>`_
+   * - 15
+     - chunk_fill
+     - GDS, sign-off (commit 336fcd8)
+     - +22.4; +22.4 *signoff*
+     - 0
+     - +12.2; +12.2 *signoff*
+     - 0
+     - 0
+     - 5,038.4
+     - `r15 <records/r15_correlation_budgets.rst>`_
+   * - 15
+     - route_lookup
+     - GDS, sign-off (commit 336fcd8)
+     - +21.5; +21.7 *signoff*
+     - 0
+     - +16.5; +16.5 *signoff*
+     - 0
+     - 0
+     - 3,064.0
+     - `r15 <records/r15_correlation_budgets.rst>`_
