@@ -115,7 +115,7 @@ SIGNOFF_FLAGS ?=
 
 signoff-level-%: FORCE
 	$(MAKE) --no-print-directory gds-$* $(if $(filter $*,$(SIGNOFF_PARTITIONS)),views-$*)
-	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/$*.toml
+	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/$*.toml --out $(BUILD)/signoff/$*
 
 signoff:
 	@status=0; \
