@@ -59,11 +59,25 @@ proc is_hold_cell {inst_name} {
   return [expr {[string match BUF* $master] || [string match HB* $master]}]
 }
 
+# ELECTRICAL LIMITS OF SCAN_EN
+# Case analysis holds scan_en constant in the flow's SDC, and the router then reads its tree's slews as
+# if nothing switched there. Sign-off checks slew and load on that tree in both modes: on run 15 it
+# read 0.377 ns at a buffer input where the router read 0.209 ns. The tree is judged and repaired
+# with the case analysis lifted.
+proc electrical_misses {} {
+  unset_case_analysis [get_ports scan_en]
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_case_analysis 0 [get_ports scan_en]
+  return $count
+}
+
 set misses [setup_misses $eco_trim_margin]
 puts "ECO: [llength $misses] endpoints under $eco_trim_margin ps of setup at ss"
+set electrical [electrical_misses]
+puts "ECO: $electrical slew and load violations with scan_en switching"
 set removed {}
 set touched_nets {}
-if {[llength $misses] > 0} {
+if {[llength $misses] > 0 || $electrical > 0} {
   global_route -start_incremental
   # Each path is found again before it is read, because a cell taken out for an earlier endpoint
   # may have lain on it.
@@ -114,6 +128,12 @@ if {[llength $misses] > 0} {
   if {[llength $left] > 0 && $eco_setup_margin > 0} {
     puts "ECO: [llength $left] endpoints still under the margin, repaired"
     repair_timing -setup -setup_margin $eco_setup_margin -few_cells
+  }
+  if {$electrical > 0} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+    puts "ECO: [electrical_misses] slew and load violations left"
   }
   if {[worst_slack -min -corner ff] < $routed_hold_margin || [worst_slack -min -corner ss] < $routed_hold_margin} {
     repair_hold $routed_hold_margin
