@@ -172,7 +172,7 @@ rests on typical-only views, so every figure that crosses an SRAM is an estimate
      - `r11 <records/r11_top_signoff.rst>`_
    * - 15
      - lookup_bank
-     - GDS, sign-off (commit 336fcd8)
+     - GDS, whole sign-off PASS (commit 336fcd8)
      - +11.5; +14.4 *signoff*
      - 0
      - +10.0; +10.6 *signoff*
@@ -182,7 +182,7 @@ rests on typical-only views, so every figure that crosses an SRAM is an estimate
      - `r15 <records/r15_correlation_budgets.rst>`_
    * - 15
      - chunk_fill
-     - GDS, sign-off (commit 336fcd8)
+     - GDS, whole sign-off PASS (commit 336fcd8)
      - +22.4; +22.4 *signoff*
      - 0
      - +12.2; +12.2 *signoff*
@@ -192,7 +192,7 @@ rests on typical-only views, so every figure that crosses an SRAM is an estimate
      - `r15 <records/r15_correlation_budgets.rst>`_
    * - 15
      - route_lookup
-     - GDS, sign-off (commit 336fcd8)
+     - GDS; whole sign-off failed electrical (45 pins over the slew limit, record r16)
      - +21.5; +21.7 *signoff*
      - 0
      - +16.5; +16.5 *signoff*
@@ -200,3 +200,33 @@ rests on typical-only views, so every figure that crosses an SRAM is an estimate
      - 0
      - 3,064.0
      - `r15 <records/r15_correlation_budgets.rst>`_
+   * - 16
+     - lookup_bank
+     - run 15 layout, unchanged; release sign-off PASS from a fresh clone
+     - +11.5; +14.4 *signoff*
+     - 0
+     - +10.0; +10.6 *signoff*
+     - 0
+     - 0
+     - 2,276.8
+     - `r16 <records/r16_release.rst>`_
+   * - 16
+     - chunk_fill
+     - run 15 layout, unchanged; release sign-off PASS from a fresh clone
+     - +22.4; +22.4 *signoff*
+     - 0
+     - +12.2; +12.2 *signoff*
+     - 0
+     - 0
+     - 5,038.4
+     - `r16 <records/r16_release.rst>`_
+   * - 16
+     - route_lookup
+     - GDS, whole sign-off PASS (commit 32cf518); release sign-off PASS from a fresh clone (commit 2931c06)
+     - +21.5; +21.7 *signoff*
+     - 0
+     - +16.5; +16.5 *signoff*
+     - 0
+     - 0
+     - 3,064.1
+     - `r16 <records/r16_release.rst>`_

@@ -126,7 +126,7 @@ handoff: $(HANDOFF_VIEWS)
 # The top's outline, blocks and pin groups, drawn from the routed DEF for the integration notes.
 PIN_MAP_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach v,R L,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(v)_1x_220121a.lef) \
   $(ASAP7_DIR)/lef/fakeram7_256x32.lef $(foreach p,$(HANDOFF_PARTITIONS),$(BUILD)/$(p)/views/$(p).lef)
-PIN_MAP_RUN := 14
+PIN_MAP_RUN := 16
 
 pin-map: $(HANDOFF_WORK)/$(HANDOFF_TOP).inputs scripts/pin_map.py
 	rm -f runs/$(HANDOFF_TOP)_pins.png
