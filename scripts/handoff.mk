@@ -101,7 +101,8 @@ $(HANDOFF_WORK)/boundary_%.tsv: $(HANDOFF_WORK)/$(HANDOFF_TOP).inputs $(HANDOFF)
 $(HANDOFF_BUDGETS) &: $(HANDOFF_BOUNDARY) scripts/partition_budgets.py \
     $(foreach p,$(HANDOFF_PARTITIONS),$(foreach m,$(HANDOFF_MODES),$(foreach c,ss ff,$(HANDOFF)/sdc/$(p)_$(m)_$(c).sdc)))
 	mkdir -p $(HANDOFF)/budgets
-	$(PYTHON) scripts/partition_budgets.py --work $(HANDOFF_WORK) --sdc $(HANDOFF)/sdc --out $(HANDOFF)/budgets
+	$(PYTHON) scripts/partition_budgets.py --work $(HANDOFF_WORK) --sdc $(HANDOFF)/sdc --out $(HANDOFF)/budgets \
+	  || test $$? -eq 2
 
 # CLOCK TABLE
 # The project's clock table check, run on the same layouts.
@@ -119,8 +120,12 @@ HANDOFF_VIEWS := \
     $(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/sdc/$(l)_$(m)_$(c).sdc))) \
   $(HANDOFF_BUDGETS) $(HANDOFF)/clock/clock_table.txt
 
+# The budget tables are kept when a pin misses its budget (the script's status 2), so that the hand-off
+# is complete, and the target then fails on the summary.
 handoff: $(HANDOFF_VIEWS)
 	$(PYTHON) scripts/handoff_listing.py --handoff $(HANDOFF) --out $(HANDOFF_LISTING)
+	@if grep -q '^MISSED' $(HANDOFF)/budgets/summary.txt; then \
+	  grep -h '^MISSED' $(HANDOFF)/budgets/summary.txt; echo "hand-off written, but partition budgets are missed"; exit 1; fi
 
 # PIN MAP
 # The top's outline, blocks and pin groups, drawn from the routed DEF for the integration notes.
