@@ -11,7 +11,7 @@ the plan with those fixes in, and each of them failed that version.
 Tests are testbench runs named by their plusarg: ``+test=workload``,
 ``latency``, ``misses``, ``errors``, ``invalidate``, ``reset_core``,
 ``fills``, ``reset_csr``, ``reset_both``, ``tenants`` and ``registers``. The
-``invalidate`` run is made with seeds 1 and 2. Rows L1 to L11 were found later,
+``invalidate`` run is made with seeds 1 and 2. Rows L1 to L13 were found later,
 by the layout, sign-off and hand-off runs, and name the runs of the runs record. Rows T1 to T7 come
 from mutants that survived the bench, each a case that no run exercised. The two
 Murphi models (the message model and the pipeline model of Route lookup
@@ -285,6 +285,23 @@ again.
        margin, up to 720 ps, and 5 ns in ``shift``. The partitions are closed
        to the smaller inside share.
      - run 15, ``make handoff`` budget table in all four positions
+   * - L12
+     - Sign-off of the top, run 15. 45 pins of the ``scan_en`` tree were over
+       the 0.32 ns slew limit in both modes, where the router read none: case
+       analysis holds ``scan_en`` in the flow's SDC, and the router then reads
+       the tree as if nothing switched on it.
+     - moderate
+     - The ECO stage judges and repairs slew and load with the case analysis
+       on ``scan_en`` lifted.
+     - run 16 (record r16), check electrical
+   * - L13
+     - Hand-off of run 16. ``chunk_fill``'s read-request outputs miss their
+       640 ps share by up to 50.9 ps, because the top pads their hold with a
+       delay cell between each port buffer and the die pin.
+     - minor
+     - Open. Either those outputs take a share of about 720 ps, or the padding
+       moves into the partition.
+     - ``make handoff`` budget table (open)
    * - T1
      - Mutant of ``bank_issue`` (work turn). The specification gave install
        and invalidate work strict priority over lookups, but the design

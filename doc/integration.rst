@@ -2,14 +2,69 @@ Route lookup engine: integration notes
 ======================================
 
 ``route_lookup`` is one IPv4 route lookup engine, one per 2 × 400 Gb/s complex
-of the DPU. It is a strip in ASAP7, 715.4 × 125.3 um as routed (run 10),
+of the DPU. It is a strip in ASAP7, 715.2 × 125.3 um as routed (run 16),
 placed between the packet cluster to the north and the memory network to the
 south, and it runs at 1.0625 GHz. It holds four hardened ``lookup_bank``
 partitions and one ``chunk_fill`` partition in a row, 31 SRAM macros in all,
 and routes to M7 with its power grid on M8 and M9. These notes cover what the
-chip needs in order to place, clock, reset and drive it. The ports and
+chip needs in order to place, clock, reset, power and drive it. The ports and
 registers are specified in Route lookup engine: interface, and the design in
 Route lookup engine: specification.
+
+
+Outline and pins
+----------------
+
+.. figure:: ../runs/route_lookup_pins.png
+
+   The routed top (run 16) with its partitions and SRAM, and each pin group
+   with its pin count, drawn by ``make pin-map`` from the routed DEF.
+
+The partitions stand 12.96 um above the south die edge. ``u_bank2`` and
+``u_bank3`` are mirrored (MY), so their pin order along an edge is reversed
+against the abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - instance
+     - master
+     - orientation
+     - x (um)
+     - width (um)
+   * - ``u_bank0``
+     - ``lookup_bank``
+     - R0
+     - 41.42
+     - 114.16
+   * - ``u_bank1``
+     - ``lookup_bank``
+     - R0
+     - 159.94
+     - 114.16
+   * - ``u_chunk_fill``
+     - ``chunk_fill``
+     - R0
+     - 278.45
+     - 190.24
+   * - ``u_bank2``
+     - ``lookup_bank``
+     - MY
+     - 473.03
+     - 114.16
+   * - ``u_bank3``
+     - ``lookup_bank``
+     - MY
+     - 591.54
+     - 114.16
+
+Signal pins sit on M5 on the north and south edges and on M4 on the west and
+east edges: 150 north (request and result lanes, centred at x 298 to 405 um),
+208 south (``clk``, ``rst_n``, ``mem_rst_n`` and the AXI4 read master, under
+``chunk_fill``), 114 west (``csr_clk`` and the register port) and 177 east
+(scan). The order of every pin with its layer and coordinate is in the
+hand-off (``pins/route_lookup_pins.csv``).
 
 
 Ports and budgets
@@ -41,33 +96,154 @@ Ports and budgets
      - ``csr_clk`` at its pin
    * - east
      - ``scan_en``, ``scan_in[87:0]``, ``scan_out[87:0]``
-     - 0 ps; 4 ns in ``shift``
+     - 50 ps; 4 ns in ``shift``
      - mean ``clk`` arrival
 
 Every minimum (hold) budget is 0 ps. The budgets assume a
 ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load at each port. The scan ports
-leave the whole ``func`` cycle to the block, because the test controller
-samples ``scan_out`` only in shift.
+take only 50 ps outside in ``func`` and leave the rest of the cycle to the
+block, because the test controller samples ``scan_out`` only in shift.
 The result lanes have no ready: the packet cluster takes every result and never
 reuses an ID that is in flight on the same lane. The AXI4 master keeps one read
 per ARID, holds an AR stable until it is accepted and takes interleaved read
 data. It never writes.
 
 
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Each partition is signed off alone with an outside share of every boundary
+path left to the top and a minimum of −20 ps, both counted from the
+partition's own mean clock arrival, with 25 ps of setup and 10 ps of hold
+uncertainty. The share is 600 ps in ``func``, raised for the port groups that
+the top needs it for in some bank position: the banks' ``hit_*`` outputs
+720 ps, their lane valids and scan ports 680 ps, and ``chunk_fill``'s tenant
+inputs and read requests 640 ps. In ``shift`` it is 5 ns (Route lookup engine:
+specification, section Partition budgets). ``make handoff`` checks these
+budgets against the routed top in every position of the partition. For each
+pin it takes the top's data arrival (an input) or required time (an output)
+relative to the instance's clock pin, and compares it with what the
+partition's constraints allow or promise there. Setup is read at SS and hold at
+FF, with sign-off's parasitics. On run 16:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 10 12 12 12 12 12
+
+   * - partition, mode
+     - check
+     - worst (ps)
+     - ``u_bank0``
+     - ``u_bank1``
+     - ``u_bank2``
+     - ``u_bank3``
+     - ``u_chunk_fill``
+   * - ``lookup_bank``, ``func``
+     - setup
+     - +13.8
+     - +31.9
+     - +126.9
+     - +67.3
+     - +13.8
+     -
+   * - ``lookup_bank``, ``func``
+     - hold
+     - +29.3
+     - +52.6
+     - +50.6
+     - +47.6
+     - +29.3
+     -
+   * - ``chunk_fill``, ``func``
+     - setup
+     - −50.9
+     -
+     -
+     -
+     -
+     - −50.9
+   * - ``chunk_fill``, ``func``
+     - hold
+     - +28.9
+     -
+     -
+     -
+     -
+     - +28.9
+   * - ``lookup_bank``, ``shift``
+     - setup
+     - +401.9
+     - +401.9
+     - +496.9
+     - +670.6
+     - +858.4
+     -
+   * - ``chunk_fill``, ``shift``
+     - setup
+     - +502.6
+     -
+     -
+     -
+     -
+     - +502.6
+
+Hold holds everywhere, in ``shift`` with the same figures as in ``func``, and
+every bank budget holds in all four positions. ``chunk_fill``'s read requests
+to the die's south pins (``mem_araddr``, ``mem_arid``, ``mem_arlen`` and
+``mem_arsize``) do not: 31 pins miss by up to 50.9 ps (``mem_araddr[36]``).
+The top pads their hold towards the die pins with a delay cell behind each
+port buffer, and that delay comes out of the partition's share. The paths
+meet timing at sign-off all the same (top setup +21.7 ps, flat timing
++20.9 ps), because every partition port is registered at its pin and uses less
+than its share inside. ``make handoff`` therefore stops with the table written,
+and the item is open. The 12 constant AXI4 attribute outputs of ``chunk_fill``
+and every ``scan_en`` pin carry no timed path.
+
+
 Clocks
 ------
 
 ``clk`` enters at the middle of the south edge and has a period of 941 ps
-(10 ns in ``shift``). The block owns its tree from that pin, with insertion of
-at most 595 ps to any register and a skew of at most 100 ps across both levels.
+(10 ns in ``shift``). The block owns its tree from that pin. The chip's tree
+must deliver ``clk`` to the pin. From there the latest arrival at any register
+of either level is 548.7 ps at SS and 331.7 ps at FF, against a limit of
+595 ps, and the skew across both levels is 90.4 ps at SS and 62.2 ps at FF,
+against 100 ps (clock table, run 16). Each
+partition's clock pin is reached at the top's mean register arrival less the
+partition's own mean latency:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - instance
+     - pin at SS (ps)
+     - target at SS
+     - pin at FF (ps)
+     - target at FF
+   * - ``u_bank0`` to ``u_bank3``
+     - 296.5 to 314.1
+     - 283.8
+     - 183.1 to 197.9
+     - 177.2
+   * - ``u_chunk_fill``
+     - 270.8
+     - 263.3
+     - 160.3
+     - 164.6
 
 ``csr_clk`` is divided from ``clk`` inside the block and leaves on the west
 edge for the host side of AXI4-Lite. Its period is 1882 ps, it rises on every
 other rising edge of ``clk``, and it is high for one high phase of ``clk``, a
-duty cycle of 25%. The host logic must use only its rising edge. The AXI4-Lite
-budgets count from this pin. In ``shift`` it equals ``clk``. It stops low
-while ``rst_n`` and ``csr_rst_n`` are both low, and it keeps running through a
-reset of either alone.
+duty cycle of 25%. It leaves the pin about 480 ps after ``clk`` at SS and
+295 ps at FF (the top's timing view, at the smallest load and input slew), and
+its registers inside are reached at most 512.2 ps after ``clk`` at SS (run 16). The host logic must
+use only its rising edge. The AXI4-Lite budgets count from this pin. In
+``shift`` it equals ``clk``. It stops low while ``rst_n`` and ``csr_rst_n`` are
+both low, and it keeps running through a reset of either alone. The top's
+Liberty view models the pin as a delay from ``clk`` only, so the chip's
+constraints must declare it a generated clock (edges 1, 2 and 5 of ``clk``),
+as the block's own SDC does.
 
 Nothing in the block is asynchronous, and it needs no clock but ``clk``.
 
@@ -100,6 +276,21 @@ A core reset alone loses every lookup in flight. Results already presented in
 the two cycles after the reset edge are valid. The register port keeps running,
 with its readies low while the core is in reset. A reset of the register port
 alone leaves lookups and a running invalidate undisturbed.
+
+
+Power
+-----
+
+The block's supply pins are its M9 straps, 41 for ``VDD`` and 41 for ``VSS``,
+1.6 um wide and running north to south over the whole die, ``VDD`` at a pitch
+of 17.28 um and ``VSS`` between them. The chip's bumps or its own M9 and
+higher layers must join every strap. Below them the block has M8 straps at a
+pitch of 8.64 um, M7 straps at 8.64 um and the partitions' M6 straps. The
+static drop limit of 3% a rail is split into 2% for the top and 1% inside
+each partition, and sign-off read 1.52% (``VSS``) and 0.72% (``VDD``) at the
+top with one source point on each strap, and at most 0.74% inside a partition
+(run 16). The coordinates of every
+supply pin are in ``pins/route_lookup_supply.csv``.
 
 
 Host update rules
@@ -151,35 +342,72 @@ budgets on every port. Each chain inverts at every flop, because ASAP7's scan
 flop has only an inverted output. No chain crosses clocks.
 
 
-Hand-off views
---------------
+SRAMs
+-----
 
-The Makefile builds every view from a clean checkout with the installed tools.
-
-- GDS of the top with both partitions merged, and GDS of each partition.
-- LEF abstracts of the top and of each partition.
-- Liberty views of the top and of each partition, at SS and FF, each written in
-  a session of its own corner.
-- Verilog netlists of both levels: the top with its partitions as blocks, and
-  each partition.
-- SPEF of each level at each corner.
-- SDC for ``func`` and ``shift`` at each level.
-- Partition port budgets (600 ps outside share, −20 ps minimum, from the mean
-  clock arrival) for every bank position.
-- Pin orders of each edge of the top and of each partition.
-- The clock table of each instance: insertion at its clock port and latest
-  internal arrival, at each corner.
+The 31 macros are ASAP7's fakeram: four ways and one tag macro in each bank,
+eight ways and two waiter macros in ``chunk_fill``, and the tenant table at
+the top. They have a typical Liberty view only, which every level's
+constraints derate by 10% early and late at every corner, so that every figure
+through an SRAM is an estimate. They have no GDS and stay empty cells in the
+merged GDS. The simulation models are ``tb/models/*.v``.
 
 
-What is not yet signed off
---------------------------
+Hand-off
+--------
 
-Sign-off figures (slack, insertion and skew, IR drop, cell counts, throughput
-and latency) and the list of open items are in the runs record and the
-README. Until every level gives SIGNOFF PASS, the views handed over come from
-the best routed database, and the README says that the block is not signed
-off.
+``make handoff`` writes every view into ``build/handoff`` from the routed
+databases and sign-off's outputs, and never runs a layout stage. Each text
+file names on its first line the script that wrote it, and the list of files
+with their sizes is ``runs/handoff_listing.txt``. ``make handoff-cases`` runs
+each script on a bad input and passes only if each stops with its own message.
 
-The scan chain counts are set from the first synthesis. The outline above is
-that of the routed top, with 24 fill-buffer entries per bank and 11.88 um
-channels.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - folder
+     - contents
+   * - ``gds``
+     - the top with both partitions merged, and each partition
+   * - ``lef``
+     - the abstract of each level, pins and blockages as routed
+   * - ``lib``
+     - Liberty of each level at SS, TT and FF, each corner written in a
+       session of its own with routed parasitics
+   * - ``verilog``
+     - the netlist of each level, the top with each partition as one
+       instance, and the same with supply pins (``*_power.v``)
+   * - ``spef``
+     - sign-off's extraction of each level at each corner, copied only when
+       its report names the routed DEF that is in the build
+   * - ``sdc``
+     - sign-off's constraints of each level, mode and corner, written with
+       the mean clock arrival resolved to a reference pin
+   * - ``budgets``
+     - each partition pin's budget and the top's slack against it in every
+       position, and a summary
+   * - ``pins``
+     - the pins of each edge in order, with layer and coordinate, and the
+       supply pins
+   * - ``clock``
+     - the clock table of each instance at SS and FF, with its targets
+
+The partitions' Liberty views were written from constraints without driving
+cells, so their arcs start at the clock pin as the top's tree drives it.
+
+
+Open items
+----------
+
+Every level gives SIGNOFF PASS in release mode (run 16), and the project's own
+checks pass on the same layouts, except the partition budget table.
+
+- ``chunk_fill``'s read-request outputs miss their 640 ps share by up to
+  50.9 ps at the top, which pads their hold with delay cells between the port
+  buffers and the die pins (above). Either those outputs take a share of about
+  720 ps, or the padding moves into the partition.
+- The top's Liberty view leaves out the register port's multicycle path, so
+  it is slightly tighter than sign-off on those five outputs.
+- Every figure through an SRAM rests on a typical-only view and is an
+  estimate.
