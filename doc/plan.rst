@@ -1366,6 +1366,13 @@ outside, of its 10 ns period.
      - 5,000 ps
      - 4,587 ps, ``scan_out[5]`` at ``u_bank0``
 
+On the routed top of run 16 every bank budget holds in all four positions
+(worst +13.8 ps, ``lane0_valid`` at ``u_bank3``). ``chunk_fill``'s read
+requests still take up to 691 ps of their 640 ps share, because the top pads
+their hold towards the die's pins with a delay cell behind each port buffer.
+This is open: those outputs need a share of about 720 ps, or the padding must
+move into the partition.
+
 The minimum stays at −20 ps for every port and mode. The table's shares count
 from the partition's own reference register as its sign-off SDC reads it,
 which includes the driving cell of its ``clk`` port, so they may be up to
