@@ -81,3 +81,19 @@ The top's whole run without ``--release`` in the working checkout, on the same l
 verdict and figures except power (177.1 mW there, 176.8 mW in the release run). The partitions' whole runs
 there (run 15) were made on the same GDS but before the last bench cases, and caught fewer mutants (bank
 30 / 18, ``chunk_fill`` 27 / 18).
+
+Clean checkout
+--------------
+
+``make signoff`` in the clone took 126.7 minutes and ended with status 0: the three release runs above,
+then ``make checks`` (scan shift through all 88 chains, targets, clock table with 548.7 ps of insertion and
+90.4 ps of skew at SS, flat timing with +20.9 ps setup and +6.9 ps shift hold at FF) and the proof behind
+the timing exception. Every figure matched the working checkout's.
+
+``make -k handoff`` in the clone wrote every view and then stopped on the partition budget table, with the
+same 31 misses as in the working checkout (``chunk_fill``'s read requests, worst −50.9 ps). The Liberty,
+SDC, LEF, pin, netlist, GDS and clock files of the two hand-offs are equal byte for byte (46 files), and the
+SPEF files have equal sizes. The Makefile of that commit then deleted the budget tables, because the
+table's rule failed; the rule now keeps them and ``make handoff`` fails afterwards.
+
+Not run: the clone's hand-off listing (its ``make handoff`` stopped before it), and ``make model``.
