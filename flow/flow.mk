@@ -93,8 +93,9 @@ build/%/layout/5_route.odb: build/%/layout/5_1_grt.odb build/%/layout/5_route.so
 	$(call flow_env,$*) $(ROUTE_RUN) -log $(@D)/5_route.log flow/common/route.tcl
 
 # ECO ON THE ROUTED DATABASE
-# Hold cells come out of paths that miss the level's setup margin, and the changed nets are routed
-# again. A level with no such path passes through unchanged.
+# Hold cells come out of paths that miss the level's setup margin, and out of the top's paths from a
+# partition's output to the die's pins, and the changed nets are routed again. A level with no such
+# path passes through unchanged.
 $(foreach l,$(FLOW_LEVELS),$(eval eco-$(l): build/$(l)/layout/5_2_eco.odb))
 build/%/layout/5_2_eco.sources: FORCE
 	$(call flow_stamp,flow/common/eco.tcl $(FLOW_TIMED) flow/$*/route_settings.tcl)

@@ -71,14 +71,75 @@ proc electrical_misses {} {
   return $count
 }
 
+# HOLD CELLS BEHIND PARTITION OUTPUTS
+# A partition's output that leaves at the die's pins gives the top only a port buffer and its wire, and
+# the partition's outside share bounds them. Hold repair keeps slack in hand at ends that already meet
+# its margin, so it can pad these ends with a delay cell that the die's pin does not need but the
+# partition's share pays for. The hold cells on such paths are listed here.
+proc partition_output_cells {} {
+  global partition_masters
+  set found {}
+  foreach port [all_outputs] {
+    foreach end [find_timing_paths -path_delay max -corner ss -to $port] {
+      set behind_partition 0
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        set name [get_full_name $pin]
+        if {[[[$pin instance] cell] name] in $partition_masters && [get_property $pin direction] eq "output"} {
+          set behind_partition 1
+        } elseif {$behind_partition && [regexp {^(.*)/Y$} $name -> inst_name] && [is_hold_cell $inst_name]} {
+          dict set found $inst_name $port
+        }
+      }
+    }
+  }
+  return $found
+}
+
 set misses [setup_misses $eco_trim_margin]
 puts "ECO: [llength $misses] endpoints under $eco_trim_margin ps of setup at ss"
 set electrical [electrical_misses]
 puts "ECO: $electrical slew and load violations with scan_en switching"
+set port_cells [expr {[llength $partition_masters] > 0 ? [partition_output_cells] : {}}]
+puts "ECO: [dict size $port_cells] hold cells between partition outputs and the die's pins"
 set removed {}
 set touched_nets {}
-if {[llength $misses] > 0 || $electrical > 0} {
+proc take_out {inst_name} {
+  global block removed touched_nets
+  set inst [$block findInst $inst_name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend touched_nets [$net getName]
+    }
+  }
+  remove_buffers $inst_name
+  lappend removed $inst_name
+}
+
+if {[llength $misses] > 0 || $electrical > 0 || [dict size $port_cells] > 0} {
   global_route -start_incremental
+
+  # Each one comes out where every path through it keeps the routed hold margin at ff and at ss. The
+  # port's net is then kept from the hold repair below.
+  set held_nets {}
+  dict for {inst_name port} $port_cells {
+    set output [get_pins $inst_name/Y]
+    lassign [hold_through $output ff] hold_ff delay_ff
+    lassign [hold_through $output ss] hold_ss delay_ss
+    if {$hold_ff - $delay_ff < $routed_hold_margin || $hold_ss - $delay_ss < $routed_hold_margin} {
+      puts [format "ECO: %s kept ahead of %s (hold %.1f ps at ff, the cell gives %.1f)" $inst_name \
+        [get_full_name $port] $hold_ff $delay_ff]
+      continue
+    }
+    take_out $inst_name
+    set port_net [[$block findBTerm [get_full_name $port]] getNet]
+    $port_net setDoNotTouch 1
+    lappend held_nets $port_net
+    puts [format "ECO: %s out of the path to %s (hold %.1f ps at ff and %.1f at ss before, the cell gave %.1f and %.1f)" \
+      $inst_name [get_full_name $port] $hold_ff $hold_ss $delay_ff $delay_ss]
+  }
+
   # Each path is found again before it is read, because a cell taken out for an earlier endpoint
   # may have lain on it.
   set endpoint_pins [lmap end $misses {get_property $end endpoint}]
@@ -109,15 +170,7 @@ if {[llength $misses] > 0 || $electrical > 0} {
       if {$hold_ff - $delay_ff < $routed_hold_margin || $hold_ss - $delay_ss < $routed_hold_margin} {
         continue
       }
-      set inst [$block findInst $inst_name]
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-          lappend touched_nets [$net getName]
-        }
-      }
-      remove_buffers $inst_name
-      lappend removed $inst_name
+      take_out $inst_name
       puts [format "ECO: %s out of the path to %s (%.1f ps at ss; hold %.1f ps at ff and %.1f at ss before)" \
         $inst_name $endpoint $setup_delay $hold_ff $hold_ss]
     }
@@ -137,6 +190,9 @@ if {[llength $misses] > 0 || $electrical > 0} {
   }
   if {[worst_slack -min -corner ff] < $routed_hold_margin || [worst_slack -min -corner ss] < $routed_hold_margin} {
     repair_hold $routed_hold_margin
+  }
+  foreach port_net $held_nets {
+    $port_net setDoNotTouch 0
   }
   detailed_placement
 
