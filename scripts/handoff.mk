@@ -55,13 +55,15 @@ $(foreach l,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(l))))
 
 # RESOLVED CONSTRAINTS
 # Sign-off's SDC of each mode, read in a session of one corner with that corner's SPEF, written with its
-# reference pins resolved. The partitions' sessions also give the arrival at their reference pin.
+# reference pins resolved. Each session also gives the arrival at the register that sign-off's own
+# timing facts name as the reference of the port budgets.
 define handoff_constraints
 $(HANDOFF)/sdc/$(1)_$(2)_$(3).sdc $(HANDOFF_WORK)/$(1)_$(2)_$(3).reference &: $(HANDOFF_WORK)/$(1).inputs \
     $(HANDOFF)/spef/$(1)_$(3).spef constraints/$(1)_$(2).sdc flow/handoff/constraints.tcl $(HANDOFF_TCL)
 	$$(call handoff_session,$(1),$(3),$(1)_$(2)_$(3)_sdc,flow/handoff/constraints.tcl,HANDOFF_MODE=$(2) \
 	  HANDOFF_SPEF=$(HANDOFF)/spef/$(1)_$(3).spef HANDOFF_OUT=$(HANDOFF)/sdc/$(1)_$(2)_$(3).sdc \
-	  HANDOFF_REFERENCE=$(HANDOFF_WORK)/$(1)_$(2)_$(3).reference)
+	  HANDOFF_REFERENCE=$(HANDOFF_WORK)/$(1)_$(2)_$(3).reference \
+	  HANDOFF_SIGNOFF_FACTS=$(BUILD)/signoff/$(1)/timing/$(2)/$(call flow_upper,$(3))/sta.tsv)
 endef
 $(foreach l,$(HANDOFF_LEVELS),$(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_constraints,$(l),$(m),$(c))))))
@@ -143,8 +145,8 @@ pin-map: $(HANDOFF_WORK)/$(HANDOFF_TOP).inputs scripts/pin_map.py
 
 # BAD INPUTS
 # Each script that writes a view is run on a bad input and must stop with its own message: a missing
-# database, a wrong corner or mode, missing parasitics, a stale or foreign SPEF, a changed view and a
-# boundary table cut short.
+# database, a wrong corner or mode, another corner's reference register, missing parasitics, a stale or
+# foreign SPEF, a changed view and a boundary table cut short.
 HANDOFF_CASES := $(BUILD)/cases/handoff
 HANDOFF_CASE_FILES := tests/cases/handoff
 
@@ -178,6 +180,11 @@ handoff-cases: $(HANDOFF)/spef/lookup_bank_ss.spef $(HANDOFF_BOUNDARY) \
 	  $(call handoff_case_session,lookup_bank,$(BUILD)/lookup_bank/layout,ss,HANDOFF_MODE=scan \
 	    HANDOFF_SPEF=$(HANDOFF)/spef/lookup_bank_ss.spef HANDOFF_OUT=$(HANDOFF_CASES)/bank.sdc \
 	    HANDOFF_REFERENCE=$(HANDOFF_CASES)/bank.reference,flow/handoff/constraints.tcl))
+	$(call handoff_case,other-corner-reference,ps in sign-off,\
+	  $(call handoff_case_session,lookup_bank,$(BUILD)/lookup_bank/layout,ss,HANDOFF_MODE=func \
+	    HANDOFF_SPEF=$(HANDOFF)/spef/lookup_bank_ss.spef HANDOFF_OUT=$(HANDOFF_CASES)/bank.sdc \
+	    HANDOFF_REFERENCE=$(HANDOFF_CASES)/bank.reference \
+	    HANDOFF_SIGNOFF_FACTS=$(BUILD)/signoff/lookup_bank/timing/func/FF/sta.tsv,flow/handoff/constraints.tcl))
 	$(call handoff_case,missing-spef-boundary,no parasitics,\
 	  $(call handoff_case_session,$(HANDOFF_TOP),$(BUILD)/$(HANDOFF_TOP)/layout,ff,HANDOFF_MODE=func \
 	    HANDOFF_SPEF=$(HANDOFF_CASES)/missing.spef HANDOFF_OUT=$(HANDOFF_CASES)/boundary.tsv,flow/handoff/boundary.tcl))

@@ -18,9 +18,30 @@ write_sdc $output
 put_origin $output "# made by $made_by from constraints/${level}_$mode.sdc on $layout_dir/6_final.odb, $corner"
 
 # REFERENCE ARRIVAL
-# The register whose clk arrival the port budgets count from, early and late in ps, and the clk port's
-# own arrival, which is the delay of the driving cell that the SDC puts on it.
-set reference [dict get [at_mean_arrival clk] -reference_pin]
+# The register that sign-off's port budgets counted from, as its timing facts for this mode and corner
+# name it, with its clk arrival early and late in ps, and the clk port's own arrival. Sign-off gives the
+# register's arrival midway between early and late, which this session must repeat.
+set facts $::env(HANDOFF_SIGNOFF_FACTS)
+if {![file readable $facts]} {
+  error "no sign-off timing facts: $facts is missing"
+}
+set input [open $facts]
+set named {}
+foreach line [split [read $input] "\n"] {
+  set fields [split $line "\t"]
+  if {[lindex $fields 0] eq "reference" && [lindex $fields 1] eq "clk"} {
+    lappend named [lrange $fields 2 3]
+  }
+}
+close $input
+if {[llength $named] != 1} {
+  error "sign-off's timing facts in $facts name [llength $named] clk reference registers, not one"
+}
+lassign [lindex $named 0] reference_name signoff_midway
+set reference [get_pins -quiet $reference_name]
+if {[llength $reference] != 1} {
+  error "sign-off's reference register $reference_name is not in $layout_dir/6_final.odb"
+}
 set times {}
 foreach pin [list $reference [get_ports clk]] {
   with_output_to_variable text [list report_arrival -digits 3 $pin]
@@ -29,7 +50,12 @@ foreach pin [list $reference [get_ports clk]] {
   }
   lappend times $early $late
 }
+set midway [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+if {abs($midway - 1000.0 * $signoff_midway) > 0.5} {
+  error [format "the clk arrival at %s is %.1f ps here and %.1f ps in sign-off" $reference_name $midway \
+    [expr {1000.0 * $signoff_midway}]]
+}
 set output [open $::env(HANDOFF_REFERENCE) w]
 puts $output "# made by $made_by"
-puts $output [join [list $level $mode $corner [get_full_name $reference] {*}$times] "\t"]
+puts $output [join [list $level $mode $corner $reference_name {*}$times] "\t"]
 close $output
