@@ -97,7 +97,9 @@ def slack_of(check, direction, times, clock_pin, budgets, clock, reference):
 
     Inputs: the top's data arrival against the latest (setup) or earliest (hold) arrival that the
     partition's input delay allows. Outputs: the top's required time against the latest (setup) or
-    earliest (hold) change that the partition's output delay and uncertainty promise."""
+    earliest (hold) change that the partition's output delay and uncertainty promise. As in the
+    partition's own sign-off, the reference register's late arrival serves both setup checks and its
+    early arrival both hold checks."""
     side = "max" if check == "setup" else "min"
     budget = budgets[(direction, side)]
     if not times[side]:
@@ -112,10 +114,10 @@ def slack_of(check, direction, times, clock_pin, budgets, clock, reference):
         return budget, offset, limit, offset - limit
     if check == "setup":
         offset = min(times["max"]) - clock_pin
-        limit = clock["period"] + reference["early"] - budget - clock["setup"]
+        limit = clock["period"] + reference["late"] - budget - clock["setup"]
         return budget, offset, limit, offset - limit
     offset = max(times["min"]) - clock_pin
-    limit = reference["late"] - budget + clock["hold"]
+    limit = reference["early"] - budget + clock["hold"]
     return budget, offset, limit, limit - offset
 
 
