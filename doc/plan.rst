@@ -509,6 +509,9 @@ The waiter walk and the merge stage share the waiter store's port, and a miss
 at the merge stage has it first. When the walk loses the port, the merge stage
 takes no miss in the next cycle, so the walk never waits more than two cycles
 for the port, even while misses arrive every cycle.
+At the ports, a returned line whose waiter is the first of its walk is
+answered within 20 cycles of its beat while the merge stage takes a miss in
+every cycle.
 
 A chunk slot is allocated when the chunk read is issued: first an invalid slot,
 else round robin, among slots that no live entry owns. The slot's CAM entry is
@@ -1613,6 +1616,15 @@ register port). A run is chosen with ``+test=NAME``.
        during that stream.
      - The waiter of line B is answered within 30 cycles of its beat, so the
        walk still gets the waiter store port. The ``misses`` run measures 9.
+   * - ``misses``
+     - In six rounds, the memory network holds ARREADY low while both lanes
+       send 60 misses each of lines C0 to C2 (banks 0 to 2), the lanes one
+       bank apart, so the merge stage takes a miss in every cycle. The data of
+       line D (bank 3) is released 16 to 21 cycles into the stream, one cycle
+       later in each round.
+     - The waiter of line D is answered within 20 cycles of its beat in every
+       round, so the walk's first read does not wait behind the stream. The
+       ``misses`` run measures 9 in every round.
    * - ``errors``
      - Every chunk of tenant 15 fails. Held line reads and chunk reads take
        merge entries 0 to 29, so one failed chunk is read under ARID 30. From
@@ -1625,6 +1637,19 @@ register port). A run is chosen with ``+test=NAME``.
        holds. Eight new misses follow the reset before the data is released.
      - The new reads use ARIDs outside the abandoned ones, the late beats are
        dropped and every later lookup returns the model's result.
+   * - ``reset_core``
+     - A TENANT command for an idle tenant meets a one-cycle core reset, 0 to
+       36 clk cycles after its write starts, one offset a round. The write is
+       offered with address and data together on a csr_clk edge, so each
+       offset meets a fixed cycle of the command. At offset 4 the reset
+       reaches chunk_fill in the cycle where it takes the command for the
+       fill bus. After each reset, 32 cold lines of one tenant are looked up
+       in bank 0, more than its fill buffer holds.
+     - Every line of the burst returns within 300 cycles. An invalidate of
+       the cut-short command that reached the banks during their reset walk
+       would hold their installs behind a second walk of every set, and the
+       burst would then take more than 490 cycles. The ``reset_core`` run
+       measures 196.
    * - ``fills``
      - In each round of the nearly full fill buffer, the line that waits for
        a fill credit is looked up once it has been answered.

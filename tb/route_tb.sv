@@ -1380,6 +1380,7 @@ module route_tb;
     alias_tenants();
     macro_clash();
     walk_under_joins();
+    walk_under_misses();
     finish_run();
   endtask
 
@@ -1495,6 +1496,68 @@ module route_tb;
     end
     settings.ar_hold = 1'b0;
     wait_idle();
+  endtask
+
+  // WALK UNDER A MISS EVERY CYCLE
+  // Lines C0 to C2 sit in banks 0 to 2 and stay unread while ARREADY is held. The two lanes send their
+  // misses to different banks, so the merge stage takes a miss in every cycle until the waiter slots run
+  // out. Line D in bank 3 returns meanwhile, and its waiter must still be answered. The data of D is
+  // released one cycle later in each round, because the walk's first request meets the merge stage's
+  // idle cycles in a different phase each time.
+  localparam int STREAM_ROUNDS     = 6;
+  localparam int STREAM_ANSWER_MAX = 20;
+
+  task automatic walk_under_misses();
+    logic [31:0]     lines_c [3];
+    logic [31:0]     address_d;
+    longint unsigned beat_cycle;
+    bit              chunk_level;
+    result_t         expected;
+    int              answer;
+    int              worst;
+    worst = 0;
+    for (int round = 0; round < STREAM_ROUNDS; round++) begin
+      for (int bank = 0; bank < 3; bank++) begin
+        lines_c[bank] = {12'($urandom()), 8'(113 + 4 * round + bank), 2'(bank) ^ 2'(ALIAS_TENANT_HIGH), 10'b0};
+      end
+      do begin
+        address_d = {12'($urandom()), 8'(141 + round), 2'd3 ^ 2'(ALIAS_TENANT_HIGH), 10'($urandom())};
+        expected = model.expected(ALIAS_TENANT_HIGH, address_d, model.version, chunk_level);
+      end while (chunk_level);
+      hold_data(3000);
+      watched = {8'(ALIAS_TENANT_HIGH), address_d};
+      probes[1].push_back(watched);
+      wait_outstanding(1, 200);
+      settings.ar_hold = 1'b1;
+
+      // lane 1 runs one bank ahead of lane 0
+      for (int i = 0; i < 60; i++) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          probes[lane].push_back({8'(ALIAS_TENANT_HIGH), lines_c[(i + lane) % 3][31:10], 10'($urandom())});
+        end
+      end
+      repeat (16 + round) @(negedge clk);
+      u_memory.lines_taken.delete();
+      settings.r_hold = 1'b0;
+      while (u_memory.lines_taken.size() == 0) begin
+        @(negedge clk);
+      end
+      beat_cycle = cycle;
+      while (watched_cycle < beat_cycle && cycle < beat_cycle + 500) begin
+        @(negedge clk);
+      end
+      answer = (watched_cycle < beat_cycle) ? 500 : int'(watched_cycle) - int'(beat_cycle);
+      if (answer > worst) begin
+        worst = answer;
+      end
+      if (answer > STREAM_ANSWER_MAX) begin
+        fail($sformatf("a returned line was answered %0d cycles after its beat while the merge stage took a miss every cycle, limit %0d",
+                       answer, STREAM_ANSWER_MAX));
+      end
+      settings.ar_hold = 1'b0;
+      wait_idle();
+    end
+    $display("walk under a miss every cycle: returned lines answered within %0d cycles of their beats", worst);
   endtask
 
   // ERRORS
@@ -1873,6 +1936,7 @@ module route_tb;
     if (u_memory.late_beats == 0) begin
       fail("no beat of an abandoned read came after a core reset");
     end
+    reset_in_command();
     finish_run();
   endtask
 
@@ -1898,6 +1962,78 @@ module route_tb;
     settings.r_hold = 1'b0;
     wait_idle();
     traffic_on = 1'b1;
+  endtask
+
+  // ONE-CYCLE RESET DURING A COMMAND
+  // A TENANT command for an idle tenant meets a one-cycle core reset, swept one clk cycle at a time from
+  // before the command reaches the top until after it has reached the banks. A command cut short by the
+  // reset must not reach the banks afterwards, because their installs would then wait behind a tag walk.
+  // A burst of more lines than a fill buffer holds, all for bank 0, follows each reset and is timed.
+  // The write is offered eagerly on a csr_clk edge, so each offset meets the same cycle of the command in
+  // every run. Only one offset puts the reset into chunk_fill in the cycle where it takes the command, and
+  // a random handshake would step over it.
+  localparam int RESET_SWEEP_FIRST   = 0;
+  localparam int RESET_SWEEP_LAST    = 36;
+  localparam int COMMAND_BURST_LINES = 32;
+  localparam int BURST_LATENCY_MAX   = 300;
+
+  task automatic reset_in_command();
+    table_profile plain;
+    logic [1:0]   response;
+    int unsigned  worst;
+    int unsigned  worst_offset;
+    traffic_on = 1'b0;
+    wait_idle();
+    wait_reads_quiet(100);
+    plain = new();
+    plain.pointer_percent = 0;
+    plain.zero_percent = 0;
+    memory.use_profile(home_base(42), memory.add_profile(plain));
+    settings.latency_min = 8;
+    settings.latency_max = 24;
+    settings.long_percent = 0;
+    settings.ar_stall_percent = 0;
+    worst = 0;
+    worst_offset = 0;
+    for (int offset = RESET_SWEEP_FIRST; offset <= RESET_SWEEP_LAST; offset++) begin
+      write_expect(INV_ARG, '0, OKAY);
+
+      // the write is answered OKAY or SLVERR, as the reset finds it
+      csr_eager = 1'b1;
+      csr_edge();
+      fork
+        csr_write(INV_CMD, {16'b0, 8'd43, 6'b0, SCOPE_TENANT}, response);
+        begin
+          repeat (offset) @(negedge clk);
+          core_reset(1);
+        end
+      join
+      csr_eager = 1'b0;
+      wait_ready();
+      for (int word = 0; word < 8; word++) begin
+        enable_words[word] = '0;
+      end
+      configure_tenant(42, home_base(42), 14'd4242);
+      set_enable(42, 1'b1);
+
+      // more lines for bank 0 than its fill buffer holds
+      first_level_max = 0;
+      measure_latency = 1'b1;
+      for (int i = 0; i < COMMAND_BURST_LINES; i++) begin
+        push_probe({8'd42, 12'($urandom()), 8'(i * 7 + offset), 2'd0 ^ 2'(42), 10'($urandom())});
+      end
+      wait_idle();
+      measure_latency = 1'b0;
+      if (first_level_max > worst) begin
+        worst = first_level_max;
+        worst_offset = offset;
+      end
+      if (first_level_max > BURST_LATENCY_MAX) begin
+        fail($sformatf("a line of the burst after a one-cycle reset %0d cycles into a command returned after %0d cycles, limit %0d",
+                       offset, first_level_max, BURST_LATENCY_MAX));
+      end
+    end
+    $display("reset in a command: burst latency at most %0d cycles (reset %0d cycles into the command)", worst, worst_offset);
   endtask
 
   task automatic test_reset_csr();
@@ -2474,6 +2610,7 @@ module route_tb;
       "errors":     max_cycles = 40000;
       "invalidate": max_cycles = 100000;
       "registers":  max_cycles = 20000;
+      "reset_core": max_cycles = 100000;
       "fills":      max_cycles = 60000;
       default:      max_cycles = 40000;
     endcase
