@@ -31,9 +31,11 @@ set_input_delay {*}$outside -min -20 $inputs
 set_output_delay {*}$outside -max 600 [all_outputs]
 set_output_delay {*}$outside -min -20 [all_outputs]
 
-# The top's paths to the far banks take more than 600 ps in some of the four positions (run 14), so
-# these ports give the top the worst position's share and some margin.
+# The top's paths to the far banks take more than 600 ps in some of the four positions (runs 14 and
+# 17), so these ports give the top the worst position's share and some margin.
 set_output_delay {*}$outside -max 720 [get_ports hit_*]
+set_output_delay {*}$outside -max 760 [get_ports hit_valid]
 set_input_delay {*}$outside -max 680 [get_ports {lane0_valid lane1_valid}]
 set_input_delay {*}$outside -max 680 [get_ports scan_in*]
-set_output_delay {*}$outside -max 680 [get_ports scan_out*]
+set_output_delay {*}$outside -max 720 [get_ports scan_out*]
+set_output_delay {*}$outside -max 640 [get_ports miss_*]

@@ -13,6 +13,7 @@ set routed_hold_margin 10        ;# ps, sign-off has read hold up to 9 ps worse 
 # ROUTING
 # Where the fill engine, merge file and CAM meet, one or two gcell edges stayed a track or two over
 # every reserve from 25% down to 15%, always with free tracks left, and detailed routing closed there
-# each time. Average use is 24%.
-set routing_adjustment 0.10
+# each time. Average use is 24%. With the wider outside shares of run 17, one M3 edge there was a
+# track over at 10%, so the reserve is 5%.
+set routing_adjustment 0.05
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

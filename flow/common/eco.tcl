@@ -75,9 +75,10 @@ proc electrical_misses {} {
 # A partition's output that leaves at the die's pins gives the top only a port buffer and its wire, and
 # the partition's outside share bounds them. Hold repair keeps slack in hand at ends that already meet
 # its margin, so it can pad these ends with a delay cell that the die's pin does not need but the
-# partition's share pays for. The hold cells on such paths are listed here.
+# partition's share pays for. The hold cells on such paths are listed here, and so is a port buffer
+# that hold repair sized up to a delay cell.
 proc partition_output_cells {} {
-  global partition_masters
+  global partition_masters block
   set found {}
   foreach port [all_outputs] {
     foreach end [find_timing_paths -path_delay max -corner ss -to $port] {
@@ -87,8 +88,13 @@ proc partition_output_cells {} {
         set name [get_full_name $pin]
         if {[[[$pin instance] cell] name] in $partition_masters && [get_property $pin direction] eq "output"} {
           set behind_partition 1
-        } elseif {$behind_partition && [regexp {^(.*)/Y$} $name -> inst_name] && [is_hold_cell $inst_name]} {
-          dict set found $inst_name $port
+        } elseif {$behind_partition && [regexp {^(.*)/Y$} $name -> inst_name]} {
+          if {[is_hold_cell $inst_name]} {
+            dict set found $inst_name [list $port remove]
+          } elseif {[string match output* $inst_name] &&
+                    [string match HB* [[[$block findInst $inst_name] getMaster] getName]]} {
+            dict set found $inst_name [list $port resize]
+          }
         }
       }
     }
@@ -123,10 +129,41 @@ if {[llength $misses] > 0 || $electrical > 0 || [dict size $port_cells] > 0} {
   # Each one comes out where every path through it keeps the routed hold margin at ff and at ss. The
   # port's net is then kept from the hold repair below.
   set held_nets {}
-  dict for {inst_name port} $port_cells {
+  set port_buffer_cell BUFx2_ASAP7_75t_R   ;# as placement buffers the ports
+  dict for {inst_name change} $port_cells {
+    lassign $change port action
     set output [get_pins $inst_name/Y]
     lassign [hold_through $output ff] hold_ff delay_ff
     lassign [hold_through $output ss] hold_ss delay_ss
+
+    # A port buffer goes back to the port buffers' size, and is kept as it was if hold then drops under
+    # the margin.
+    if {$action eq "resize"} {
+      set inst [$block findInst $inst_name]
+      set master [[$inst getMaster] getName]
+      replace_cell [get_cells $inst_name] [get_lib_cells $port_buffer_cell]
+      set resized_ff [lindex [hold_through $output ff] 0]
+      set resized_ss [lindex [hold_through $output ss] 0]
+      if {$resized_ff < $routed_hold_margin || $resized_ss < $routed_hold_margin} {
+        replace_cell [get_cells $inst_name] [get_lib_cells $master]
+        puts [format "ECO: %s kept as %s ahead of %s (hold %.1f ps at ff as %s)" $inst_name $master \
+          [get_full_name $port] $resized_ff $port_buffer_cell]
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          lappend touched_nets [$net getName]
+        }
+      }
+      set port_net [[$block findBTerm [get_full_name $port]] getNet]
+      $port_net setDoNotTouch 1
+      lappend held_nets $port_net
+      puts [format "ECO: %s from %s to %s ahead of %s (hold %.1f ps at ff and %.1f at ss, then %.1f and %.1f)" \
+        $inst_name $master $port_buffer_cell [get_full_name $port] $hold_ff $hold_ss $resized_ff $resized_ss]
+      continue
+    }
+
     if {$hold_ff - $delay_ff < $routed_hold_margin || $hold_ss - $delay_ss < $routed_hold_margin} {
       puts [format "ECO: %s kept ahead of %s (hold %.1f ps at ff, the cell gives %.1f)" $inst_name \
         [get_full_name $port] $hold_ff $delay_ff]
