@@ -35,7 +35,7 @@ set_output_delay {*}$outside -min -20 [all_outputs]
 # the far bank or the result return, and the chain ends that run to the die's scan pins take more than
 # 600 ps at the top (runs 14 and 17), so these ports give the top that share and some margin.
 set_input_delay {*}$outside -max 640 [get_ports {chunk0_tenant* chunk1_tenant*}]
-set_output_delay {*}$outside -max 660 [get_ports {result0_* result1_*}]
+set_output_delay {*}$outside -max 660 [get_ports -filter "direction == output" {result0_* result1_*}]
 set_output_delay {*}$outside -max 700 [get_ports fill_*]
 set_output_delay {*}$outside -max 680 [get_ports scan_out*]
 set_output_delay {*}$outside -max 680 [get_ports {mem_araddr* mem_arid* mem_arlen* mem_arsize* mem_arvalid mem_rready}]
