@@ -11,8 +11,8 @@ the plan with those fixes in, and each of them failed that version.
 Tests are testbench runs named by their plusarg: ``+test=workload``,
 ``latency``, ``misses``, ``errors``, ``invalidate``, ``reset_core``,
 ``fills``, ``reset_csr``, ``reset_both``, ``tenants`` and ``registers``. The
-``invalidate`` run is made with seeds 1 and 2. Rows L1 to L13 were found later,
-by the layout, sign-off and hand-off runs, and name the runs of the runs record. Rows T1 to T7 come
+``invalidate`` run is made with seeds 1 and 2. Rows L1 to L14 were found later,
+by the layout, sign-off and hand-off runs, and name the runs of the runs record. Rows T1 to T9 come
 from mutants that survived the bench, each a case that no run exercised. The two
 Murphi models (the message model and the pipeline model of Route lookup
 engine: specification, section Model checking) run with ``make model``, and
@@ -299,9 +299,26 @@ again.
        640 ps share by up to 50.9 ps, because the top pads their hold with a
        delay cell between each port buffer and the die pin.
      - minor
-     - Open. Either those outputs take a share of about 720 ps, or the padding
-       moves into the partition.
-     - ``make handoff`` budget table (open)
+     - They needed no padding: without the cell, hold at the die's pin was
+       about 41 ps at FF. The routed stage's hold repair keeps slack in hand at
+       ends that meet its margin. The ECO stage now takes such cells out of the
+       paths from a partition's outputs to the die's pins, and sizes a port
+       buffer back from a delay cell, wherever hold keeps the routed margin.
+     - run 17 (record r17), ``make handoff`` budget table
+   * - L14
+     - Hand-off of run 16. The budget table compared outputs with the
+       reference register's early arrival for setup and its late arrival for
+       hold, the opposite of the partition's own sign-off, so it read every
+       output's share 37.7 ps (SS) and 20.3 ps (FF) too loosely. Counted as
+       sign-off counts, 42 pins missed, among them fills to the far bank,
+       results, chain ends and read requests.
+     - moderate
+     - The table takes sign-off's reference register and edges, and stops if
+       its arrival differs from sign-off's. The port groups that needed it got
+       a wider share, where the partition had the inside slack, and the top's
+       flow times the die's scan outputs with 200 ps outside so that the chain
+       ends stay inside the partitions' shares.
+     - run 17 (record r17), ``make handoff`` and ``make handoff-cases``
    * - T1
      - Mutant of ``bank_issue`` (work turn). The specification gave install
        and invalidate work strict priority over lookups, but the design
@@ -368,6 +385,25 @@ again.
        ARID. The test memory drives random RID, RDATA, RRESP and RLAST while
        RVALID is low in every run.
      - ``+test=reset_core`` (24 held reads abandoned, 8 new misses)
+   * - T8
+     - Mutant of ``merge_file`` (``walk_request`` in the arbitration of the
+       waiter store's port). No run kept the merge stage taking a miss in
+       every cycle while a returned line's waiters had to be walked, so a walk
+       that lost the port for as long as misses came went unseen.
+     - minor
+     - The specification bounds the walk's first answer at the ports: within
+       20 cycles of the line's beat while a miss arrives in every cycle.
+     - ``+test=misses`` (six rounds, the line's data released one cycle later
+       in each)
+   * - T9
+     - Mutant of ``merge_file`` (the reset of ``inv_send``). No run put a
+       one-cycle core reset into the cycle in which a command goes out, so a
+       command that survived the reset as a stray invalidate went unseen.
+     - minor
+     - The case offers the command on a ``csr_clk`` edge and moves the reset
+       through every cycle of it, then bounds a burst of installs.
+     - ``+test=reset_core`` (offsets 0 to 36, a 32-line burst within 300
+       cycles)
 
 Recomputed and found sound: starting utilization (bank 54%, ``chunk_fill``
 52% at about 0.13 um² a cell), the outline of about 740 × 123 um at 6:1, macro

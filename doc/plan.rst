@@ -1283,7 +1283,7 @@ state has two ``clk`` periods to its gated outputs (section Resets).
      - 0
      - mean ``clk`` arrival
    * - partition ports in ``func``, every bank position
-     - 600 ps, up to 720 ps for some groups (section Partition budgets)
+     - 600 ps, up to 760 ps for some groups (section Partition budgets)
      - −20 ps
      - the partition's mean ``clk`` arrival
    * - partition ports in ``shift``
@@ -1316,13 +1316,17 @@ steering (enable lookup, bank select, credit check) and about 300 um of
 repeated channel wire to an end bank. We estimated 50 ps clock to output,
 250 ps of steering and 150 ps of wire, about 450 ps of the 600.
 
-A budget must hold in every position where the partition is placed. On the
-routed top of run 14, the hand-off's budget table (``make handoff``) measured
-the top's share at every partition pin in all four bank positions. A few port
-groups took more than 600 ps in the worst position, so their share was raised
-to that figure with about 40 ps of margin, and the partitions were closed to the
-smaller inside share. In ``shift`` the top's own 4 ns at the die's pins comes on
-top of the scan and memory wires across the die, so each partition allows 5 ns
+A budget must hold in every position where the partition is placed. The
+hand-off's budget table (``make handoff``) measures the top's share at every
+partition pin in all four bank positions, on the routed top with sign-off's
+parasitics. It counts exactly as the partition's own sign-off does: from the
+register that sign-off names as the reference of the port budgets, with that
+register's late arrival for both setup checks and its early arrival for both
+hold checks. The port groups that took more than 600 ps in the worst
+position were given that figure with some margin, where the partition had
+the inside slack to give, and the partitions were closed to the smaller
+inside share. In ``shift`` the top's own 4 ns at the die's pins comes on top
+of the scan and memory wires across the die, so each partition allows 5 ns
 outside, of its 10 ns period.
 
 .. list-table::
@@ -1332,54 +1336,88 @@ outside, of its 10 ns period.
      - ports
      - mode
      - outside, max
-     - top's share, worst position (run 14)
+     - top's share, worst position (run 17)
    * - both
      - every other port
      - ``func``
      - 600 ps
      - under 600 ps
    * - ``lookup_bank``
-     - ``hit_*`` (out)
+     - ``hit_valid`` (out)
+     - ``func``
+     - 760 ps
+     - 687 ps, ``u_bank3``
+   * - ``lookup_bank``
+     - the other ``hit_*`` (out)
      - ``func``
      - 720 ps
-     - 680 ps, ``hit_valid`` at ``u_bank3``
+     - 663 ps, ``hit_lane`` at ``u_bank3``
    * - ``lookup_bank``
-     - ``lane0_valid``, ``lane1_valid``
+     - ``lane0_valid``, ``lane1_valid``, ``scan_in``
      - ``func``
      - 680 ps
-     - 648 ps, ``lane1_valid`` at ``u_bank3``
+     - 635 ps, ``lane0_valid`` at ``u_bank3``
    * - ``lookup_bank``
-     - ``scan_in``, ``scan_out``
+     - ``scan_out``
      - ``func``
-     - 680 ps
-     - 637 ps, ``scan_out[5]`` at ``u_bank0``
+     - 720 ps
+     - 603 ps, ``scan_out[6]`` at ``u_bank0``
+   * - ``lookup_bank``
+     - ``miss_*`` (out)
+     - ``func``
+     - 640 ps
+     - 593 ps, ``miss_tenant[3]`` at ``u_bank3``
    * - ``chunk_fill``
      - ``chunk0_tenant``, ``chunk1_tenant``
      - ``func``
      - 640 ps
-     - 601 ps
+     - 554 ps
+   * - ``chunk_fill``
+     - ``fill_*`` (out)
+     - ``func``
+     - 700 ps
+     - 651 ps, ``fill_tenant[7]``
+   * - ``chunk_fill``
+     - ``result0_*``, ``result1_*`` (out)
+     - ``func``
+     - 660 ps
+     - 482 ps, ``result1_valid``
    * - ``chunk_fill``
      - ``mem_ar*`` and ``mem_rready`` (out)
      - ``func``
-     - 640 ps
-     - 604 ps, ``mem_araddr[3]``
+     - 680 ps
+     - 637 ps, ``mem_araddr[35]``
+   * - ``chunk_fill``
+     - ``scan_out``
+     - ``func``
+     - 680 ps
+     - 548 ps, ``scan_out[7]``
    * - both
      - every port
      - ``shift``
      - 5,000 ps
-     - 4,587 ps, ``scan_out[5]`` at ``u_bank0``
+     - 4,563 ps, ``scan_in[9]`` at ``u_bank0``
 
-On the routed top of run 16 every bank budget holds in all four positions
-(worst +13.8 ps, ``lane0_valid`` at ``u_bank3``). ``chunk_fill``'s read
-requests still take up to 691 ps of their 640 ps share, because the top pads
-their hold towards the die's pins with a delay cell behind each port buffer.
-This is open: those outputs need a share of about 720 ps, or the padding must
-move into the partition.
+Two things at the top decide whether these hold. First, the routed stage's
+hold repair keeps slack in hand at ends that already meet its margin, and it
+put a delay cell behind the port buffer of ``chunk_fill``'s read requests,
+which had about 40 ps of hold at FF without it and whose share paid for it.
+The ECO stage takes such cells out of the paths from a partition's outputs
+to the die's pins, and sizes a port buffer back from a delay cell, wherever
+hold keeps the routed margin. Second, the partitions' chain ends run across
+the die to the scan pins in the east, and in ``func`` only the partitions'
+shares bound them, since the die gives them 50 ps outside. The top's flow
+times the die's scan outputs with 200 ps outside for that reason.
 
-The minimum stays at −20 ps for every port and mode. The table's shares count
-from the partition's own reference register as its sign-off SDC reads it,
-which includes the driving cell of its ``clk`` port, so they may be up to
-about 20 ps off; the margins allow for that.
+The minimum stays at −20 ps for every port and mode. The budgets count from
+the partition alone, whose ``clk`` port is driven by the SDC's driving cell
+(15 ps at SS). In the top the partition's registers stand earlier against
+its clock pin than alone, by 12.5 to 22.8 ps at SS and 5.8 to 8.8 ps at FF
+(run 17, through both netlists). The table is therefore conservative by that
+much for output setup and input hold, and reads input setup and output hold
+that much too loosely. The worst input setup and output hold budgets keep
+more than that in hand, and flat timing of both levels covers the whole
+paths.
 
 Boundary hold
 ~~~~~~~~~~~~~

@@ -95,3 +95,6 @@ new draw may need another case.
 Each "after" message was read from the run that the sign-off command's own mutated netlist failed
 (``+signoff_mutant=N``), and the design without a mutant passed all twelve runs. The counts of the
 sign-off runs of the release are in runs/signoff.csv and in the sign-off excerpts.
+
+Run 17 added cases that kill ``route_lookup`` 1 and ``chunk_fill`` 30 (record r17). ``chunk_fill`` 100
+is the one survivor left.
