@@ -2,7 +2,7 @@ Route lookup engine: integration notes
 ======================================
 
 ``route_lookup`` is one IPv4 route lookup engine, one per 2 × 400 Gb/s complex
-of the DPU. It is a strip in ASAP7, 715.2 × 125.3 um as routed (run 16),
+of the DPU. It is a strip in ASAP7, 714.8 × 125.3 um as routed (run 17),
 placed between the packet cluster to the north and the memory network to the
 south, and it runs at 1.0625 GHz. It holds four hardened ``lookup_bank``
 partitions and one ``chunk_fill`` partition in a row, 31 SRAM macros in all,
@@ -17,7 +17,7 @@ Outline and pins
 
 .. figure:: ../runs/route_lookup_pins.png
 
-   The routed top (run 16) with its partitions and SRAM, and each pin group
+   The routed top (run 17) with its partitions and SRAM, and each pin group
    with its pin count, drawn by ``make pin-map`` from the routed DEF.
 
 The partitions stand 12.96 um above the south die edge. ``u_bank2`` and
@@ -37,27 +37,27 @@ against the abstract.
      - ``lookup_bank``
      - R0
      - 41.42
-     - 114.16
+     - 114.05
    * - ``u_bank1``
      - ``lookup_bank``
      - R0
-     - 159.94
-     - 114.16
+     - 159.79
+     - 114.05
    * - ``u_chunk_fill``
      - ``chunk_fill``
      - R0
-     - 278.45
+     - 278.16
      - 190.24
    * - ``u_bank2``
      - ``lookup_bank``
      - MY
-     - 473.03
-     - 114.16
+     - 472.75
+     - 114.05
    * - ``u_bank3``
      - ``lookup_bank``
      - MY
-     - 591.54
-     - 114.16
+     - 591.12
+     - 114.05
 
 Signal pins sit on M5 on the north and south edges and on M4 on the west and
 east edges: 150 north (request and result lanes, centred at x 298 to 405 um),
@@ -116,15 +116,21 @@ Each partition is signed off alone with an outside share of every boundary
 path left to the top and a minimum of −20 ps, both counted from the
 partition's own mean clock arrival, with 25 ps of setup and 10 ps of hold
 uncertainty. The share is 600 ps in ``func``, raised for the port groups that
-the top needs it for in some bank position: the banks' ``hit_*`` outputs
-720 ps, their lane valids and scan ports 680 ps, and ``chunk_fill``'s tenant
-inputs and read requests 640 ps. In ``shift`` it is 5 ns (Route lookup engine:
-specification, section Partition budgets). ``make handoff`` checks these
-budgets against the routed top in every position of the partition. For each
-pin it takes the top's data arrival (an input) or required time (an output)
-relative to the instance's clock pin, and compares it with what the
-partition's constraints allow or promise there. Setup is read at SS and hold at
-FF, with sign-off's parasitics. On run 16:
+the top needs it for in some bank position: the banks' ``hit_valid`` 760 ps,
+their other ``hit_*`` outputs and their ``scan_out`` 720 ps, their lane valids
+and ``scan_in`` 680 ps and their ``miss_*`` outputs 640 ps, and
+``chunk_fill``'s ``fill_*`` outputs 700 ps, read requests and ``scan_out``
+680 ps, result outputs 660 ps and tenant inputs 640 ps. In ``shift`` it is
+5 ns (Route lookup engine: specification, section Partition budgets).
+
+``make handoff`` checks these budgets against the routed top in every
+position of the partition. For each pin it takes the top's data arrival (an
+input) or required time (an output) relative to the instance's clock pin, and
+compares it with what the partition's own sign-off allows or promises there:
+it counts from the register that sign-off names as the reference, with that
+register's late arrival for setup and its early arrival for hold, and stops
+if its arrival differs from sign-off's. Setup is read at SS and hold at FF,
+with sign-off's parasitics. On run 17:
 
 .. list-table::
    :header-rows: 1
@@ -140,64 +146,62 @@ FF, with sign-off's parasitics. On run 16:
      - ``u_chunk_fill``
    * - ``lookup_bank``, ``func``
      - setup
-     - +13.8
-     - +31.9
-     - +126.9
-     - +67.3
-     - +13.8
+     - +45.9
+     - +50.4
+     - +86.1
+     - +70.2
+     - +45.9
      -
    * - ``lookup_bank``, ``func``
      - hold
-     - +29.3
-     - +52.6
-     - +50.6
-     - +47.6
-     - +29.3
+     - +12.5
+     - +33.1
+     - +40.7
+     - +12.5
+     - +20.5
      -
    * - ``chunk_fill``, ``func``
      - setup
-     - −50.9
+     - +43.0
      -
      -
      -
      -
-     - −50.9
+     - +43.0
    * - ``chunk_fill``, ``func``
      - hold
-     - +28.9
+     - +14.9
      -
      -
      -
      -
-     - +28.9
+     - +14.9
    * - ``lookup_bank``, ``shift``
      - setup
-     - +401.9
-     - +401.9
-     - +496.9
-     - +670.6
-     - +858.4
+     - +437.1
+     - +437.1
+     - +475.0
+     - +666.0
+     - +809.1
      -
    * - ``chunk_fill``, ``shift``
      - setup
-     - +502.6
+     - +502.1
      -
      -
      -
      -
-     - +502.6
+     - +502.1
 
-Hold holds everywhere, in ``shift`` with the same figures as in ``func``, and
-every bank budget holds in all four positions. ``chunk_fill``'s read requests
-to the die's south pins (``mem_araddr``, ``mem_arid``, ``mem_arlen`` and
-``mem_arsize``) do not: 31 pins miss by up to 50.9 ps (``mem_araddr[36]``).
-The top pads their hold towards the die pins with a delay cell behind each
-port buffer, and that delay comes out of the partition's share. The paths
-meet timing at sign-off all the same (top setup +21.7 ps, flat timing
-+20.9 ps), because every partition port is registered at its pin and uses less
-than its share inside. ``make handoff`` therefore stops with the table written,
-and the item is open. The 12 constant AXI4 attribute outputs of ``chunk_fill``
-and every ``scan_en`` pin carry no timed path.
+Every budget holds in every position, in ``shift`` with the hold figures of
+``func``. The 12 constant AXI4 attribute outputs of ``chunk_fill`` and every
+``scan_en`` pin carry no timed path. The partition alone has its ``clk`` port
+driven by the SDC's driving cell, and in the top its registers stand 12.5 to
+22.8 ps earlier against its clock pin at SS (5.8 to 8.8 ps at FF, run 17), so
+the table reads input setup and output hold that much too loosely and output
+setup and input hold that much too strictly. The worst input setup and output
+hold budgets keep more than that in hand, and flat timing of both levels
+covers the whole paths.
 
 
 Clocks
@@ -206,9 +210,9 @@ Clocks
 ``clk`` enters at the middle of the south edge and has a period of 941 ps
 (10 ns in ``shift``). The block owns its tree from that pin. The chip's tree
 must deliver ``clk`` to the pin. From there the latest arrival at any register
-of either level is 548.7 ps at SS and 331.7 ps at FF, against a limit of
-595 ps, and the skew across both levels is 90.4 ps at SS and 62.2 ps at FF,
-against 100 ps (clock table, run 16). Each
+of either level is 586.8 ps at SS and 354.9 ps at FF, against a limit of
+595 ps, and the skew across both levels is 74.9 ps at SS and 41.0 ps at FF,
+against 100 ps (clock table, run 17). Each
 partition's clock pin is reached at the top's mean register arrival less the
 partition's own mean latency:
 
@@ -222,22 +226,22 @@ partition's own mean latency:
      - pin at FF (ps)
      - target at FF
    * - ``u_bank0`` to ``u_bank3``
-     - 296.5 to 314.1
-     - 283.8
-     - 183.1 to 197.9
-     - 177.2
+     - 321.7 to 347.8
+     - 320.1
+     - 209.1 to 221.8
+     - 207.6
    * - ``u_chunk_fill``
-     - 270.8
-     - 263.3
-     - 160.3
-     - 164.6
+     - 321.3
+     - 294.0
+     - 201.5
+     - 193.7
 
 ``csr_clk`` is divided from ``clk`` inside the block and leaves on the west
 edge for the host side of AXI4-Lite. Its period is 1882 ps, it rises on every
 other rising edge of ``clk``, and it is high for one high phase of ``clk``, a
-duty cycle of 25%. It leaves the pin about 480 ps after ``clk`` at SS and
-295 ps at FF (the top's timing view, at the smallest load and input slew), and
-its registers inside are reached at most 512.2 ps after ``clk`` at SS (run 16). The host logic must
+duty cycle of 25%. It leaves the pin about 458 ps after ``clk`` at SS and
+287 ps at FF (the top's timing view of run 17, at the smallest load and input slew), and
+its registers inside are reached at most 534.1 ps after ``clk`` at SS (run 17). The host logic must
 use only its rising edge. The AXI4-Lite budgets count from this pin. In
 ``shift`` it equals ``clk``. It stops low while ``rst_n`` and ``csr_rst_n`` are
 both low, and it keeps running through a reset of either alone. The top's
@@ -287,9 +291,9 @@ of 17.28 um and ``VSS`` between them. The chip's bumps or its own M9 and
 higher layers must join every strap. Below them the block has M8 straps at a
 pitch of 8.64 um, M7 straps at 8.64 um and the partitions' M6 straps. The
 static drop limit of 3% a rail is split into 2% for the top and 1% inside
-each partition, and sign-off read 1.52% (``VSS``) and 0.72% (``VDD``) at the
+each partition, and sign-off read 1.51% (``VSS``) and 0.75% (``VDD``) at the
 top with one source point on each strap, and at most 0.74% inside a partition
-(run 16). The coordinates of every
+(run 17). The coordinates of every
 supply pin are in ``pins/route_lookup_supply.csv``.
 
 
@@ -400,13 +404,12 @@ cells, so their arcs start at the clock pin as the top's tree drives it.
 Open items
 ----------
 
-Every level gives SIGNOFF PASS in release mode (run 16), and the project's own
-checks pass on the same layouts, except the partition budget table.
+Every level gives SIGNOFF PASS in release mode (run 17), and the project's own
+checks and the partition budget table pass on the same layouts.
 
-- ``chunk_fill``'s read-request outputs miss their 640 ps share by up to
-  50.9 ps at the top, which pads their hold with delay cells between the port
-  buffers and the die pins (above). Either those outputs take a share of about
-  720 ps, or the padding moves into the partition.
+- The budgets count from each partition alone, as above, so input setup and
+  output hold read up to 22.8 ps too loosely in the table. Flat timing of
+  both levels passes.
 - The top's Liberty view leaves out the register port's multicycle path, so
   it is slightly tighter than sign-off on those five outputs.
 - Every figure through an SRAM rests on a typical-only view and is an

@@ -1000,7 +1000,7 @@ The top is one row of partitions between a north and a south channel of
 11.88 um each (44 rows) inside a margin of 1.08 um, so the die is
 99.36 + 23.76 + 2.16 = 125.28 um tall. The first placed run had 40-row
 channels, which overflowed at global route (see Channels and tracks). From
-west to east, as in the routed top (run 15):
+west to east, as in the routed top (run 17):
 
 .. list-table::
    :header-rows: 1
@@ -1021,47 +1021,47 @@ west to east, as in the routed top (run 15):
      - 4.3
    * - ``u_bank0`` (R0)
      - 41.4
-     - 155.6
-     - 114.2
+     - 155.5
+     - 114.0
    * - gap
-     - 155.6
-     - 159.9
-     - 4.4
+     - 155.5
+     - 159.8
+     - 4.3
    * - ``u_bank1`` (R0)
-     - 159.9
-     - 274.1
-     - 114.2
+     - 159.8
+     - 273.8
+     - 114.0
    * - gap
-     - 274.1
-     - 278.4
-     - 4.4
+     - 273.8
+     - 278.2
+     - 4.3
    * - ``u_chunk_fill`` (R0)
-     - 278.4
-     - 468.7
+     - 278.2
+     - 468.4
      - 190.2
    * - gap
-     - 468.7
-     - 473.0
-     - 4.3
-   * - ``u_bank2`` (MY)
-     - 473.0
-     - 587.2
-     - 114.2
-   * - gap
-     - 587.2
-     - 591.5
+     - 468.4
+     - 472.8
      - 4.4
+   * - ``u_bank2`` (MY)
+     - 472.8
+     - 586.8
+     - 114.0
+   * - gap
+     - 586.8
+     - 591.1
+     - 4.3
    * - ``u_bank3`` (MY)
-     - 591.5
-     - 705.7
-     - 114.2
+     - 591.1
+     - 705.2
+     - 114.0
    * - east strip (scan fan-out)
-     - 705.7
-     - 715.2
-     - 9.5
+     - 705.2
+     - 714.8
+     - 9.6
 
-The die is 715.2 × 125.3 um (89,604 um², against the specification's goal of at most
-90,000 um²), a 5.7:1 strip. A bank is 114.2 × 99.4 um (11,342 um², goal 11,400) and
+The die is 714.8 × 125.3 um (89,550 um², against the specification's goal of at most
+90,000 um²), a 5.7:1 strip. A bank is 114.0 × 99.4 um (11,332 um², goal 11,400) and
 ``chunk_fill`` 190.2 × 99.4 um (18,902 um², goal 19,000). The partitions sit 12.96 um above
 the south die edge. The gaps between partitions carry no signals, because the
 top's buses run in the two channels and its vertical wires cross the
@@ -1336,7 +1336,7 @@ outside, of its 10 ns period.
      - ports
      - mode
      - outside, max
-     - top's share, worst position (run 17)
+     - top's share, worst position (run 17, sign-off's parasitics)
    * - both
      - every other port
      - ``func``
@@ -1351,12 +1351,12 @@ outside, of its 10 ns period.
      - the other ``hit_*`` (out)
      - ``func``
      - 720 ps
-     - 663 ps, ``hit_lane`` at ``u_bank3``
+     - 664 ps, ``hit_lane`` at ``u_bank3``
    * - ``lookup_bank``
      - ``lane0_valid``, ``lane1_valid``, ``scan_in``
      - ``func``
      - 680 ps
-     - 635 ps, ``lane0_valid`` at ``u_bank3``
+     - 634 ps, ``lane0_valid`` at ``u_bank3``
    * - ``lookup_bank``
      - ``scan_out``
      - ``func``
@@ -1376,12 +1376,12 @@ outside, of its 10 ns period.
      - ``fill_*`` (out)
      - ``func``
      - 700 ps
-     - 651 ps, ``fill_tenant[7]``
+     - 652 ps, ``fill_tenant[7]``
    * - ``chunk_fill``
      - ``result0_*``, ``result1_*`` (out)
      - ``func``
      - 660 ps
-     - 482 ps, ``result1_valid``
+     - 483 ps, ``result1_valid``
    * - ``chunk_fill``
      - ``mem_ar*`` and ``mem_rready`` (out)
      - ``func``
