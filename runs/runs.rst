@@ -230,3 +230,36 @@ rests on typical-only views, so every figure that crosses an SRAM is an estimate
      - 0
      - 3,064.1
      - `r16 <records/r16_release.rst>`_
+   * - 17
+     - lookup_bank
+     - GDS with the shares of run 17 (``hit_valid`` 760, ``scan_out`` 720, ``miss_*`` 640 ps); release
+       sign-off PASS from a fresh clone
+     - +10.1; +9.8 *signoff*
+     - 0
+     - +6.5; +12.3 *signoff*
+     - 0
+     - 0
+     - 2,303.3
+     - `r17 <records/r17_budgets_release.rst>`_
+   * - 17
+     - chunk_fill
+     - GDS with the shares of run 17 (``fill_*`` 700, read requests and ``scan_out`` 680, results
+       660 ps) and a routing reserve of 5%; release sign-off PASS from a fresh clone
+     - +10.4; +10.8 *signoff*
+     - 0
+     - +11.9; +11.9 *signoff*
+     - 0
+     - 0
+     - 5,065.5
+     - `r17 <records/r17_budgets_release.rst>`_
+   * - 17
+     - route_lookup
+     - GDS; the routed stage padded no path from a partition's outputs to the die's pins, so the ECO
+       stage had none to take out (it took 54 out of the first relayout); release sign-off PASS from a fresh clone. The router reads its worst setup on a chain end to the die's scan pins, which its layout-only constraints time with 200 ps outside
+     - +10.7; +40.5 *signoff*
+     - 0
+     - +14.4; +14.4 *signoff*
+     - 0
+     - 0
+     - 2,987.4
+     - `r17 <records/r17_budgets_release.rst>`_
