@@ -396,9 +396,42 @@ each script on a bad input and passes only if each stops with its own message.
        supply pins
    * - ``clock``
      - the clock table of each instance at SS and FF, with its targets
+   * - ``spares``
+     - every spare cell of each level: island, instance, cell, place,
+       orientation, and the pins that a change would connect
 
 The partitions' Liberty views were written from constraints without driving
 cells, so their arcs start at the clock pin as the top's tree drives it.
+
+
+Spare cells
+-----------
+
+Every level holds islands of spare cells for a change in the metal and via
+layers alone (specification, section Spare cells). Each island is a mix of
+``NAND2xp5``, ``NOR2xp33``, ``INVx1``, ``BUFx2``, ``AO21x1``, ``OA21x2`` and
+``XOR2xp5`` (RVT) with two ``SDFHx1`` flip-flops and the ``TIELOx1`` cells
+that hold its inputs low; every output is open. Instances are named
+``spare_<island>_<cell>_<n>`` and the tie cells ``spare_<island>_tie<n>``, so
+that a script finds them by name, and ``build/handoff/spares`` lists each one
+with its place. They are fixed in the DEF.
+
+A change that uses them:
+
+- takes a spare cell's input off its tie net and onto the new signal, and
+  connects the output to the new load; an input that the change leaves unused
+  stays on the tie net;
+- uses a spare flip-flop through its inverting output ``QN``, with ``SE`` and
+  ``SI`` left on the tie net (the flip-flop is then outside every scan chain,
+  which the change must state), and joins its ``CLK`` to the nearest leaf net
+  of the tree, where the added pin load is a few fF on a net that drives
+  tens of pins;
+- routes only the changed nets, with the level's layer rules, and leaves every
+  cell and every other wire where it is;
+- is proved like any netlist: the routed netlist against the changed RTL.
+
+Spare cells draw leakage only, and no timing path reaches them: the flip-flops
+take no clock until a change gives them one.
 
 
 Open items

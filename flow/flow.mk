@@ -6,7 +6,7 @@ include tools/pnr.mk
 
 FLOW_PARTITIONS := lookup_bank chunk_fill
 FLOW_LEVELS     := $(FLOW_PARTITIONS) route_lookup
-FLOW_COMMON     := $(addprefix flow/common/,setup.tcl lefs.tcl floorplan.tcl scan.tcl scan_pdn.tcl grid.tcl place.tcl report.tcl)
+FLOW_COMMON     := $(addprefix flow/common/,setup.tcl lefs.tcl floorplan.tcl scan.tcl scan_pdn.tcl grid.tcl place.tcl spares.tcl report.tcl)
 FLOW_TIMED      := flow/common/setup.tcl flow/common/lefs.tcl flow/common/report.tcl flow/common/timing.tcl \
                    flow/common/extract.tcl
 

@@ -13,6 +13,8 @@ set channel_limit 12.0           ;# um
 
 # Hold repair names every buffer and delay cell that it inserts hold<number>.
 set hold_pattern {^hold[0-9]+$}
+# Spare cells are named spare_<island>_<cell> by the flow.
+set spare_pattern {spare_*}
 set stages {6_final 5_route 5_1_grt 4_cts 3_place}
 
 set failures {}
@@ -41,7 +43,7 @@ proc logic_cell {master} {
 }
 
 proc check {level layout_dir} {
-  global targets stages hold_pattern hold_area_limit slvt_limit utilization_tolerance channel_limit
+  global targets stages hold_pattern spare_pattern hold_area_limit slvt_limit utilization_tolerance channel_limit
   if {![dict exists $targets $level]} {
     error "no targets for level $level"
   }
@@ -77,12 +79,24 @@ proc check {level layout_dir} {
   set hold_cells 0
   set hold_area 0.0
   set slvt_cells 0
+  set spare_cells 0
+  set spare_flops 0
+  set spare_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![logic_cell $master]} {
       continue
     }
     set area [master_area $master]
+    # Spare cells are reported apart, and the shares below count the function's cells alone.
+    if {[string match $spare_pattern [$inst getName]]} {
+      incr spare_cells
+      set spare_area [expr {$spare_area + $area}]
+      if {[string match SDF* [$master getName]]} {
+        incr spare_flops
+      }
+      continue
+    }
     incr cells
     set cell_area [expr {$cell_area + $area}]
     if {[regexp $hold_pattern [$inst getName]]} {
@@ -96,6 +110,12 @@ proc check {level layout_dir} {
   if {$cells == 0} {
     error "no logic cells in $layout_dir/$stage.def"
   }
+  set core_area [expr {[micron [$core dx]] * [micron [$core dy]]}]
+  verdict spare_cells [expr {$spare_cells > 0 && $spare_flops > 0}] \
+    [format "%d cells (%d flip-flops), %.1f um2, %.2f%% of the function's %d cells, %.2f points of utilization" \
+      $spare_cells $spare_flops $spare_area [expr {100.0 * $spare_cells / $cells}] $cells \
+      [expr {100.0 * $spare_area / $core_area}]]
+  puts "  hold cells and SLVT count the function's cells, without the spare cells"
   set hold_share [expr {100.0 * $hold_area / $cell_area}]
   verdict hold_buffer_area [expr {$hold_share < $hold_area_limit}] \
     [format "%.2f%% of cell area (%d cells, %.1f of %.1f um2), limit under %.1f%%" \

@@ -81,7 +81,7 @@ $(CHECK_TARGETS_TARGETS): check-targets-%:
 	$(call run_check,$@,$(CHECKS)/targets/$*.log,1800,$(call target_check,$@,$*,$(BUILD)/$*/layout))
 
 # Each case is a level's latest layout edited by a sed script: hold buffers too large, every cell
-# SLVT, larger macros at the floorplan, and chunk_fill moved off the row.
+# SLVT, larger macros at the floorplan, chunk_fill moved off the row, and no spare cells.
 TARGET_CASES := $(CHECK_CASES)/check_targets
 latest_def = $$(ls $(foreach s,6_final 5_route 5_1_grt 4_cts 3_place,$(BUILD)/$(1)/layout/$(s).def) 2>/dev/null | head -n 1)
 
@@ -100,6 +100,7 @@ check-targets-cases:
 	$(call target_case,slvt,lookup_bank,3_place.def,slvt_cells)
 	$(call target_case,macro_area,chunk_fill,1_floorplan.def,starting_utilization)
 	$(call target_case,channel,route_lookup,3_place.def,channels)
+	$(call target_case,no_spares,lookup_bank,3_place.def,spare_cells)
 	$(call expect_failure,check-targets-missing,$(TARGET_CASES)/missing.log,no layout,\
 	  $(call target_check,check-targets-missing,lookup_bank,$(TARGET_CASES)/missing))
 	@echo "check_targets failed on every bad case"

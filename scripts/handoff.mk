@@ -46,6 +46,10 @@ $(HANDOFF)/verilog/$(1).v $(HANDOFF)/verilog/$(1)_power.v &: $(HANDOFF_WORK)/$(1
 	$$(call handoff_session,$(1),ss,$(1)_netlist,flow/handoff/netlist.tcl,\
 	  HANDOFF_OUT=$(HANDOFF)/verilog/$(1).v HANDOFF_POWER_OUT=$(HANDOFF)/verilog/$(1)_power.v)
 
+$(HANDOFF)/spares/$(1)_spares.csv: $(HANDOFF_WORK)/$(1).inputs flow/handoff/spares.tcl
+	mkdir -p $(HANDOFF)/spares
+	$$(call handoff_session,$(1),ss,$(1)_spares,flow/handoff/spares.tcl,HANDOFF_OUT=$$@)
+
 $(HANDOFF)/pins/$(1)_pins.csv $(HANDOFF)/pins/$(1)_supply.csv &: $(HANDOFF_WORK)/$(1).inputs flow/handoff/pins.tcl
 	mkdir -p $(HANDOFF)/pins
 	$$(call handoff_session,$(1),ss,$(1)_pins,flow/handoff/pins.tcl,\
@@ -95,7 +99,7 @@ HANDOFF_BOUNDARY := $(foreach m,$(HANDOFF_MODES),$(foreach c,ss ff,$(HANDOFF_WOR
 HANDOFF_BUDGETS  := $(foreach p,$(HANDOFF_PARTITIONS),$(HANDOFF)/budgets/$(p)_budgets.csv) $(HANDOFF)/budgets/summary.txt
 
 $(HANDOFF_WORK)/boundary_%.tsv: $(HANDOFF_WORK)/$(HANDOFF_TOP).inputs $(HANDOFF)/spef/$(HANDOFF_TOP)_ss.spef \
-    $(HANDOFF)/spef/$(HANDOFF_TOP)_ff.spef flow/handoff/boundary.tcl $(HANDOFF_TCL) $(foreach m,$(HANDOFF_MODES),constraints/$(HANDOFF_TOP)_$(m).sdc)
+    $(HANDOFF)/spef/$(HANDOFF_TOP)_ff.spef flow/handoff/boundary.tcl flow/$(HANDOFF_TOP)/route_settings.tcl $(HANDOFF_TCL) $(foreach m,$(HANDOFF_MODES),constraints/$(HANDOFF_TOP)_$(m).sdc)
 	$(call handoff_session,$(HANDOFF_TOP),$(lastword $(subst _, ,$*)),boundary_$*,flow/handoff/boundary.tcl,\
 	  HANDOFF_MODE=$(firstword $(subst _, ,$*)) HANDOFF_SPEF=$(HANDOFF)/spef/$(HANDOFF_TOP)_$(lastword $(subst _, ,$*)).spef \
 	  HANDOFF_OUT=$@)
@@ -119,6 +123,7 @@ HANDOFF_VIEWS := \
   $(foreach l,$(HANDOFF_LEVELS),$(HANDOFF)/gds/$(l).gds $(HANDOFF)/lef/$(l).lef \
     $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/lib/$(l)_$(c).lib $(HANDOFF)/spef/$(l)_$(c).spef) \
     $(HANDOFF)/verilog/$(l).v $(HANDOFF)/verilog/$(l)_power.v $(HANDOFF)/pins/$(l)_pins.csv $(HANDOFF)/pins/$(l)_supply.csv \
+    $(HANDOFF)/spares/$(l)_spares.csv \
     $(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/sdc/$(l)_$(m)_$(c).sdc))) \
   $(HANDOFF_BUDGETS) $(HANDOFF)/clock/clock_table.txt
 
@@ -170,6 +175,9 @@ handoff-cases: $(HANDOFF)/spef/lookup_bank_ss.spef $(HANDOFF_BOUNDARY) \
 	$(call handoff_case,missing-database-pins,no routed database,\
 	  $(call handoff_case_session,lookup_bank,$(HANDOFF_CASES)/missing,ss,HANDOFF_OUT=$(HANDOFF_CASES)/pins.csv \
 	    HANDOFF_SUPPLY_OUT=$(HANDOFF_CASES)/supply.csv,flow/handoff/pins.tcl))
+	$(call handoff_case,missing-database-spares,no routed database,\
+	  $(call handoff_case_session,lookup_bank,$(HANDOFF_CASES)/missing,ss,HANDOFF_OUT=$(HANDOFF_CASES)/spares.csv,\
+	    flow/handoff/spares.tcl))
 	$(call handoff_case,wrong-corner-lib,unknown corner 'sf',\
 	  $(call handoff_case_session,$(HANDOFF_TOP),$(BUILD)/$(HANDOFF_TOP)/layout,sf,\
 	    HANDOFF_SPEF=$(HANDOFF)/spef/$(HANDOFF_TOP)_ss.spef HANDOFF_OUT=$(HANDOFF_CASES)/top_sf.lib,flow/handoff/timing_view.tcl))

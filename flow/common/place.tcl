@@ -31,6 +31,15 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 improve_placement
+
+# SPARE CELLS
+# Islands for a later metal-only change, placed and fixed before the clock tree (flow/common/spares.tcl).
+source flow/common/spares.tcl
+set spare_anchor_points {}
+if {[info exists spare_anchor_ports]} {
+  set spare_anchor_points [list [port_centre $spare_anchor_ports]]
+}
+insert_spares $spare_anchor_points
 check_placement
 
 estimate_parasitics -placement

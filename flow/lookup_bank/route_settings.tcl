@@ -11,5 +11,5 @@ set hold_margin 10               ;# ps, flat timing reads hold inside a partitio
 set routed_hold_margin 10        ;# ps, sign-off has read hold up to 9 ps worse than the router
 
 # ROUTING
-set routing_adjustment 0.25
+set routing_adjustment 0.20        ;# with the spare islands one gcell edge at (58.1, 58.1) was a track over at 0.25
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

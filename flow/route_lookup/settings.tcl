@@ -37,6 +37,11 @@ set max_routing_layer M7
 # doubled the cells, on wires over the partitions.
 set crosstalk_repair 0
 
+# SPARE CELLS
+# One island stands first beside the AXI4 pins on the south edge, where a change to the memory port's
+# logic would go; the others cover the west column and the channels.
+set spare_anchor_ports mem_*
+
 # SCAN
 set scan_chains 16
 set scan_chain_limit 300

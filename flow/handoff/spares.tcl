@@ -1,0 +1,50 @@
+set made_by [info script]
+set layout_dir $::env(FLOW_LAYOUT_DIR)
+if {![file readable $layout_dir/6_final.odb]} {
+  error "no routed database: $layout_dir/6_final.odb is missing"
+}
+read_db $layout_dir/6_final.odb
+
+# SPARE CELLS
+# Every spare cell of the level (named spare_<island>_<cell> by the flow): island, instance, cell,
+# lower-left corner and centre in um, orientation, and the pins that a change would connect. Inputs
+# are on the island's tie-low cells and outputs are open; a spare flip-flop's CLK is tied low too and
+# takes the nearest leaf net of the clock tree when a change uses it.
+set block [ord::get_db_block]
+set units [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set rows {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^spare_(i[0-9]+)_} $name -> island]} {
+    continue
+  }
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  set inputs {}
+  set outputs {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      lappend inputs [$mterm getName]
+    } else {
+      lappend outputs [$mterm getName]
+    }
+  }
+  lappend rows [list $island $name [$master getName] \
+    [format %.3f [expr {[$box xMin] / $units}]] [format %.3f [expr {[$box yMin] / $units}]] \
+    [format %.3f [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]] \
+    [format %.3f [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]] \
+    [$inst getOrient] [$inst getPlacementStatus] [join $inputs " "] [join $outputs " "]]
+}
+if {[llength $rows] == 0} {
+  error "no spare cells in $layout_dir/6_final.odb"
+}
+set output [open $::env(HANDOFF_OUT) w]
+puts $output "# made by $made_by from $layout_dir/6_final.odb: [llength $rows] spare cells"
+puts $output "island,instance,cell,x_um,y_um,centre_x_um,centre_y_um,orientation,status,inputs_tied_low,outputs_open"
+foreach row [lsort -dictionary -index 1 $rows] {
+  puts $output [join $row ","]
+}
+close $output
