@@ -1,2 +1,2 @@
-# The spare cells lose their prefix, as if the flow had inserted none.
-/^ *- spare_/s/^\( *- \)spare_/\1gone_/
+# The spare cells and their tie nets lose their prefix everywhere, as if the flow had inserted none.
+s/spare_i/gone_i/g
