@@ -18,8 +18,26 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
 
 # PORT DRIVE AND LOAD
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
+
+# CLOCK EDGE
+# In the top, the partition's clock pin is driven by a BUFx4_ASAP7_75t_R at the pin, fed by a delay
+# buffer beside it, so clk gets that cell as its driving cell here too, with the transition at its input
+# bounded over the five partition instances: late arrivals take the larger bound and early ones the
+# smaller, at the slow corner for setup and at the fast one for hold. The bounds enclose what the top's
+# layout gives (the hand-off's clock-edge table checks them); a session with both corners takes both.
+if {[info exists ::SIGNOFF_ROLE] && $::SIGNOFF_ROLE eq "fast"} {
+  set clk_input_transition {4 16}
+} elseif {[info exists ::SIGNOFF_ROLE] && $::SIGNOFF_ROLE eq "slow"} {
+  set clk_input_transition {8 24}
+} else {
+  set clk_input_transition {4 24}
+}
+set edge [lindex $clk_input_transition 0]
+set_driving_cell -min -lib_cell BUFx4_ASAP7_75t_R -pin Y -input_transition_rise $edge -input_transition_fall $edge [get_ports clk]
+set edge [lindex $clk_input_transition 1]
+set_driving_cell -max -lib_cell BUFx4_ASAP7_75t_R -pin Y -input_transition_rise $edge -input_transition_fall $edge [get_ports clk]
 
 # PORT BUDGETS
 # The top owns 600 ps of each boundary path, counted from this partition's mean clock arrival.

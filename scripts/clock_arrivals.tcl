@@ -62,6 +62,20 @@ puts $output "parasitics\t$parasitics"
 foreach {clock late} [late_rise [get_ports clk]] {
   puts $output "port\tclk\t$clock\t$late"
 }
+# The edge past the clk port's driving cell: the earliest late arrival at the loads of the port's net.
+set edge ""
+set port_net [[[ord::get_db_block] findBTerm clk] getNet]
+foreach pin [get_pins -of_objects [get_nets [$port_net getName]] -filter "direction == input"] {
+  foreach {clock late} [late_rise $pin] {
+    if {$clock eq "clk" && ($edge eq "" || $late < $edge)} {
+      set edge $late
+    }
+  }
+}
+if {$edge eq ""} {
+  error "no clk arrival at the loads of the clk port"
+}
+puts $output "port_loads\tclk\tclk\t$edge"
 set count 0
 # The partitions' timing views count as registers, and are reported apart below.
 foreach pin [all_registers -clock_pins] {

@@ -49,17 +49,21 @@ def arrivals(args, level, stage, corner):
                 table[fields[0]] = fields[1]
             elif fields[0] == "port" and len(fields) == 4 and fields[2] == "clk":
                 table["port"] = float(fields[3])
+            elif fields[0] == "port_loads" and len(fields) == 4 and fields[2] == "clk":
+                table["port_loads"] = float(fields[3])
             elif fields[0] == "register" and len(fields) == 5:
                 table["registers"].append((fields[1], fields[2], fields[3], float(fields[4])))
             elif fields[0] == "partition" and len(fields) == 5:
                 table["partitions"].append((fields[1], fields[2], fields[3], float(fields[4])))
             else:
                 raise CheckFailure(f"{path} line {number} not understood: {line.strip()[:60]}")
-    if not table["registers"] or "port" not in table:
-        raise CheckFailure(f"no arrivals at the clk port and registers in {path}")
+    if not table["registers"] or "port" not in table or "port_loads" not in table:
+        raise CheckFailure(f"no arrivals at the clk port, its loads and the registers in {path}")
 
-    # Times count from the clk port, so the driving cell that the SDC puts on it is left out.
-    port = table["port"]
+    # The top's times count from its clk port. A partition's count from the loads of its clk port, past
+    # the driving cell that its SDC gives the port: that cell stands for the buffer that drives the
+    # partition's clock pin in the top, whose delay the top's arrival at the pin already holds.
+    port = table["port"] if level == TOP else table["port_loads"]
     table["registers"] = [(name, kind, clock, time - port) for name, kind, clock, time in table["registers"]]
     table["partitions"] = [(name, master, clock, time - port) for name, master, clock, time in table["partitions"]]
     return table

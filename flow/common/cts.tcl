@@ -25,6 +25,24 @@ foreach master $memory_masters {
   }
 }
 
+# PARTITION PIN BUFFERS
+# Each partition's clock pin is driven by a buffer of one kind, partition_pin_buffer, placed at the pin
+# before the tree is built, so that the tree builder balances the partition with that buffer's delay
+# and the partition's own insertion behind it. The partition is signed off alone with that cell as the
+# driving cell of its clk port.
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach master $partition_masters {
+  foreach name [instances_of $master] {
+    lassign [[[$block findInst $name] findITerm clk] getAvgXY] found x y
+    insert_buffer -buffer_cell $partition_pin_buffer -load_pins [get_pins $name/clk] \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name partition_pin -net_name partition_pin
+  }
+}
+if {[llength $partition_masters] > 0} {
+  detailed_placement
+}
+
 # CLOCK TREE
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew $clock_skew_limit \
   -apply_ndr half
@@ -138,8 +156,10 @@ if {[info exists sram_clock_earliness]} {
 
 # PARTITION CLOCK PINS
 # The tree balances a partition by the latest insertion in its timing view, which puts its port
-# registers ahead of this level's. Buffers at the partition's clock pin delay it until the pin arrival
-# plus the partition's own mean insertion to its port registers meets this level's register mean at ss.
+# registers ahead of this level's. Buffers ahead of the pin's buffer delay it until the pin arrival plus
+# the partition's own mean insertion to its port registers meets this level's register mean at ss, or
+# that plus the offset that the level's settings give the partition. A buffer that overshoots is first
+# tried in each trim cell, and is taken out only if none brings the pin nearer its target.
 foreach master $partition_masters {
   set input [open build/$master/views/${master}_ss.clock]
   set port_insertion ""
@@ -159,32 +179,59 @@ if {[llength $partition_masters] > 0} {
   foreach master $partition_masters {
     foreach name [instances_of $master] {
       set target [expr {$register_mean - [dict get $partition_insertion $master]}]
+      if {[info exists partition_clock_offset] && [dict exists $partition_clock_offset $master]} {
+        set target [expr {$target + [dict get $partition_clock_offset $master]}]
+      }
       set clock_pin [[$block findInst $name] findITerm clk]
+      set pin_buffer [clock_driver [$clock_pin getNet]]
+      set pin_input [$pin_buffer findITerm A]
       set arrival [clock_arrival [get_pins $name/clk] ss]
-      for {set added 0} {$added < $partition_clock_buffers && $arrival < $target - $partition_clock_tolerance} {incr added} {
-        set buffer [insert_buffer -buffer_cell $partition_clock_buffer -load_pins [get_pins $name/clk] \
+      set added 0
+      while {$added < $partition_clock_buffers && $arrival < $target - $partition_clock_tolerance} {
+        set buffer [insert_buffer -buffer_cell $partition_clock_buffer -load_pins [get_pins [$pin_buffer getName]/A] \
           -buffer_name partition_clock -net_name partition_clock]
+        incr added
         detailed_placement
         estimate_parasitics -placement
         set later [clock_arrival [get_pins $name/clk] ss]
 
-        # A buffer that overshoots by more than the pin fell short is taken out again.
+        # A buffer that overshoots by more than the pin fell short is sized down through the trim cells,
+        # and taken out again if that does not bring the pin nearer.
+        if {abs($later - $target) > abs($arrival - $target) && [info exists partition_clock_trim_cells]} {
+          set trimmed [get_full_name $buffer]
+          set best_cell [get_property [get_cells $trimmed] ref_name]
+          set best_miss [expr {abs($later - $target)}]
+          foreach cell $partition_clock_trim_cells {
+            replace_cell [get_cells $trimmed] [get_lib_cells $cell]
+            estimate_parasitics -placement
+            set miss [expr {abs([clock_arrival [get_pins $name/clk] ss] - $target)}]
+            if {$miss < $best_miss} {
+              set best_cell $cell
+              set best_miss $miss
+            }
+          }
+          replace_cell [get_cells $trimmed] [get_lib_cells $best_cell]
+          detailed_placement
+          estimate_parasitics -placement
+          set later [clock_arrival [get_pins $name/clk] ss]
+        }
         if {abs($later - $target) > abs($arrival - $target)} {
           set buffer [$block findInst [get_full_name $buffer]]
           set feed [[$buffer findITerm A] getNet]
           set output [[$buffer findITerm Y] getNet]
-          $clock_pin disconnect
-          $clock_pin connect $feed
+          $pin_input disconnect
+          $pin_input connect $feed
           odb::dbInst_destroy $buffer
           odb::dbNet_destroy $output
           estimate_parasitics -placement
+          incr added -1
           break
         }
         set arrival $later
       }
       # A buffer step moves the pin by 20 ps or more. Where the level's settings list trim cells, the
-      # buffer at the pin takes the one of them that brings the arrival nearest the target.
-      set driver [clock_driver [$clock_pin getNet]]
+      # delay buffer next to the pin's buffer takes the one of them that brings the arrival nearest the target.
+      set driver [clock_driver [$pin_input getNet]]
       if {[info exists partition_clock_trim_cells] && $added > 0 && $driver ne "" &&
           [string match partition_clock* [$driver getName]]} {
         set best_cell [[$driver getMaster] getName]
@@ -201,10 +248,10 @@ if {[llength $partition_masters] > 0} {
         replace_cell [get_cells [$driver getName]] [get_lib_cells $best_cell]
         detailed_placement
         estimate_parasitics -placement
-        puts "partition clock $name/clk: the buffer at the pin is $best_cell"
+        puts "partition clock $name/clk: the delay buffer ahead of the pin's buffer is $best_cell"
       }
-      puts [format "partition clock %s/clk at %.1f ps after %d buffers, target %.1f ps" $name \
-        [clock_arrival [get_pins $name/clk] ss] $added $target]
+      puts [format "partition clock %s/clk at %.1f ps after %s and %d delay buffers, target %.1f ps" $name \
+        [clock_arrival [get_pins $name/clk] ss] [[$pin_buffer getMaster] getName] $added $target]
     }
   }
 }
@@ -213,7 +260,12 @@ repair_clock_nets
 detailed_placement
 
 # SCAN ORDER
-scan_order_by_leaf
+# Where the level's settings ask for the tree's order, the chains are ordered once the tree's leaves
+# stand, after setup repair and before hold repair.
+set scan_by_tree [expr {[info exists scan_leaf_order] && $scan_leaf_order eq "tree"}]
+if {!$scan_by_tree} {
+  scan_order_by_leaf
+}
 
 # TIMING REPAIR
 estimate_parasitics -placement
@@ -221,6 +273,13 @@ load_tree_constraints
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+if {$scan_by_tree} {
+  detailed_placement
+  scan_order_by_leaf 1
+  estimate_parasitics -placement
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+}
 repair_hold $hold_margin
 detailed_placement
 check_placement

@@ -2,6 +2,7 @@ set made_by [info script]
 source flow/handoff/common.tcl
 
 set mode [handoff_mode]
+source flow/$level/route_settings.tcl
 set corner [lindex $corners 0]
 
 # SIGN-OFF CONSTRAINTS
@@ -11,7 +12,9 @@ read_sdc constraints/${level}_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # PARTITION PINS
-# For each partition instance: the clk arrival at its clock pin, then each pin's data arrival (inputs)
+# For each partition instance: the clk arrival at the input of the buffer that drives its clock pin (the
+# partition's own constraints give its clk port that cell as driving cell, so the partition's times count
+# from that input), then each pin's data arrival (inputs)
 # or required time (outputs), min:max for rise and fall, for each clock edge that reaches it. A pin
 # with no line has no timed path here.
 proc edge_times {command pin} {
@@ -29,7 +32,12 @@ set output [open $::env(HANDOFF_OUT) w]
 puts $output "# made by $made_by from $layout_dir/6_final.odb, $mode, $corner"
 foreach master $partition_masters {
   foreach instance [instances_of $master] {
-    foreach times [edge_times report_arrival [get_pins $instance/clk]] {
+    set pin_buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $instance/clk]] \
+      -filter "direction == output"]]
+    if {[llength $pin_buffer] != 1 || [get_property $pin_buffer ref_name] ne $partition_pin_buffer} {
+      error "the clock pin of $instance is not driven by one $partition_pin_buffer"
+    }
+    foreach times [edge_times report_arrival [get_pins [get_full_name $pin_buffer]/A]] {
       puts $output [join [list clock $instance $master clk {*}$times] "\t"]
     }
     foreach pin [get_pins $instance/*] {

@@ -4,13 +4,19 @@
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set min_clock_layer M4
-set clock_skew_limit 30          ;# ps
+set clock_skew_limit 50          ;# ps, above the 35 to 55 ps that the tree builder keeps back for routing (run 18)
 set sram_clock_lateness 0        ;# ps after the registers' mean at ss
 set sram_clock_earliness 10      ;# ps ahead of the registers' mean at ss, at most
 set sram_clock_buffers 4         ;# at most, an SRAM
+set partition_pin_buffer BUFx4_ASAP7_75t_R      ;# at each partition's clock pin: its SDC's driving cell
+set scan_leaf_order tree         ;# chains follow a walk of the clock tree, ordered after setup repair
 set partition_clock_buffer BUFx4_ASAP7_75t_L
 set partition_clock_buffers 6    ;# at most, a partition
 set partition_clock_tolerance 8  ;# ps
+# chunk_fill clocks its SRAMs up to 46 ps before its flops (run 18), and the skew across both levels
+# counts them: its pin stands this much later than its port registers' alignment, within the 20 ps that
+# the boundary rule allows.
+set partition_clock_offset {chunk_fill 15}   ;# ps
 set partition_clock_trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L \
   BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
@@ -24,7 +30,9 @@ set eco_trim_margin 40           ;# ps, the flat run counts port budgets from bo
 # ROUTING
 # With a reserve of 25% the global router stopped on a few dozen gcell edges west of the north
 # keep-out that were over the reserve but all had free tracks, as on chunk_fill.
-set routing_adjustment 0.10
+# Run 18 left one gcell edge at the south pins of chunk_fill a track over (21 on 20) at 0.10, where its
+# clock pin's buffer and delay buffer now stand; 0.05 gives that edge its track, as on chunk_fill.
+set routing_adjustment 0.05
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # HOLD DELAY CELLS
