@@ -171,35 +171,50 @@ proc scan_end_chain {scan_out net} {
 
 # CHAINS AFTER THE TREE
 # The flops of a chain are taken in their stitched order, from scan_in through SI and QN, past any
-# buffers that repair put on the way. A chain that enters a partition ends open and is left to that
-# partition.
-proc scan_next {net} {
-  set nets [list $net]
+# buffers that repair put on the way. With through_repair, also past repair's inverters and delay cells,
+# counting the inverters: a successor found behind an odd number of them is not taken. A chain that
+# enters a partition ends open and is left to that partition.
+proc scan_next {net {through_repair 0}} {
+  set nets [list [list $net 0]]
+  set seen {}
   while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
+    lassign [lindex $nets 0] net inverted
     set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SI"} {
-        return [list flop $inst]
+        return [list [expr {$inverted ? "inverted" : "flop"}] $inst]
       }
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      if {[string match BUF* $master] || ($through_repair && [string match HB* $master])} {
+        lappend nets [list [$output getNet] $inverted]
+      } elseif {$through_repair && ([string match INV* $master] || [string match CKINV* $master])} {
+        lappend nets [list [$output getNet] [expr {!$inverted}]]
       }
     }
-    foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} {
-        return [list port $bterm]
+    if {!$inverted} {
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          return [list port $bterm]
+        }
       }
     }
   }
   return [list open ""]
 }
 
-proc scan_chains {} {
+proc scan_chains {{through_repair 0}} {
   set block [ord::get_db_block]
   set chains {}
   foreach bterm [$block getBTerms] {
@@ -209,7 +224,7 @@ proc scan_chains {} {
     set flops {}
     set net [$bterm getNet]
     while {1} {
-      lassign [scan_next $net] kind next
+      lassign [scan_next $net $through_repair] kind next
       if {$kind ne "flop"} {
         break
       }
@@ -218,6 +233,8 @@ proc scan_chains {} {
     }
     if {$kind eq "port" && [llength $flops] > 0} {
       lappend chains [list $bterm $next $flops]
+    } elseif {$through_repair && [llength $flops] > 0} {
+      puts "scan chain from [$bterm getName] not traced past [llength $flops] flops ($kind): left as it is"
     }
   }
   return $chains
@@ -225,14 +242,56 @@ proc scan_chains {} {
 
 # Within each chain the flops of one clock leaf are made neighbours, leaves in the order in which the
 # chain first reaches them. Only the hops between leaves then see the skew of the tree, so hold
-# repair pads far fewer shift paths. Buffers left without loads are removed.
-proc scan_order_by_leaf {} {
+# repair pads far fewer shift paths. With by_tree, the leaves follow each other in the order of a walk
+# of the clock tree from its root instead, so that each hop between leaves goes to the nearest branch
+# and the two clock paths part as late as they can: hold is then derated on less of them, and chains
+# are traced past repair's inverters and delay cells too. Buffers (and with by_tree, inverters and
+# delay cells) left without loads are removed.
+proc clock_path_from_root {flop} {
+  set path {}
+  set iterm [$flop findITerm CLK]
+  while {$iterm ne "NULL"} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set path [linsert $path 0 [$driver getName]]
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$driver findITerm CLK]
+    }
+  }
+  return $path
+}
+
+proc scan_order_by_leaf {{by_tree 0}} {
   set hops 0
-  foreach chain [scan_chains] {
+  set chains [scan_chains $by_tree]
+  foreach chain $chains {
     lassign $chain scan_in scan_out flops
     set leaves {}
     foreach flop $flops {
       dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    if {$by_tree} {
+      set walked {}
+      dict for {leaf members} $leaves {
+        lappend walked [list [join [clock_path_from_root [lindex $members 0]] " "] $leaf]
+      }
+      set sorted {}
+      foreach entry [lsort -dictionary -index 0 $walked] {
+        dict set sorted [lindex $entry 1] [dict get $leaves [lindex $entry 1]]
+      }
+      set leaves $sorted
     }
     set ordered [concat {*}[dict values $leaves]]
 
@@ -264,7 +323,9 @@ proc scan_order_by_leaf {} {
   while {$found} {
     set found 0
     foreach inst [[ord::get_db_block] getInsts] {
-      if {![string match BUF* [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {![string match BUF* $master] && !($by_tree && ([string match INV* $master] || [string match CKINV* $master]
+          || [string match HB* $master]))} {
         continue
       }
       set output [[$inst findITerm Y] getNet]
@@ -276,5 +337,5 @@ proc scan_order_by_leaf {} {
       }
     }
   }
-  puts "scan order by clock leaf: $hops hops between leaves, $removed buffers removed"
+  puts "scan order by clock leaf: [llength $chains] chains, $hops hops between leaves, $removed buffers removed"
 }
