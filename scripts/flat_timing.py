@@ -29,13 +29,30 @@ def level_files(args, level):
     return design, spef
 
 
-def session(args, mode, corner, netlists, parasitics, instances):
+def signoff_reference(args, partition, mode, corner):
+    """The register that the partition's own sign-off counts port budgets from, and its arrival midway in ps."""
+    path = os.path.join(args.build, "signoff", partition, "timing", mode, corner.upper(), "sta.tsv")
+    if not os.path.isfile(path):
+        raise CheckFailure(f"no sign-off timing facts: {path} not found")
+    found = []
+    with open(path) as source:
+        for line in source:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "reference" and len(fields) == 4 and fields[1] == "clk":
+                found.append((fields[2], 1000.0 * float(fields[3])))
+    if len(found) != 1:
+        raise CheckFailure(f"{path} names {len(found)} clk reference registers, not one")
+    return found[0]
+
+
+def session(args, mode, corner, netlists, parasitics, instances, references=()):
     path = os.path.join(args.out, f"{mode}_{corner}.tsv")
     if os.path.exists(path):
         os.remove(path)
     environment = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=path,
                        FLAT_NETLISTS=" ".join(netlists), FLAT_SPEF=" ".join(parasitics),
-                       FLAT_INSTANCES=" ".join(instances), FLAT_EXTRA_SDC=args.extra_sdc or "")
+                       FLAT_INSTANCES=" ".join(instances), FLAT_EXTRA_SDC=args.extra_sdc or "",
+                       FLAT_REFERENCES=" ".join(f"{name} {{{pin}}}" for name, pin in references))
     log_path = os.path.join(args.out, f"{mode}_{corner}.log")
     try:
         with open(log_path, "w") as log:
@@ -51,6 +68,7 @@ def session(args, mode, corner, netlists, parasitics, instances):
         raise CheckFailure(f"{mode} at {corner}: the timer reported an error, see {log_path}")
     totals = {}
     boundaries = {}
+    edges = {}
     with open(path) as source:
         for number, line in enumerate(source, 1):
             fields = line.rstrip("\n").split("\t")
@@ -60,12 +78,16 @@ def session(args, mode, corner, netlists, parasitics, instances):
                 raise CheckFailure(f"{mode} at {corner}: {fields[1]} report across {fields[2]} not understood")
             elif fields[0] == "boundary" and len(fields) == 4:
                 boundaries[(fields[1], fields[2])] = float(fields[3]) if fields[3] else None
+            elif fields[0] == "edge" and len(fields) == 7:
+                edges[fields[1]] = (fields[2], *[float(value) for value in fields[3:7]])
             else:
                 raise CheckFailure(f"{path} line {number} not understood: {line.strip()[:60]}")
     expected = {"setup", "hold"} if corner == "ss" else {"hold"}
     if set(totals) != expected:
         raise CheckFailure(f"{path} holds {sorted(totals)}, expected {sorted(expected)}")
-    return totals, boundaries
+    if {name for name, _ in references} != set(edges):
+        raise CheckFailure(f"{path} gives the clock edge at {sorted(edges)}, expected {sorted(n for n, _ in references)}")
+    return totals, boundaries, edges
 
 
 def check(args):
@@ -94,8 +116,23 @@ def check(args):
     lines = [f"{'mode':<7}{'corner':<8}{'check':<7}{'WNS ps':>9}{'TNS ps':>11}  worst across each boundary (ps)",
              f"{'':<41}" + "".join(f"{name:>14}" for name in names)]
     failures = []
+    edge_lines = []
     for mode, corner in SESSIONS:
-        totals, boundaries = session(args, mode, corner, netlists, parasitics, names)
+        # In func, each partition's sign-off reference register is timed here too (not without parasitics).
+        references = []
+        alone = {}
+        if mode == "func" and not args.no_spef:
+            for name, cell in instances:
+                pin, midway = signoff_reference(args, cell, mode, corner)
+                references.append((name, pin))
+                alone[name] = (pin, midway)
+        totals, boundaries, edges = session(args, mode, corner, netlists, parasitics, names, references)
+        for name in sorted(edges):
+            buffer, pin_early, pin_late, early, late = edges[name]
+            pin, midway = alone[name]
+            here = (early + late) / 2 - (pin_early + pin_late) / 2
+            edge_lines.append(f"{corner:<6}{name:<14}{early - pin_early:9.1f}{late - pin_late:9.1f}{here:9.1f}"
+                              f"{midway:9.1f}{here - midway:+9.1f}  {buffer}  {pin}")
         for check_name in ("setup", "hold"):
             if check_name not in totals:
                 continue
@@ -105,6 +142,12 @@ def check(args):
             lines.append(f"{mode:<7}{corner:<8}{check_name:<7}{worst:9.1f}{total:11.1f}{across}")
             if worst < 0:
                 failures.append(f"{check_name} {mode} {corner} WNS {worst:.1f} ps")
+    if edge_lines:
+        lines += ["", "Clock edge, func: the reference register of each partition's sign-off, after the input of the buffer",
+                  "at the partition's clock pin, in the top through both netlists and in the partition alone (sign-off's",
+                  "arrival midway, from its clk port's driving cell), in ps.",
+                  f"{'corner':<6}{'instance':<14}{'early':>9}{'late':>9}{'midway':>9}{'alone':>9}{'top-alone':>9}  buffer  register"]
+        lines += edge_lines
     with open(os.path.join(args.out, "flat_timing.txt"), "w") as output:
         output.write("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -85,5 +85,32 @@ foreach check $checks {
     puts $output "boundary\t$name\t$instance\t$slack"
   }
 }
+
+# CLOCK EDGE
+# For each partition instance and the register that its own sign-off counts port budgets from: the
+# rising clk arrival, early and late, at the input of the buffer that drives the partition's clock pin
+# and at that register through both netlists. The partition alone times its clk port from the input of
+# the same cell, its SDC's driving cell.
+proc rise_arrival {pin} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clk arrival at [get_full_name $pin]: $text"
+  }
+  return [list $early $late]
+}
+foreach {instance reference} $::env(FLAT_REFERENCES) {
+  set net [get_nets -of_objects [get_pins $instance/clk]]
+  set drivers [get_pins -leaf -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    error "the clock pin of $instance has [llength $drivers] drivers"
+  }
+  set buffer [get_cells -of_objects $drivers]
+  set register [get_pins -quiet $instance/$reference]
+  if {[llength $register] != 1} {
+    error "no register pin $instance/$reference"
+  }
+  puts $output [join [list edge $instance [get_property $buffer ref_name] \
+    {*}[rise_arrival [get_pins [get_full_name $buffer]/A]] {*}[rise_arrival $register]] "\t"]
+}
 close $output
 puts "flat timing of $mode at $corner written to $output_path"
