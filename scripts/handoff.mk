@@ -134,6 +134,17 @@ handoff: $(HANDOFF_VIEWS)
 	@if grep -q '^MISSED' $(HANDOFF)/budgets/summary.txt; then \
 	  grep -h '^MISSED' $(HANDOFF)/budgets/summary.txt; echo "hand-off written, but partition budgets are missed"; exit 1; fi
 
+# RELEASE HASHES
+# SHA-256 of every level's routed database, DEF and GDS, which a metal-only release checks its rebuilt
+# base against. RELEASE and RELEASE_COMMIT name them.
+RELEASE_HASHES := runs/release_hashes.txt
+.PHONY: release-hashes release-hashes-check
+release-hashes:
+	$(PYTHON) scripts/release_hashes.py --build $(BUILD) --release "$(RELEASE)" --commit "$(RELEASE_COMMIT)" --out $(RELEASE_HASHES)
+
+release-hashes-check:
+	$(PYTHON) scripts/release_hashes.py --build $(BUILD) --release "$(RELEASE)" --commit "$(RELEASE_COMMIT)" --check $(RELEASE_HASHES)
+
 # PIN MAP
 # The top's outline, blocks and pin groups, drawn from the routed DEF for the integration notes.
 PIN_MAP_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach v,R L,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(v)_1x_220121a.lef) \
@@ -224,4 +235,8 @@ handoff-cases: $(HANDOFF)/spef/lookup_bank_ss.spef $(HANDOFF_BOUNDARY) \
 	$(call handoff_case,missing-pin-map,no routed layout,\
 	  $(PYTHON) scripts/pin_map.py --def $(HANDOFF_CASES)/missing/6_final.def --blocks lookup_bank --run 0 \
 	    --output $(HANDOFF_CASES)/pins.png)
+	$(PYTHON) scripts/release_hashes.py --build $(BUILD) --release case --commit case --out $(HANDOFF_CASES)/hashes.txt
+	sed -i -f $(HANDOFF_CASE_FILES)/other_hash.sed $(HANDOFF_CASES)/hashes.txt
+	$(call handoff_case,other-hash,the build differs,\
+	  $(PYTHON) scripts/release_hashes.py --build $(BUILD) --release case --commit case --check $(HANDOFF_CASES)/hashes.txt)
 	@echo "every hand-off script failed on its bad input"

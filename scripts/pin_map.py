@@ -79,6 +79,13 @@ def main():
             box = instance.bbox()
             canvas.shapes(block_layer).insert(box)
             blocks.append((instance.property("name") or instance.cell.name, instance.cell.name, box))
+    # Spare cells, by island (their DEF names are spare_<island>_<cell>).
+    islands = {}
+    for instance in top.each_inst():
+        match = re.match(r"^spare_(i[0-9]+)_", instance.property("name") or "")
+        if match:
+            box = instance.dbbox()
+            islands[match.group(1)] = islands[match.group(1)] + box if match.group(1) in islands else box
     groups = {}
     for name, number in PIN_LAYERS.items():
         canvas.shapes(pin_layer).insert(top.shapes(layout.layer(number, 251)))
@@ -140,9 +147,19 @@ def main():
         outline.style = lay.Annotation.StyleLine
         outline.outline = lay.Annotation.OutlineBox
         view.insert_annotation(outline)
+    # Each island of spare cells as a box a few um larger than its cells, named with its count.
+    for island, box in sorted(islands.items()):
+        marker = lay.Annotation()
+        marker.p1, marker.p2 = box.enlarged(2.5, 2.5).p1, box.enlarged(2.5, 2.5).p2
+        marker.fmt = island
+        marker.fmt_x = marker.fmt_y = ""
+        marker.style = lay.Annotation.StyleLine
+        marker.outline = lay.Annotation.OutlineBox
+        view.insert_annotation(marker)
     title = lay.Annotation()
     title.p1 = title.p2 = db.DPoint(die.left, die.top + 8.0)
-    title.fmt = f"{top.name}, {die.width():.1f} x {die.height():.1f} um, pins by group (count), run {args.run}"
+    spares = f", {len(islands)} islands of spare cells (i..)" if islands else ""
+    title.fmt = f"{top.name}, {die.width():.1f} x {die.height():.1f} um, pins by group (count){spares}, run {args.run}"
     title.style = lay.Annotation.StyleLine
     view.insert_annotation(title)
 
@@ -151,7 +168,7 @@ def main():
     if not os.path.isfile(args.output):
         print(f"pin map: {args.output} not written", file=sys.stderr)
         return 1
-    print(f"{args.output}: {len(groups)} pin groups, {len(blocks)} blocks, layout view {index}")
+    print(f"{args.output}: {len(groups)} pin groups, {len(blocks)} blocks, {len(islands)} spare islands, layout view {index}")
     return 0
 
 
