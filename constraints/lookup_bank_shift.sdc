@@ -23,16 +23,17 @@ set_load 10 [all_outputs]
 
 # CLOCK EDGE
 # In the top, the partition's clock pin is driven by a BUFx4_ASAP7_75t_R at the pin, fed by a delay
-# buffer beside it, so clk gets that cell as its driving cell here too, with the transition at its input
-# bounded over the five partition instances: late arrivals take the larger bound and early ones the
-# smaller, at the slow corner for setup and at the fast one for hold. The bounds enclose what the top's
-# layout gives (the hand-off's clock-edge table checks them); a session with both corners takes both.
-if {[info exists ::SIGNOFF_ROLE] && $::SIGNOFF_ROLE eq "fast"} {
-  set clk_input_transition {4 16}
-} elseif {[info exists ::SIGNOFF_ROLE] && $::SIGNOFF_ROLE eq "slow"} {
-  set clk_input_transition {8 24}
+# buffer beside it, so clk gets that cell as its driving cell here too. The transition at its input is
+# bounded over the five partition instances of the top (run 18: 7.1 to 12.6 ps at SS, 3.9 to 6.2 ps at
+# FF): late arrivals take the larger bound and early ones the smaller, the slow corner's for setup and the
+# fast corner's for hold. A session with both corners loaded takes the widest. Flat timing checks that
+# the top's layout keeps within these bounds.
+set clk_input_transition_bounds {slow {7.0 13.0} fast {3.5 6.5}}
+if {[info exists ::SIGNOFF_ROLE] && [dict exists $clk_input_transition_bounds $::SIGNOFF_ROLE]} {
+  set clk_input_transition [dict get $clk_input_transition_bounds $::SIGNOFF_ROLE]
 } else {
-  set clk_input_transition {4 24}
+  set clk_input_transition [list [lindex [dict get $clk_input_transition_bounds fast] 0] \
+    [lindex [dict get $clk_input_transition_bounds slow] 1]]
 }
 set edge [lindex $clk_input_transition 0]
 set_driving_cell -min -lib_cell BUFx4_ASAP7_75t_R -pin Y -input_transition_rise $edge -input_transition_fall $edge [get_ports clk]

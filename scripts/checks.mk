@@ -133,13 +133,16 @@ flat-timing:
 	$(call run_check,$@,$(CHECKS)/flat_timing.log,14400,$(call flat_timing,$@,$(CHECKS)/flat_timing))
 
 # A hold uncertainty of 2 ns fails hold in every session. This case reads the placed netlists without
-# parasitics, so that it runs before every level is routed. A build without layouts must fail too.
+# parasitics, so that it runs before every level is routed. Bounds of 1 to 2 ps on the transition at
+# the partitions' clock pin buffers fail the clock edge. A build without layouts must fail too.
 FLAT_CASES := $(CHECK_CASES)/flat_timing
 flat-timing-cases:
 	rm -rf $(FLAT_CASES) && mkdir -p $(FLAT_CASES)
 	$(call expect_failure,flat-timing-hold,$(FLAT_CASES)/hold.log,hold func ss WNS,\
 	  $(call flat_timing,flat-timing-hold,$(FLAT_CASES)/hold,--stage 3_place --no-spef \
 	    --extra-sdc tests/cases/flat_timing/hold_uncertainty.sdc))
+	$(call expect_failure,flat-timing-edge,$(FLAT_CASES)/edge.log,outside its bounds,\
+	  $(call flat_timing,flat-timing-edge,$(FLAT_CASES)/edge,--edge-bounds tests/cases/flat_timing/narrow_edge_bounds.sdc))
 	$(call expect_failure,flat-timing-missing,$(FLAT_CASES)/missing.log,no routed data,\
 	  $(call flat_timing,flat-timing-missing,$(FLAT_CASES)/missing,--build $(FLAT_CASES)/empty))
 	@echo "flat timing failed on every bad case"

@@ -1,5 +1,6 @@
 import argparse
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -45,6 +46,26 @@ def signoff_reference(args, partition, mode, corner):
     return found[0]
 
 
+BOUNDS = re.compile(r"^set clk_input_transition_bounds \{slow \{([0-9.]+) ([0-9.]+)\} fast \{([0-9.]+) ([0-9.]+)\}\}\s*$")
+
+
+def edge_bounds(args, partition):
+    """The transition bounds at the clk port's driving cell that the partition's func SDC gives, by corner."""
+    path = args.edge_bounds or os.path.join("constraints", f"{partition}_func.sdc")
+    if not os.path.isfile(path):
+        raise CheckFailure(f"no clk transition bounds: {path} not found")
+    with open(path) as source:
+        found = [line for line in source if line.startswith("set clk_input_transition_bounds")]
+    if len(found) != 1:
+        raise CheckFailure(f"{path} gives {len(found)} clk transition bounds, not one")
+    text = found[0]
+    match = BOUNDS.match(text.strip())
+    if not match:
+        raise CheckFailure(f"clk transition bounds not understood: {text.strip()[:80]}")
+    low_ss, high_ss, low_ff, high_ff = [float(value) for value in match.groups()]
+    return {"ss": (low_ss, high_ss), "ff": (low_ff, high_ff)}
+
+
 def session(args, mode, corner, netlists, parasitics, instances, references=()):
     path = os.path.join(args.out, f"{mode}_{corner}.tsv")
     if os.path.exists(path):
@@ -78,8 +99,8 @@ def session(args, mode, corner, netlists, parasitics, instances, references=()):
                 raise CheckFailure(f"{mode} at {corner}: {fields[1]} report across {fields[2]} not understood")
             elif fields[0] == "boundary" and len(fields) == 4:
                 boundaries[(fields[1], fields[2])] = float(fields[3]) if fields[3] else None
-            elif fields[0] == "edge" and len(fields) == 7:
-                edges[fields[1]] = (fields[2], *[float(value) for value in fields[3:7]])
+            elif fields[0] == "edge" and len(fields) == 9:
+                edges[fields[1]] = (fields[2], *[float(value) for value in fields[3:9]])
             else:
                 raise CheckFailure(f"{path} line {number} not understood: {line.strip()[:60]}")
     expected = {"setup", "hold"} if corner == "ss" else {"hold"}
@@ -127,12 +148,19 @@ def check(args):
                 references.append((name, pin))
                 alone[name] = (pin, midway)
         totals, boundaries, edges = session(args, mode, corner, netlists, parasitics, names, references)
+        cells = dict(instances)
         for name in sorted(edges):
-            buffer, pin_early, pin_late, early, late = edges[name]
+            buffer, pin_early, pin_late, early, late, least, largest = edges[name]
             pin, midway = alone[name]
             here = (early + late) / 2 - (pin_early + pin_late) / 2
+            low, high = edge_bounds(args, cells[name])[corner]
+            inside = low <= least and largest <= high
             edge_lines.append(f"{corner:<6}{name:<14}{early - pin_early:9.1f}{late - pin_late:9.1f}{here:9.1f}"
-                              f"{midway:9.1f}{here - midway:+9.1f}  {buffer}  {pin}")
+                              f"{midway:9.1f}{here - midway:+9.1f}{least:8.1f}{largest:8.1f}  [{low:g}, {high:g}]"
+                              f"  {buffer}  {pin}")
+            if not inside:
+                failures.append(f"clock edge at {name} at {corner}: transition {least:.1f} to {largest:.1f} ps "
+                                f"outside its bounds [{low:g}, {high:g}]")
         for check_name in ("setup", "hold"):
             if check_name not in totals:
                 continue
@@ -146,7 +174,9 @@ def check(args):
         lines += ["", "Clock edge, func: the reference register of each partition's sign-off, after the input of the buffer",
                   "at the partition's clock pin, in the top through both netlists and in the partition alone (sign-off's",
                   "arrival midway, from its clk port's driving cell), in ps.",
-                  f"{'corner':<6}{'instance':<14}{'early':>9}{'late':>9}{'midway':>9}{'alone':>9}{'top-alone':>9}  buffer  register"]
+                  "The transition at that buffer's input must lie within the bounds of the partition's SDC.",
+                  f"{'corner':<6}{'instance':<14}{'early':>9}{'late':>9}{'midway':>9}{'alone':>9}{'top-alone':>9}"
+                  f"{'tr min':>8}{'tr max':>8}  bounds  buffer  register"]
         lines += edge_lines
     with open(os.path.join(args.out, "flat_timing.txt"), "w") as output:
         output.write("\n".join(lines) + "\n")
@@ -166,6 +196,7 @@ def main():
     parser.add_argument("--no-spef", action="store_true", help="time without parasitics, to try the script early")
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--extra-sdc", help="constraints read after the top's own")
+    parser.add_argument("--edge-bounds", help="a file whose clk_input_transition_bounds line replaces the partitions' own")
     args = parser.parse_args()
     try:
         check(args)

@@ -89,8 +89,9 @@ foreach check $checks {
 # CLOCK EDGE
 # For each partition instance and the register that its own sign-off counts port budgets from: the
 # rising clk arrival, early and late, at the input of the buffer that drives the partition's clock pin
-# and at that register through both netlists. The partition alone times its clk port from the input of
-# the same cell, its SDC's driving cell.
+# and at that register through both netlists, and the least and largest transition at that input. The
+# partition alone times its clk port from the input of the same cell, its SDC's driving cell, with
+# that input's transition bounded.
 proc rise_arrival {pin} {
   with_output_to_variable text [list report_arrival -digits 3 $pin]
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -109,8 +110,12 @@ foreach {instance reference} $::env(FLAT_REFERENCES) {
   if {[llength $register] != 1} {
     error "no register pin $instance/$reference"
   }
+  set input [get_pins [get_full_name $buffer]/A]
+  set transition [list [get_property $input slew_min_rise] [get_property $input slew_max_rise] \
+    [get_property $input slew_min_fall] [get_property $input slew_max_fall]]
   puts $output [join [list edge $instance [get_property $buffer ref_name] \
-    {*}[rise_arrival [get_pins [get_full_name $buffer]/A]] {*}[rise_arrival $register]] "\t"]
+    {*}[rise_arrival $input] {*}[rise_arrival $register] [tcl::mathfunc::min {*}$transition] \
+    [tcl::mathfunc::max {*}$transition]] "\t"]
 }
 close $output
 puts "flat timing of $mode at $corner written to $output_path"
