@@ -173,6 +173,27 @@ foreach master $partition_masters {
   dict set partition_insertion $master $port_insertion
 }
 if {[llength $partition_masters] > 0} {
+  # The tree builder may have sized a pin's buffer, or taken it into a tree of its own: it is set back
+  # to partition_pin_buffer, or inserted again at the pin, and once the pin is timed it is kept from
+  # every later repair.
+  foreach master $partition_masters {
+    foreach name [instances_of $master] {
+      set pin_buffer [clock_driver [[[$block findInst $name] findITerm clk] getNet]]
+      if {$pin_buffer eq "" || ![string match partition_pin* [$pin_buffer getName]]} {
+        puts "partition clock $name/clk: the tree took the pin's buffer, which is inserted again"
+        lassign [[[$block findInst $name] findITerm clk] getAvgXY] found x y
+        insert_buffer -buffer_cell $partition_pin_buffer -load_pins [get_pins $name/clk] \
+          -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+          -buffer_name partition_pin -net_name partition_pin
+        set pin_buffer [clock_driver [[[$block findInst $name] findITerm clk] getNet]]
+      }
+      if {[[$pin_buffer getMaster] getName] ne $partition_pin_buffer} {
+        puts "partition clock $name/clk: the tree sized the pin's buffer to [[$pin_buffer getMaster] getName], set back"
+        replace_cell [get_cells [$pin_buffer getName]] [get_lib_cells $partition_pin_buffer]
+      }
+    }
+  }
+  detailed_placement
   estimate_parasitics -placement
   lassign [register_clock_pins] register_pins
   lassign [arrival_summary $register_pins ss] count least register_mean most
@@ -186,6 +207,25 @@ if {[llength $partition_masters] > 0} {
       set pin_buffer [clock_driver [$clock_pin getNet]]
       set pin_input [$pin_buffer findITerm A]
       set arrival [clock_arrival [get_pins $name/clk] ss]
+
+      # A pin later than its target, as after its buffer was inserted again, has that buffer's input
+      # moved up the tree a level at a time while it stays late; a tree buffer left without loads goes.
+      while {$arrival > $target + $partition_clock_tolerance} {
+        set feed [clock_driver [$pin_input getNet]]
+        if {$feed eq "" || ![string match BUF* [[$feed getMaster] getName]]} {
+          break
+        }
+        set lower [$pin_input getNet]
+        $pin_input disconnect
+        $pin_input connect [[$feed findITerm A] getNet]
+        if {[llength [$lower getITerms]] == 1 && [llength [$lower getBTerms]] == 0} {
+          odb::dbInst_destroy $feed
+          odb::dbNet_destroy $lower
+        }
+        estimate_parasitics -placement
+        set arrival [clock_arrival [get_pins $name/clk] ss]
+        puts [format "partition clock %s/clk: the pin's buffer moved up the tree, %.1f ps" $name $arrival]
+      }
       set added 0
       while {$added < $partition_clock_buffers && $arrival < $target - $partition_clock_tolerance} {
         set buffer [insert_buffer -buffer_cell $partition_clock_buffer -load_pins [get_pins [$pin_buffer getName]/A] \
@@ -252,6 +292,7 @@ if {[llength $partition_masters] > 0} {
       }
       puts [format "partition clock %s/clk at %.1f ps after %s and %d delay buffers, target %.1f ps" $name \
         [clock_arrival [get_pins $name/clk] ss] [[$pin_buffer getMaster] getName] $added $target]
+      set_dont_touch [get_cells [$pin_buffer getName]]
     }
   }
 }
