@@ -4,35 +4,35 @@ chunk_fill,bench_first_level_latency,5
 chunk_fill,bench_lookups_per_cycle,1.997
 chunk_fill,bench_window_end_ns,22996.2
 chunk_fill,bench_window_start_ns,4176.2
-chunk_fill,cell_area_um2,5065.46
+chunk_fill,cell_area_um2,5050.53
 chunk_fill,core_area_um2,18281.6
 chunk_fill,die_area_um2,18902.4
 chunk_fill,excepted_endpoints,0
 chunk_fill,exceptions,2
-chunk_fill,hold_slack_ns,0.011858
+chunk_fill,hold_slack_ns,0.010072
 chunk_fill,period_ns,0.941
-chunk_fill,power_mw,54.2104
-chunk_fill,setup_slack_ns,0.010821
+chunk_fill,power_mw,54.2686
+chunk_fill,setup_slack_ns,0.009767
 chunk_fill,synth_cells,22854
 chunk_fill,timed_endpoints,29708
-chunk_fill,wire_length_um,285397
+chunk_fill,wire_length_um,282743
 lookup_bank,bench_chunk_latency,10
 lookup_bank,bench_first_level_latency,5
 lookup_bank,bench_lookups_per_cycle,1.997
 lookup_bank,bench_window_end_ns,22996.2
 lookup_bank,bench_window_start_ns,4176.2
-lookup_bank,cell_area_um2,2303.28
+lookup_bank,cell_area_um2,2330.25
 lookup_bank,core_area_um2,10875.5
 lookup_bank,die_area_um2,11331.8
 lookup_bank,excepted_endpoints,0
 lookup_bank,exceptions,2
-lookup_bank,hold_slack_ns,0.012298
+lookup_bank,hold_slack_ns,0.011523
 lookup_bank,period_ns,0.941
-lookup_bank,power_mw,28.1355
-lookup_bank,setup_slack_ns,0.009764
+lookup_bank,power_mw,28.1823
+lookup_bank,setup_slack_ns,0.006045
 lookup_bank,synth_cells,8880
 lookup_bank,timed_endpoints,15140
-lookup_bank,wire_length_um,111209
+lookup_bank,wire_length_um,109590
 route_lookup,bench_chunk_latency,10
 route_lookup,bench_first_level_latency,5
 route_lookup,bench_lookups_per_cycle,1.997
