@@ -101,7 +101,7 @@ proc rise_arrival {pin} {
 }
 foreach {instance reference} $::env(FLAT_REFERENCES) {
   set net [get_nets -of_objects [get_pins $instance/clk]]
-  set drivers [get_pins -leaf -of_objects $net -filter "direction == output"]
+  set drivers [get_pins -of_objects $net -filter "direction == output"]
   if {[llength $drivers] != 1} {
     error "the clock pin of $instance has [llength $drivers] drivers"
   }
