@@ -304,11 +304,18 @@ proc check {level layout_dir settings} {
   # SCAN CHAINS
   # Each chain runs from scan_in through SI and QN of its flops. A chain that enters a partition is
   # checked at that partition's own level.
+  # Spare flip-flops (spare_*) take no clock and belong to no chain (specification, section Spare cells):
+  # they are counted apart.
   set scan_flops 0
+  set spare_flops 0
   set plain_flops {}
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {[string match SDFH* $master_name]} {
+    if {[string match spare_* [$inst getName]]} {
+      if {[string match SDFH* $master_name] || [string match DFF* $master_name]} {
+        incr spare_flops
+      }
+    } elseif {[string match SDFH* $master_name]} {
       incr scan_flops
     } elseif {[string match DFF* $master_name]} {
       lappend plain_flops [$inst getName]
@@ -359,7 +366,7 @@ proc check {level layout_dir settings} {
   verdict scan_chain_length [expr {$longest <= $chain_limit && $scan_chain_limit <= $chain_limit && [llength $chain_errors] == 0}] \
     "longest $longest flops, limit $chain_limit, settings $scan_chain_limit [lrange $chain_errors 0 2]"
   verdict scan_coverage [expr {$stitched == $scan_flops && $scan_flops > 0 && [llength $plain_flops] == 0}] \
-    "$stitched of $scan_flops scan flops on chains, [llength $plain_flops] flops without scan [lrange $plain_flops 0 2]"
+    "$stitched of $scan_flops scan flops on chains, [llength $plain_flops] flops without scan [lrange $plain_flops 0 2], $spare_flops spare flops apart"
 }
 
 # The level, layout folder and settings file come from CHECK_LEVEL, CHECK_LAYOUT_DIR and CHECK_SETTINGS.
