@@ -1234,11 +1234,43 @@ a trunk and spine placed by hand; the scripts then hang the SRAMs on the
 register tree and set each partition's pin arrival as above. The clock table
 in the runs record gives the insertion and skew that result.
 
-Added buffers come in steps of 20 ps or more, so the buffer at each partition's
-clock pin is then sized to bring the pin nearest its target. An SRAM whose
-nearest leaf reaches it more than 10 ps ahead of the registers' mean gets a
-delay buffer at its pin: the tenant table's SRAM, near the root, came 40 ps
-early and set the skew across both levels.
+Added buffers come in steps of 20 ps or more, so the delay buffer next to
+each partition's clock pin buffer is then sized to bring the pin nearest its
+target. An SRAM whose nearest leaf reaches it more than 10 ps ahead of the
+registers' mean gets a delay buffer at its pin: the tenant table's SRAM, near
+the root, came 40 ps early and set the skew across both levels.
+
+Each partition's clock pin is driven by a ``BUFx4_ASAP7_75t_R`` placed at the
+pin before the tree is built, so that the tree builder balances the partition
+with that buffer's delay and the partition's insertion behind it. The
+partition is signed off alone with the same cell as the driving cell of its
+``clk`` port (section Partition budgets), which is also the specification's
+driving cell for every port.
+
+The tree builder keeps back 35 to 55 ps of its skew bound for what cells,
+legalisation and routing may add. Under the 30 ps bound of the earlier
+releases that reserve took the whole bound, so every register was balanced
+to the latest branch, a clock-gated FIFO row of the result return; in run 17
+the builder also switched to its mode for deep trees (15 levels, 656
+buffers, against 13 levels and 616 buffers in run 16), and the top's
+registers came 32 to 43 ps later than in run 16. The top's tree is now bound
+to 50 ps. The builder then balances to the body of the registers, not to
+the latest gated row: the partitions' pin targets at SS came 45.6 ps earlier
+for the banks (320.1 to 274.5 ps) and 34.9 ps earlier for ``chunk_fill``
+(294.0 to 259.1 ps), and the insertion to the latest register of either
+level fell from 586.8 to 518.0 ps (runs 17 and 18, clock table).
+
+Scan chains are stitched by location before the tree. Once the tree and setup
+repair stand, the top orders each chain by its clock leaves, the leaves in
+the order of a walk of the tree from its root, so that a hop between flops
+that the tree clocks from distant branches is rare: the hold of a shift path
+is derated over the part of the two clock paths that is not shared. The
+chains are traced past the buffers, inverters and delay cells that repair
+put on them. Before run 18 the trace followed buffers alone and stopped at the
+first inverter pair, so that 15 of the top's 16 chains kept the placement's
+order and hold repair padded some 2,600 shift paths; with all 16 ordered, the
+top's hold cells fell from 7.47% to 2.51% of its cell area (runs 17 and 18). The partitions
+still order only the chains that the old trace reaches (section Scan).
 
 
 Timing budgets
@@ -1409,15 +1441,18 @@ the die to the scan pins in the east, and in ``func`` only the partitions'
 shares bound them, since the die gives them 50 ps outside. The top's flow
 times the die's scan outputs with 200 ps outside for that reason.
 
-The minimum stays at −20 ps for every port and mode. The budgets count from
-the partition alone, whose ``clk`` port is driven by the SDC's driving cell
-(15 ps at SS). In the top the partition's registers stand earlier against
-its clock pin than alone, by 12.5 to 22.8 ps at SS and 5.8 to 8.8 ps at FF
-(run 17, through both netlists). The table is therefore conservative by that
-much for output setup and input hold, and reads input setup and output hold
-that much too loosely. The worst input setup and output hold budgets keep
-more than that in hand, and flat timing of both levels covers the whole
-paths.
+The minimum stays at −20 ps for every port and mode. Each partition's SDC
+drives ``clk`` with ``BUFx4_ASAP7_75t_R``, the cell that the top puts at each
+partition clock pin, with the transition at its input held between the
+bounds of one line of the SDC (``clk_input_transition_bounds``: 7 to 13 ps
+at SS, 3.5 to 6.5 ps at FF). The budget table counts the partition's clock
+from the input of that buffer. Run 18 does not yet meet this: at the outer
+banks and at ``chunk_fill`` the pin buffer hangs on a tree net with a slower
+edge (up to 48.3 ps at SS), and the top's side of the edge comparison also
+counts the buffer's own delay, so the registers read 30 to 45 ps later at SS
+than alone, and the table missed 31 pin budgets while flat timing met every
+path (record r18). A driver ahead of every pin buffer and a table that
+compares the same segment on both sides are the fixes for the next layout.
 
 Boundary hold
 ~~~~~~~~~~~~~
@@ -1532,6 +1567,72 @@ an inverted output, so each chain inverts at every flop.
 The chain counts follow from the flop counts of the first synthesis (section
 Size). Each level's chains hold its flops with some room, the bank's with the
 least, a few percent.
+
+After the clock tree each chain is ordered by clock leaf (section Clock
+distribution). In the partitions the trace that finds a chain's flops follows
+buffers alone, and repair puts inverter pairs on most chains during
+placement: 4 of the bank's 12 chains and 9 of ``chunk_fill``'s 24 are ordered
+(counted on the placed layouts of run 18), and the others keep the order of
+their stitching. Their hold cells stay under the 10% target (section Boundary hold,
+run 18), so the partitions keep this order until their next layout;
+the top traces past inverters and delay cells and orders all 16 of its chains.
+
+
+Spare cells
+-----------
+
+Every level holds spare cells, so that a later change can be made in the metal
+and via layers alone. They are islands of a fixed mix of the kit cells that
+the netlists use most, which covers most small changes to control logic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - cells of an island
+     - use
+   * - ``NAND2xp5``, ``NOR2xp33``, ``INVx1``, ``BUFx2``
+     - any small function, inversion, repeating a wire
+   * - ``AO21x1``, ``OA21x2``
+     - set/clear terms, enables, multiplexing
+   * - ``XOR2xp5``
+     - comparison, parity
+   * - two ``SDFHx1`` (RVT, the design's own flip-flop)
+     - a register, a delayed strobe
+   * - ``TIELOx1``, one for every 12 inputs at most
+     - holds every input low until a change takes it
+
+All are RVT. The gates are spread evenly over the mix, and an island holds as
+many as brings the level's spare cells to about 1.5% of its placed cells (the
+count after placement, before the clock tree and hold repair, which add about
+a fifth). Every input is on a tie-low cell of the island, and every output is
+left open. The spare flip-flops take no clock and are in no scan chain: a
+change that uses one joins its ``CLK`` to the nearest leaf net of the tree and
+uses ``QN``.
+
+The islands cover the level's standard-cell area: the core's rows less the
+macros and partitions with their halos and less the hard placement blockages,
+which the flow finds by query. Islands stand on the points that a
+farthest-point cover gives for a radius of 38 um, then move towards the
+centre of the area that each serves while the cover holds, so that every point
+of the standard-cell area has an island within about 40 um. In the top that
+area is the west register-port column, the north and south channels and their
+ends; the first island stands beside the south AXI4 pins, where logic of the
+memory port would go.
+
+The flow inserts them after placement and timing repair and before the clock
+tree (``flow/common/spares.tcl``), names them ``spare_<island>_<cell>``,
+legalises them around their island's point and fixes them. Repair leaves the
+gates and tie cells alone; the flip-flops are left free, since the tree builder
+stops on a register it may not touch. The outline and the starting
+utilization of the function's cells (54% and 52%) do not change: the spares
+go into the white space. The targets check reports them apart (count, area
+and the utilization they add) and counts hold cells and SLVT over the
+function's cells alone.
+
+No sign-off check needed an entry for them: structure, equivalence with the
+synthesised netlist and with the RTL, crossings and LVS pass with the spare
+cells in the netlist (run 18).
 
 
 Test plan
