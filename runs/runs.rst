@@ -263,3 +263,37 @@ rests on typical-only views, so every figure that crosses an SRAM is an estimate
      - 0
      - 2,987.4
      - `r17 <records/r17_budgets_release.rst>`_
+   * - 18
+     - lookup_bank
+     - GDS with spare cells (8 islands) and the top's clock edge on ``clk`` (``BUFx4`` driving cell,
+       transition bounded); release sign-off PASS from a fresh clone
+     - +5.6; +6.0 *signoff*
+     - 0
+     - +6.8; +11.5 *signoff*
+     - 0
+     - 0
+     - 2,330.2
+     - `r18 <records/r18_spares_clock_edge_release.rst>`_
+   * - 18
+     - chunk_fill
+     - GDS with spare cells (10 islands) and the top's clock edge on ``clk``; release sign-off PASS from a
+       fresh clone
+     - +10.0; +9.8 *signoff*
+     - 0
+     - +10.0; +10.1 *signoff*
+     - 0
+     - 0
+     - 5,050.5
+     - `r18 <records/r18_spares_clock_edge_release.rst>`_
+   * - 18
+     - route_lookup
+     - GDS with spare cells (29 islands), a ``BUFx4`` at each partition clock pin, the tree bound to 50 ps
+       of skew and scan chains ordered by a walk of the tree; release sign-off PASS from a fresh clone; the
+       hand-off's budget table missed 31 pins and flat timing failed its clock-edge bounds
+     - +13.8; +14.3 *signoff*
+     - 0
+     - +10.5; +10.1 *signoff*
+     - 0
+     - 0
+     - 2,860.4
+     - `r18 <records/r18_spares_clock_edge_release.rst>`_

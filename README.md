@@ -15,35 +15,31 @@ records are in `runs/`.
 
 ## Status
 
-**Release 1.0.1 is commit `a7c16a9`.** Every level is built from its sources to GDS by `make signoff`, and the
-sign-off command gives **SIGNOFF PASS** at every level, in release mode, from a fresh clone with an empty build
-folder (run 17). The partitions' runs were made on its parent `84af3c7`, which lacks only the top's recorded figures in `runs/signoff.csv`, and the top's on `a7c16a9`. Synthesis and layout in that clone gave the same GDS of every level, byte for byte, as the working checkout. The project's own checks (`make checks`) pass on the same layouts: scan shift
-through all 88 chains, the targets of every level, the clock table, and flat timing of both levels in both
-modes. `make handoff` passed there too, partition budget table included: every budget holds in every bank
-position. CI (`make ci` through `.ci/run`, empty HOME and build folder) passed 8 of 8 on a fresh clone of `dc0fb44` in 768 s.
+**Release 1.0.1 is commit `a7c16a9`, and it stays the release.** It signs off at every level in release mode
+and its hand-off passes (run 17, record r17).
 
-Release 1.0.1 against release 1.0 (record r17):
-
-- The top's routed hold repair had put a delay cell behind the port buffer of each of `chunk_fill`'s read
-  requests, which had about 41 ps of hold at FF without it. The ECO stage now takes such cells out of the
-  paths from a partition's outputs to the die's pins, and sizes such port buffers back, where hold keeps its
-  margin. It took 54 out of the first relayout; on the final top the routed stage padded none of these paths.
-- The budget table now counts exactly as each partition's sign-off does (its reference register, late edge
-  for setup, early edge for hold). It had read outputs 37.7 ps too loosely. The port groups that this showed
-  over their share got a wider one, where the partition had the inside slack, and the partitions and the top
-  were laid out again.
-- Two more surviving mutants now fail a directed case (`route_lookup` 1, `chunk_fill` 30).
+**Run 18 (commit `4c3d564`) is the base-layer change meant for release 1.1, and it is not released.** It adds
+spare cells to every level, signs off each partition with the clock edge of the top's partition clock
+buffers, and cuts insertion. In a fresh clone with an empty build folder, `make signoff SIGNOFF_FLAGS=--release`
+gave **SIGNOFF PASS** at all three levels, and scan shift, the targets and the clock table passed; but flat
+timing failed its clock-edge check (the transition at three partition clock buffers lies outside the
+partitions' SDC bounds), and `make handoff` missed 31 partition pin budgets (at worst −44.4 ps, input
+setup of `lane0_valid` at `u_bank3`). Flat timing of both levels meets every path. Record r18 gives the
+causes and the fixes for the next layout.
 
 What is open:
 
+- The partitions' clock edge: the top's pin buffers at `u_bank0`, `u_bank3` and `u_chunk_fill` hang on tree
+  nets with a slow edge (up to 48.3 ps at SS against bounds of 7 to 13 ps), and the edge comparison counts
+  the pin buffer's own delay on the top's side only, so the reference registers read 30 to 45 ps later in
+  the top than alone (run 18). The budget table misses 31 pins. Needs a driver ahead of every pin buffer, a
+  table that compares the same segment, and all three levels laid out and signed off again.
+- The bank's hold cells are at 9.75% of cell area (limit under 10%), 62% of them on shift paths: its scan
+  chains are not yet ordered by the clock-tree walk that took the top from 7.47% to 2.51% (run 18).
+- The top's spare cells are 1.98% of its cells, set by the 40 um island cover, above the 1.5% aimed at.
 - One mutant survives the bench, and it is equivalent (`merge_file` `returned[2]`'s reset, record r14).
-- The budgets count from each partition alone, whose `clk` port has the SDC's driving cell. In the top its
-  registers stand 12.5 to 22.8 ps earlier against the clock pin at SS (5.8 to 8.8 ps at FF), so the table
-  reads input setup and output hold that much too loosely. The worst of those budgets keeps more than that in
-  hand (run 17), and flat timing covers the whole paths.
 - Every figure that crosses an SRAM rests on a typical-only view derated 10% and is an estimate.
-- Before routing, the flow times on estimated parasitics, which read the top about 45 ps worse than the routed
-  layout (run 15).
+- Not run on the run 18 layouts: the bad-input cases of flat timing and of the hand-off, and `make model`.
 
 RTL freeze: the RTL is frozen at commit `de6e5d1`. One later RTL change, commit `4528556` (the top drives the
 constant AXI4 read attributes from its own ties, after sign-off's `constrained` check), names its reason in the
@@ -51,34 +47,35 @@ commit message.
 
 ## Targets and results
 
-SS is 0.63 V and 100 C with 5% OCV; hold is judged at FF too. "r17" and so on are the runs of
-`runs/runs.rst`. Sign-off figures come from the release run of release 1.0.1 (run 17), excerpted in
+SS is 0.63 V and 100 C with 5% OCV; hold is judged at FF too. "r18" and so on are the runs of
+`runs/runs.rst`. Sign-off figures come from the release-mode run of run 18 in a fresh clone, excerpted in
 `runs/signoff_*.txt` and recorded in `runs/signoff.csv`; the project's own checks (`make checks`) ran on the
 same layouts.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS, lookup_bank / chunk_fill / top | ≥ 0 ps | +9.8 / +10.8 / +40.5 ps | sign-off, r17 |
-| hold, lookup_bank / chunk_fill / top | ≥ 0 ps | +12.3 / +11.9 / +14.4 ps | sign-off, r17 |
-| flow's slack against sign-off's | within a few ps | setup within 0.4 ps at the partitions; the top's router reads +10.7 ps on a chain end that its layout-only constraints time with 200 ps outside; hold within 0.1 ps except the bank (+6.5 against +12.3 ps, at a port whose budget the router counts from another register) | layout flow and sign-off, r17 |
+| setup at SS, lookup_bank / chunk_fill / top | ≥ 0 ps | +6.0 / +9.8 / +14.3 ps | sign-off, r18 |
+| hold, lookup_bank / chunk_fill / top | ≥ 0 ps | +11.5 / +10.1 / +10.1 ps | sign-off, r18 |
 | sustained all-hit lookups | ≥ 1.8 a cycle | 1.997 | sign-off's bench, `+test=workload` |
 | first-level hit latency | ≤ 7 cycles | 5 | sign-off's bench, `+test=latency` |
 | chunk hit latency | ≤ 12 cycles | 10 | sign-off's bench, `+test=latency` |
-| clock insertion, clk / csr_clk | ≤ 595 / 714 ps | 586.8 / 534.1 ps at SS | clock table, r17 |
-| skew across both levels, SRAMs included | ≤ 100 ps | 74.9 ps at SS, 41.0 ps at FF | clock table, r17 |
-| hold buffers | < 10% of cell area | 9.05% (bank), 7.78% (chunk_fill), 7.47% (top) | targets check, r17 |
-| SLVT cells | ≤ 25% | 0% at every level | targets check, r17 |
-| starting utilization, bank / chunk_fill | 54% / 52% | 54.00% / 51.99% | targets check, r17 floorplans |
-| outline, bank / chunk_fill / top | ≤ 11,400 / 19,000 / 90,000 um² | 11,332 / 18,902 / 89,550 um² | sign-off's goals, r17 |
-| channels | ≤ 12 um | 11.88 um | targets check, r17 |
-| static IR drop, bank / chunk_fill / top | 1% / 1% / 2% | 0.302% / 0.740% / 1.51% (VSS; VDD 0.75%) | sign-off, r17 |
-| flat timing, both levels | ≥ 0 ps | setup +26.2 ps (func, SS), hold +11.9 ps (func, FF) and +1.3 ps (shift, FF); every boundary +34.7 ps or better | flat timing check, r17 |
-| partition budgets, every bank position | ≥ 0 ps | setup +43.0 ps at worst (`mem_araddr[35]` of chunk_fill), hold +12.5 ps (`hit_addr_low[2]` at `u_bank2`), over all five positions | `make handoff`, r17 |
-| scan chains | ≤ 300 flops | 293 (bank), 288 (chunk_fill), at most 293 in each of the 88 chains through both levels | scan shift check, r17 |
-| coverage, lines / branches | ≥ 90% | 100 / 99.1 (bank), 100 / 100 (chunk_fill), 99.4 / 99.1 (top) | sign-off's coverage, r17 |
-| mutants caught, all / control | ≥ 26 of 30 / 14 of 20 | bank 30 / 20, chunk_fill 30 / 19, top 30 / 20 | sign-off's mutants, r17 |
-| power at TT on the workload, bank / chunk_fill / top | (none) | 28.1 / 54.2 / 176.9 mW (estimates: SRAM power from their views) | sign-off, r17 |
-| cells, bank / chunk_fill / top | about 20,000 / 20,000 / 12,000 | 12,941 / 31,518 / 18,764 placed | r17; the fill buffer is at its largest size, 24 entries |
+| clock insertion, clk / csr_clk | ≤ 595 / 714 ps | 518.0 / 486.0 ps at SS | clock table, r18 |
+| skew across both levels, SRAMs included | ≤ 100 ps | 71.1 ps at SS, 42.0 ps at FF | clock table, r18 |
+| hold buffers | < 10% of cell area | 9.75% (bank), 7.84% (chunk_fill), 2.51% (top) | targets check, r18 |
+| spare cells | about 1.5% of cells, an island within about 40 um | 1.40% / 1.46% / 1.98% (bank / chunk_fill / top); farthest point 28.0 / 32.4 / 32.3 um | targets check and insertion log, r18 |
+| SLVT cells | ≤ 25% | 0% at every level | targets check, r18 |
+| starting utilization, bank / chunk_fill | 54% / 52% | 54.00% / 51.99% | targets check, r18 floorplans |
+| outline, bank / chunk_fill / top | ≤ 11,400 / 19,000 / 90,000 um² | 11,332 / 18,902 / 89,550 um² | sign-off's goals, r18 |
+| channels | ≤ 12 um | 11.88 um | targets check, r18 |
+| static IR drop, bank / chunk_fill / top | 1% / 1% / 2% | 0.256% / 0.740% / 1.51% | sign-off, r18 |
+| flat timing, both levels | ≥ 0 ps | setup +13.4 ps (func, SS), hold +8.8 ps (func, FF) and +12.1 ps (shift, FF); **the check fails** on the clock-edge transition bounds | flat timing check, r18 |
+| partition clock edge, top against alone | within 3 ps | **+30.5 to +44.7 ps at SS**, +16.2 to +24.8 ps at FF | flat timing check, r18 |
+| partition budgets, every bank position | ≥ 0 ps | **31 pins missed**, worst −44.4 ps (setup, `lane0_valid` at `u_bank3`) and −12.6 ps (hold, `hit_value[5]` at `u_bank0`) | `make handoff`, r18 |
+| scan chains | ≤ 300 flops | at most 293 in each of the 88 chains through both levels | scan shift check, r18 |
+| coverage, lines / branches | ≥ 90% | 100 / 99.1 (bank), 100 / 100 (chunk_fill), 99.4 / 99.1 (top) | sign-off's coverage, r18 |
+| mutants caught, all / control | ≥ 26 of 30 / 14 of 20 | bank 30 / 20, chunk_fill 30 / 19, top 30 / 20 | sign-off's mutants, r18 |
+| power at TT on the workload, bank / chunk_fill / top | (none) | 28.2 / 54.3 / 177.0 mW (estimates: SRAM power from their views) | sign-off, r18 |
+| cells, bank / chunk_fill / top | about 20,000 / 20,000 / 12,000 | 13,295 / 31,349 / 16,455 placed | r18 |
 
 ## Building and testing
 
