@@ -37,6 +37,15 @@ foreach master $partition_masters {
     insert_buffer -buffer_cell $partition_pin_buffer -load_pins [get_pins $name/clk] \
       -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
       -buffer_name partition_pin -net_name partition_pin
+    # Delay buffers of its own drive the pin's buffer (see below), and the tree counts them too.
+    set load [get_pins -of_objects [get_nets -of_objects [get_pins $name/clk]] -filter "direction == output"]
+    for {set stage 0} {$stage < $partition_own_stages} {incr stage} {
+      set load [get_pins [get_full_name [get_cells -of_objects $load]]/A]
+      set added [insert_buffer -buffer_cell $partition_clock_buffer -load_pins $load \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name partition_clock -net_name partition_clock]
+      set load [get_pins [get_full_name $added]/Y]
+    }
   }
 }
 if {[llength $partition_masters] > 0} {
@@ -154,6 +163,59 @@ if {[info exists sram_clock_earliness]} {
   }
 }
 
+# A pin buffer's own driver: a delay buffer whose output net has no load but the pin buffer.
+proc own_driver {pin_buffer} {
+  set net [[$pin_buffer findITerm A] getNet]
+  set driver [clock_driver $net]
+  return [expr {$driver ne "" && [string match partition_clock* [$driver getName]] &&
+    [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0}]
+}
+
+# The first of the delay buffers that drive a pin buffer, each only the next.
+proc chain_head {pin_buffer} {
+  set head $pin_buffer
+  while {[own_driver $head]} {
+    set head [clock_driver [[$head findITerm A] getNet]]
+  }
+  return $head
+}
+
+# Least and largest transition at a pin at a corner, rising and falling, in ps.
+proc edge_transition {pin corner} {
+  with_output_to_variable text [list report_slews -scene $corner $pin]
+  if {![regexp {\^ ([-0-9.]+):([-0-9.]+) v ([-0-9.]+):([-0-9.]+)} $text -> rise_least rise_largest fall_least fall_largest]} {
+    error "no transition at [get_full_name $pin]: $text"
+  }
+  return [list [expr {min($rise_least, $fall_least)}] [expr {max($rise_largest, $fall_largest)}]]
+}
+
+# The bounds of the clk transition, {ss {low high} ff {low high}}, that a partition's func SDC gives
+# its driving cell.
+proc clk_transition_bounds {master} {
+  set input [open constraints/${master}_func.sdc]
+  set text [read $input]
+  close $input
+  if {![regexp -line {^set clk_input_transition_bounds \{slow \{([0-9.]+) ([0-9.]+)\} fast \{([0-9.]+) ([0-9.]+)\}\}} \
+      $text -> slow_low slow_high fast_low fast_high]} {
+    error "constraints/${master}_func.sdc gives no clk transition bounds"
+  }
+  return [list ss [list $slow_low $slow_high] ff [list $fast_low $fast_high]]
+}
+
+# Whether the transition at a pin buffer's input lies within the bounds at both corners, with a margin
+# of half a picosecond at ss and 0.3 ps at ff for what routing changes (run 19 read the routed edge
+# within 0.3 ps of the placed estimate, when both edges count).
+proc edge_within {pin bounds} {
+  foreach {corner margin} {ss 0.5 ff 0.3} {
+    lassign [dict get $bounds $corner] low high
+    lassign [edge_transition $pin $corner] least largest
+    if {$least < $low + $margin || $largest > $high - $margin} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # PARTITION CLOCK PINS
 # The tree balances a partition by the latest insertion in its timing view, which puts its port
 # registers ahead of this level's. Buffers ahead of the pin's buffer delay it until the pin arrival plus
@@ -194,10 +256,34 @@ if {[llength $partition_masters] > 0} {
     }
   }
   detailed_placement
+
+  # Each pin's buffer gets partition_own_stages delay buffers of its own beside it, each driving only the next, so that
+  # the transition at the pin buffer's input, which the partition's SDC bounds, does not depend on the
+  # tree net that feeds them. In run 18 the pin buffers that hung on tree nets directly, or whose input
+  # had moved up the tree, saw 13 to 48 ps at ss against bounds of 7 to 13 ps; with one buffer of their
+  # own, whose input then moved up onto a long tree net with 67 to 157 ps, they still saw 14 to 18 ps.
+  foreach master $partition_masters {
+    foreach name [instances_of $master] {
+      set pin_buffer [clock_driver [[[$block findInst $name] findITerm clk] getNet]]
+      lassign [$pin_buffer getLocation] x y
+      set stages 0
+      for {set stage $pin_buffer} {[own_driver $stage]} {set stage [clock_driver [[$stage findITerm A] getNet]]} {
+        incr stages
+      }
+      for {} {$stages < $partition_own_stages} {incr stages} {
+        insert_buffer -buffer_cell $partition_clock_buffer -load_pins [get_pins [[chain_head $pin_buffer] getName]/A] \
+          -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+          -buffer_name partition_clock -net_name partition_clock
+        puts "partition clock $name/clk: a delay buffer of its own ahead of the pin's buffer"
+      }
+    }
+  }
+  detailed_placement
   estimate_parasitics -placement
   lassign [register_clock_pins] register_pins
   lassign [arrival_summary $register_pins ss] count least register_mean most
   foreach master $partition_masters {
+    set transition_bounds [clk_transition_bounds $master]
     foreach name [instances_of $master] {
       set target [expr {$register_mean - [dict get $partition_insertion $master]}]
       if {[info exists partition_clock_offset] && [dict exists $partition_clock_offset $master]} {
@@ -208,16 +294,17 @@ if {[llength $partition_masters] > 0} {
       set pin_input [$pin_buffer findITerm A]
       set arrival [clock_arrival [get_pins $name/clk] ss]
 
-      # A pin later than its target, as after its buffer was inserted again, has that buffer's input
+      # A pin later than its target has the input of the first of the delay buffers ahead of its buffer
       # moved up the tree a level at a time while it stays late; a tree buffer left without loads goes.
+      set head_input [[chain_head $pin_buffer] findITerm A]
       while {$arrival > $target + $partition_clock_tolerance} {
-        set feed [clock_driver [$pin_input getNet]]
+        set feed [clock_driver [$head_input getNet]]
         if {$feed eq "" || ![string match BUF* [[$feed getMaster] getName]]} {
           break
         }
-        set lower [$pin_input getNet]
-        $pin_input disconnect
-        $pin_input connect [[$feed findITerm A] getNet]
+        set lower [$head_input getNet]
+        $head_input disconnect
+        $head_input connect [[$feed findITerm A] getNet]
         if {[llength [$lower getITerms]] == 1 && [llength [$lower getBTerms]] == 0} {
           odb::dbInst_destroy $feed
           odb::dbNet_destroy $lower
@@ -270,16 +357,24 @@ if {[llength $partition_masters] > 0} {
         set arrival $later
       }
       # A buffer step moves the pin by 20 ps or more. Where the level's settings list trim cells, the
-      # delay buffer next to the pin's buffer takes the one of them that brings the arrival nearest the target.
+      # delay buffer next to the pin's buffer takes the one of them that brings the arrival nearest the
+      # target while the transition at the pin buffer's input, rising and falling, stays within the
+      # partition's bounds at ss and at ff.
       set driver [clock_driver [$pin_input getNet]]
-      if {[info exists partition_clock_trim_cells] && $added > 0 && $driver ne "" &&
+      if {[info exists partition_clock_trim_cells] && $driver ne "" &&
           [string match partition_clock* [$driver getName]]} {
         set best_cell [[$driver getMaster] getName]
         set best_miss [expr {abs([clock_arrival [get_pins $name/clk] ss] - $target)}]
+        if {![edge_within [get_pins [$pin_buffer getName]/A] $transition_bounds]} {
+          set best_miss inf
+        }
         foreach cell $partition_clock_trim_cells {
           replace_cell [get_cells [$driver getName]] [get_lib_cells $cell]
           estimate_parasitics -placement
           set miss [expr {abs([clock_arrival [get_pins $name/clk] ss] - $target)}]
+          if {![edge_within [get_pins [$pin_buffer getName]/A] $transition_bounds]} {
+            continue
+          }
           if {$miss < $best_miss} {
             set best_cell $cell
             set best_miss $miss
@@ -290,9 +385,14 @@ if {[llength $partition_masters] > 0} {
         estimate_parasitics -placement
         puts "partition clock $name/clk: the delay buffer ahead of the pin's buffer is $best_cell"
       }
-      puts [format "partition clock %s/clk at %.1f ps after %s and %d delay buffers, target %.1f ps" $name \
-        [clock_arrival [get_pins $name/clk] ss] [[$pin_buffer getMaster] getName] $added $target]
+      lassign [edge_transition [get_pins [$pin_buffer getName]/A] ss] slow_least slow_largest
+      lassign [edge_transition [get_pins [$pin_buffer getName]/A] ff] fast_least fast_largest
+      puts [format "partition clock %s/clk at %.1f ps after %s and %d delay buffers, target %.1f ps; transition at the buffer's input %.1f to %.1f ps at ss, %.1f to %.1f ps at ff (bounds %s)" \
+        $name [clock_arrival [get_pins $name/clk] ss] [[$pin_buffer getMaster] getName] $added $target \
+        $slow_least $slow_largest $fast_least $fast_largest $transition_bounds]
       set_dont_touch [get_cells [$pin_buffer getName]]
+      set_dont_touch [get_cells [[clock_driver [$pin_input getNet]] getName]]
+      set_dont_touch [get_nets [[$pin_input getNet] getName]]
     }
   }
 }

@@ -11,6 +11,11 @@ set sram_clock_buffers 4         ;# at most, an SRAM
 set partition_pin_buffer BUFx4_ASAP7_75t_R      ;# at each partition's clock pin: its SDC's driving cell
 set scan_leaf_order tree         ;# chains follow a walk of the clock tree, ordered after setup repair
 set partition_clock_buffer BUFx4_ASAP7_75t_L
+# Delay buffers of its own ahead of each partition's pin buffer, placed before the tree, which counts
+# them. One gave 10.7 to 12.0 ps at the pin buffers' inputs at ss after the tree; two gave 7.7 to 8.4 ps
+# but made every partition branch later, so that the builder delayed the whole tree to match (latest
+# register 547.9 against 513.4 ps at ss after the tree), and left a global-route overflow.
+set partition_own_stages 1
 set partition_clock_buffers 6    ;# at most, a partition
 set partition_clock_tolerance 8  ;# ps
 # chunk_fill clocks its SRAMs up to 46 ps before its flops (run 18), and the skew across both levels
@@ -31,8 +36,11 @@ set eco_trim_margin 40           ;# ps, the flat run counts port budgets from bo
 # With a reserve of 25% the global router stopped on a few dozen gcell edges west of the north
 # keep-out that were over the reserve but all had free tracks, as on chunk_fill.
 # Run 18 left one gcell edge at the south pins of chunk_fill a track over (21 on 20) at 0.10, where its
-# clock pin's buffer and delay buffer now stand; 0.05 gives that edge its track, as on chunk_fill.
-set routing_adjustment 0.05
+# clock pin's buffer and delay buffer now stand; 0.05 gave that edge its track, as on chunk_fill. With a
+# delay buffer of its own ahead of each partition pin buffer, the edge at (299.3, 7.4) by the south pins
+# was again a track over (21 on 20) at 0.05, with free tracks (run 19); no reserve gives it that track,
+# with 12.5% of the tracks in use.
+set routing_adjustment 0.0
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # HOLD DELAY CELLS
