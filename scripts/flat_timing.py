@@ -6,6 +6,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import driver_delay  # noqa: E402
 import netlist  # noqa: E402
 
 TOP = "route_lookup"
@@ -99,8 +100,8 @@ def session(args, mode, corner, netlists, parasitics, instances, references=()):
                 raise CheckFailure(f"{mode} at {corner}: {fields[1]} report across {fields[2]} not understood")
             elif fields[0] == "boundary" and len(fields) == 4:
                 boundaries[(fields[1], fields[2])] = float(fields[3]) if fields[3] else None
-            elif fields[0] == "edge" and len(fields) == 9:
-                edges[fields[1]] = (fields[2], *[float(value) for value in fields[3:9]])
+            elif fields[0] == "edge" and len(fields) == 11:
+                edges[fields[1]] = (fields[2], *[float(value) for value in fields[3:11]])
             else:
                 raise CheckFailure(f"{path} line {number} not understood: {line.strip()[:60]}")
     expected = {"setup", "hold"} if corner == "ss" else {"hold"}
@@ -149,15 +150,30 @@ def check(args):
                 alone[name] = (pin, midway)
         totals, boundaries, edges = session(args, mode, corner, netlists, parasitics, names, references)
         cells = dict(instances)
-        for name in sorted(edges):
-            buffer, pin_early, pin_late, early, late, least, largest = edges[name]
+        # The partition alone counts its clock from its driving cell's input plus that cell's no-load
+        # delay (the timer adds only the delay beyond it), so the top's times count from the same point.
+        names_in_order = sorted(edges)
+        try:
+            delays = {}
+            for buffer in sorted({edges[name][0] for name in names_in_order}):
+                chosen = [name for name in names_in_order if edges[name][0] == buffer]
+                found = driver_delay.no_load_delays(
+                    args.sta, corner, buffer, [edges[name][7:9] for name in chosen],
+                    os.path.join("constraints", f"{cells[chosen[0]]}_func.sdc"), args.out)
+                delays.update(zip(chosen, found))
+        except driver_delay.DelayError as error:
+            raise CheckFailure(f"{mode} at {corner}: {error}")
+        for name in names_in_order:
+            buffer, pin_early, pin_late, early, late, least, largest, _, _ = edges[name]
+            delay_early, delay_late = delays[name]
+            origin_early, origin_late = pin_early + delay_early, pin_late + delay_late
             pin, midway = alone[name]
-            here = (early + late) / 2 - (pin_early + pin_late) / 2
+            here = (early + late) / 2 - (origin_early + origin_late) / 2
             low, high = edge_bounds(args, cells[name])[corner]
             inside = low <= least and largest <= high
-            edge_lines.append(f"{corner:<6}{name:<14}{early - pin_early:9.1f}{late - pin_late:9.1f}{here:9.1f}"
-                              f"{midway:9.1f}{here - midway:+9.1f}{least:8.1f}{largest:8.1f}  [{low:g}, {high:g}]"
-                              f"  {buffer}  {pin}")
+            edge_lines.append(f"{corner:<6}{name:<14}{early - origin_early:9.1f}{late - origin_late:9.1f}{here:9.1f}"
+                              f"{midway:9.1f}{here - midway:+9.1f}{delay_early:8.1f}{delay_late:8.1f}"
+                              f"{least:8.1f}{largest:8.1f}  [{low:g}, {high:g}]  {buffer}  {pin}")
             if not inside:
                 failures.append(f"clock edge at {name} at {corner}: transition {least:.1f} to {largest:.1f} ps "
                                 f"outside its bounds [{low:g}, {high:g}]")
@@ -171,12 +187,14 @@ def check(args):
             if worst < 0:
                 failures.append(f"{check_name} {mode} {corner} WNS {worst:.1f} ps")
     if edge_lines:
-        lines += ["", "Clock edge, func: the reference register of each partition's sign-off, after the input of the buffer",
-                  "at the partition's clock pin, in the top through both netlists and in the partition alone (sign-off's",
-                  "arrival midway, from its clk port's driving cell), in ps.",
+        lines += ["", "Clock edge, func: the reference register of each partition's sign-off, in the top through both netlists",
+                  "from the input of the buffer at the partition's clock pin plus that buffer's no-load delay at the",
+                  "transition there (early at the least, late at the largest, derated as the partition's SDC derates",
+                  "cells), and in the partition alone (sign-off's arrival midway, which counts from its clk port's",
+                  "driving cell in the same way), in ps.",
                   "The transition at that buffer's input must lie within the bounds of the partition's SDC.",
                   f"{'corner':<6}{'instance':<14}{'early':>9}{'late':>9}{'midway':>9}{'alone':>9}{'top-alone':>9}"
-                  f"{'tr min':>8}{'tr max':>8}  bounds  buffer  register"]
+                  f"{'nl min':>8}{'nl max':>8}{'tr min':>8}{'tr max':>8}  bounds  buffer  register"]
         lines += edge_lines
     with open(os.path.join(args.out, "flat_timing.txt"), "w") as output:
         output.write("\n".join(lines) + "\n")

@@ -89,9 +89,9 @@ foreach check $checks {
 # CLOCK EDGE
 # For each partition instance and the register that its own sign-off counts port budgets from: the
 # rising clk arrival, early and late, at the input of the buffer that drives the partition's clock pin
-# and at that register through both netlists, and the least and largest transition at that input. The
-# partition alone times its clk port from the input of the same cell, its SDC's driving cell, with
-# that input's transition bounded.
+# and at that register through both netlists, the least and largest transition at that input, and the
+# least and largest rising one. The partition alone gives its clk port the same cell as driving cell,
+# with that input's transition bounded; the check adds the cell's no-load delay to the input's arrival.
 proc rise_arrival {pin} {
   with_output_to_variable text [list report_arrival -digits 3 $pin]
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -115,7 +115,7 @@ foreach {instance reference} $::env(FLAT_REFERENCES) {
     [get_property $input slew_min_fall] [get_property $input slew_max_fall]]
   puts $output [join [list edge $instance [get_property $buffer ref_name] \
     {*}[rise_arrival $input] {*}[rise_arrival $register] [tcl::mathfunc::min {*}$transition] \
-    [tcl::mathfunc::max {*}$transition]] "\t"]
+    [tcl::mathfunc::max {*}$transition] [lindex $transition 0] [lindex $transition 1]] "\t"]
 }
 close $output
 puts "flat timing of $mode at $corner written to $output_path"

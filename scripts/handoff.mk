@@ -162,7 +162,7 @@ pin-map: $(HANDOFF_WORK)/$(HANDOFF_TOP).inputs scripts/pin_map.py
 # BAD INPUTS
 # Each script that writes a view is run on a bad input and must stop with its own message: a missing
 # database, a wrong corner or mode, another corner's reference register, missing parasitics, a stale or
-# foreign SPEF, a changed view and a boundary table cut short.
+# foreign SPEF, a changed view, a boundary table cut short and one without a clock pin buffer's transition.
 HANDOFF_CASES := $(BUILD)/cases/handoff
 HANDOFF_CASE_FILES := tests/cases/handoff
 
@@ -225,6 +225,10 @@ handoff-cases: $(HANDOFF)/spef/lookup_bank_ss.spef $(HANDOFF_BOUNDARY) \
 	cp $(HANDOFF_WORK)/*.tsv $(HANDOFF_CASES)/budgets/
 	sed -i -f $(HANDOFF_CASE_FILES)/late_arrival.sed $(HANDOFF_CASES)/budgets/boundary_func_ss.tsv
 	$(call handoff_case,late-arrival,MISSED,\
+	  $(PYTHON) scripts/partition_budgets.py --work $(HANDOFF_CASES)/budgets --sdc $(HANDOFF)/sdc --out $(HANDOFF_CASES)/budgets/out)
+	cp $(HANDOFF_WORK)/*.tsv $(HANDOFF_CASES)/budgets/
+	sed -i -f $(HANDOFF_CASE_FILES)/missing_transition.sed $(HANDOFF_CASES)/budgets/boundary_func_ss.tsv
+	$(call handoff_case,missing-transition,gives the transition at,\
 	  $(PYTHON) scripts/partition_budgets.py --work $(HANDOFF_CASES)/budgets --sdc $(HANDOFF)/sdc --out $(HANDOFF_CASES)/budgets/out)
 	$(call handoff_case,missing-boundary,no boundary timing,\
 	  $(PYTHON) scripts/partition_budgets.py --work $(HANDOFF_CASES)/missing --sdc $(HANDOFF)/sdc --out $(HANDOFF_CASES)/budgets/out)

@@ -3,6 +3,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import driver_delay  # noqa: E402
+
 TOP = "route_lookup"
 PARTITIONS = ["lookup_bank", "chunk_fill"]
 MODES = ["func", "shift"]
@@ -59,11 +62,12 @@ def read_reference(path):
     return {"pin": pin, "early": float(early) - float(port_early), "late": float(late) - float(port_late)}
 
 
-def read_boundary(path):
-    """Clock pin arrival of each instance, and each partition pin's times from the top."""
+def read_boundary(path, sta, corner, work):
+    """Clock origin of each instance (see below), and each partition pin's times from the top."""
     if not os.path.isfile(path):
         raise BudgetError(f"no boundary timing: {path} not found")
     clocks = {}
+    transitions = {}
     pins = {}
     with open(path) as source:
         for number_, line in enumerate(source, 1):
@@ -75,7 +79,12 @@ def read_boundary(path):
                     early, late = number(fields[6]), number(fields[7])
                     if early is None or late is None:
                         raise BudgetError(f"{path} line {number_}: no rising clk arrival at {fields[1]}/clk")
-                    clocks[fields[1]] = (early + late) / 2
+                    clocks[fields[1]] = (early, late)
+            elif fields[0] == "transition" and len(fields) == 6:
+                least, largest = number(fields[4]), number(fields[5])
+                if least is None or largest is None:
+                    raise BudgetError(f"{path} line {number_}: no transition at the clock pin buffer of {fields[1]}")
+                transitions[fields[1]] = (fields[2], fields[3], least, largest)
             elif fields[0] in ("input", "output") and len(fields) == 10:
                 times = [number(value) for value in fields[6:10]]
                 entry = pins.setdefault((fields[1], fields[3]), {"master": fields[2], "direction": fields[0],
@@ -89,7 +98,23 @@ def read_boundary(path):
                 raise BudgetError(f"{path} line {number_} not understood: {line.strip()[:60]}")
     if not clocks:
         raise BudgetError(f"{path} holds no partition clock pin")
-    return clocks, pins
+    if set(transitions) != set(clocks):
+        raise BudgetError(f"{path} gives the transition at {sorted(transitions)}, the clock at {sorted(clocks)}")
+    # The partition alone counts its clock from its driving cell's input plus that cell's no-load delay,
+    # since the timer adds only the delay beyond it; the top's clock at each instance counts from there too.
+    origins = {}
+    for cell in sorted({entry[1] for entry in transitions.values()}):
+        chosen = sorted(name for name, entry in transitions.items() if entry[1] == cell)
+        try:
+            delays = driver_delay.no_load_delays(
+                sta, corner, cell, [transitions[name][2:4] for name in chosen],
+                os.path.join("constraints", f"{transitions[chosen[0]][0]}_func.sdc"), work)
+        except driver_delay.DelayError as error:
+            raise BudgetError(f"{path}: {error}")
+        for name, (delay_early, delay_late) in zip(chosen, delays):
+            early, late = clocks[name]
+            origins[name] = (early + delay_early + late + delay_late) / 2
+    return origins, pins
 
 
 def slack_of(check, direction, times, clock_pin, budgets, clock, reference):
@@ -133,7 +158,8 @@ def evaluate(args):
     missed = []
     for mode in MODES:
         for check, corner in CHECKS:
-            clocks, pins = read_boundary(os.path.join(args.work, f"boundary_{mode}_{corner}.tsv"))
+            clocks, pins = read_boundary(os.path.join(args.work, f"boundary_{mode}_{corner}.tsv"), args.sta, corner,
+                                         os.path.join(args.out, "driver_delay"))
             for partition in PARTITIONS:
                 budgets, clock = read_budgets(os.path.join(args.sdc, f"{partition}_{mode}_{corner}.sdc"))
                 reference = read_reference(os.path.join(args.work, f"{partition}_{mode}_{corner}.reference"))
@@ -216,6 +242,7 @@ def main():
     parser.add_argument("--work", required=True, help="boundary timing and reference arrivals")
     parser.add_argument("--sdc", required=True, help="the partitions' resolved SDC")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--sta", default="sta -no_splash -exit", help="the timer, for the driving cell's no-load delay")
     args = parser.parse_args()
     try:
         missed = evaluate(args)

@@ -12,9 +12,11 @@ read_sdc constraints/${level}_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # PARTITION PINS
-# For each partition instance: the clk arrival at the input of the buffer that drives its clock pin (the
-# partition's own constraints give its clk port that cell as driving cell, so the partition's times count
-# from that input), then each pin's data arrival (inputs)
+# For each partition instance: the clk arrival at the input of the buffer that drives its clock pin and
+# the least and largest rising transition there (the partition's own constraints give its clk port that
+# cell as driving cell, and the timer adds only the cell's delay beyond its no-load delay, so the budget
+# table counts the partition's times from that input plus the no-load delay at that transition), then
+# each pin's data arrival (inputs)
 # or required time (outputs), min:max for rise and fall, for each clock edge that reaches it. A pin
 # with no line has no timed path here.
 proc edge_times {command pin} {
@@ -37,9 +39,15 @@ foreach master $partition_masters {
     if {[llength $pin_buffer] != 1 || [get_property $pin_buffer ref_name] ne $partition_pin_buffer} {
       error "the clock pin of $instance is not driven by one $partition_pin_buffer"
     }
-    foreach times [edge_times report_arrival [get_pins [get_full_name $pin_buffer]/A]] {
+    set pin_input [get_pins [get_full_name $pin_buffer]/A]
+    foreach times [edge_times report_arrival $pin_input] {
       puts $output [join [list clock $instance $master clk {*}$times] "\t"]
     }
+    with_output_to_variable text [list report_slews $pin_input]
+    if {![regexp {\^ ([-0-9.]+):([-0-9.]+)} $text -> fastest slowest]} {
+      error "no rising transition at [get_full_name $pin_input]: $text"
+    }
+    puts $output [join [list transition $instance $master [get_property $pin_buffer ref_name] $fastest $slowest] "\t"]
     foreach pin [get_pins $instance/*] {
       set name [get_property $pin lib_pin_name]
       if {$name eq "clk"} {
