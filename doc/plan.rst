@@ -1241,11 +1241,23 @@ registers' mean gets a delay buffer at its pin: the tenant table's SRAM, near
 the root, came 40 ps early and set the skew across both levels.
 
 Each partition's clock pin is driven by a ``BUFx4_ASAP7_75t_R`` placed at the
-pin before the tree is built, so that the tree builder balances the partition
-with that buffer's delay and the partition's insertion behind it. The
-partition is signed off alone with the same cell as the driving cell of its
-``clk`` port (section Partition budgets), which is also the specification's
-driving cell for every port.
+pin, and that buffer by a delay buffer of its own beside it, which drives
+nothing else. Both are placed before the tree is built, so that the tree
+builder balances the partition with their delays and the partition's
+insertion behind them. The partition is signed off alone with the pin
+buffer's cell as the driving cell of its ``clk`` port and the transition at
+that cell's input bounded (section Partition budgets); the cell is also the
+specification's driving cell for every port. The delay buffer gives the pin
+buffer an edge that does not depend on the tree net that feeds it: in run 18
+the pin buffers hung on tree nets directly, or had their inputs moved up the
+tree onto long nets, and saw 13.1 to 48.3 ps at SS against bounds of 7 to
+13 ps. Once the tree stands, the delay buffer next to the pin buffer takes
+the trim cell that brings the pin nearest its target among those that keep
+the transition at the pin buffer's input, rising and falling, inside the
+bounds at SS and at FF, with 0.5 and 0.3 ps to spare. Two delay buffers of
+its own gave a cleaner edge still, but every partition branch was then later
+and the builder delayed the whole tree to match (latest register 547.9
+against 513.4 ps at SS after the tree, in the trials of run 19).
 
 The tree builder keeps back 35 to 55 ps of its skew bound for what cells,
 legalisation and routing may add. Under the 30 ps bound of the earlier
@@ -1445,14 +1457,26 @@ The minimum stays at −20 ps for every port and mode. Each partition's SDC
 drives ``clk`` with ``BUFx4_ASAP7_75t_R``, the cell that the top puts at each
 partition clock pin, with the transition at its input held between the
 bounds of one line of the SDC (``clk_input_transition_bounds``: 7 to 13 ps
-at SS, 3.5 to 6.5 ps at FF). The budget table counts the partition's clock
-from the input of that buffer. Run 18 does not yet meet this: at the outer
-banks and at ``chunk_fill`` the pin buffer hangs on a tree net with a slower
-edge (up to 48.3 ps at SS), and the top's side of the edge comparison also
-counts the buffer's own delay, so the registers read 30 to 45 ps later at SS
-than alone, and the table missed 31 pin budgets while flat timing met every
-path (record r18). A driver ahead of every pin buffer and a table that
-compares the same segment on both sides are the fixes for the next layout.
+at SS, 3.5 to 6.5 ps at FF). The timer adds to a port with a driving cell
+only the cell's delay beyond its delay with no load, so the partition alone
+counts its clock from the driving cell's input plus that no-load delay (27
+to 31 ps at SS and 14 to 16 ps at FF for this cell at these transitions,
+derated as the SDC derates cells). The budget table and flat timing's
+clock-edge table count the top's side from the same point: the arrival at
+the pin buffer's input plus the buffer's no-load delay at the transition
+found there, early at the least transition and late at the largest. Flat
+timing also checks that the transition at every pin buffer's input, rising
+and falling, lies within the bounds.
+
+In run 18 the top's side counted from the pin buffer's input alone, and the
+pin buffers at the outer banks and at ``chunk_fill`` hung on slow tree nets
+(up to 48.3 ps at SS), so the reference registers read 30 to 45 ps later in
+the top than alone and the table missed 31 pin budgets while flat timing met
+every path (record r18). In run 19 each pin buffer has a delay buffer of its
+own (section Clock distribution), the transitions lie within the bounds at
+all five instances, and the reference registers read 1.4 to 2.1 ps later in
+the top than alone at SS and 0.8 to 1.2 ps later at FF (flat timing's
+clock-edge table, record r19).
 
 Boundary hold
 ~~~~~~~~~~~~~

@@ -38,16 +38,16 @@ route_lookup,bench_first_level_latency,5
 route_lookup,bench_lookups_per_cycle,1.997
 route_lookup,bench_window_end_ns,22996.2
 route_lookup,bench_window_start_ns,4176.2
-route_lookup,cell_area_um2,2860.44
+route_lookup,cell_area_um2,2843.7
 route_lookup,core_area_um2,86809.2
 route_lookup,die_area_um2,89549.9
 route_lookup,excepted_endpoints,10
 route_lookup,exceptions,4
-route_lookup,hold_slack_ns,0.010145
+route_lookup,hold_slack_ns,0.012922
 route_lookup,multicycles,3
 route_lookup,period_ns,0.941
-route_lookup,power_mw,177.015
-route_lookup,setup_slack_ns,0.014317
+route_lookup,power_mw,177.004
+route_lookup,setup_slack_ns,0.019699
 route_lookup,synth_cells,9106
 route_lookup,timed_endpoints,20232
-route_lookup,wire_length_um,452297
+route_lookup,wire_length_um,451110
