@@ -159,7 +159,7 @@ def evaluate(args):
     for mode in MODES:
         for check, corner in CHECKS:
             clocks, pins = read_boundary(os.path.join(args.work, f"boundary_{mode}_{corner}.tsv"), args.sta, corner,
-                                         os.path.join(args.out, "driver_delay"))
+                                         os.path.join(args.work, "driver_delay"))
             for partition in PARTITIONS:
                 budgets, clock = read_budgets(os.path.join(args.sdc, f"{partition}_{mode}_{corner}.sdc"))
                 reference = read_reference(os.path.join(args.work, f"{partition}_{mode}_{corner}.reference"))
