@@ -2,7 +2,7 @@ Route lookup engine: integration notes
 ======================================
 
 ``route_lookup`` is one IPv4 route lookup engine, one per 2 × 400 Gb/s complex
-of the DPU. It is a strip in ASAP7, 714.8 × 125.3 um as routed (run 17),
+of the DPU. It is a strip in ASAP7, 714.8 × 125.3 um as routed (run 19),
 placed between the packet cluster to the north and the memory network to the
 south, and it runs at 1.0625 GHz. It holds four hardened ``lookup_bank``
 partitions and one ``chunk_fill`` partition in a row, 31 SRAM macros in all,
@@ -17,7 +17,7 @@ Outline and pins
 
 .. figure:: ../runs/route_lookup_pins.png
 
-   The routed top (run 17) with its partitions and SRAM, and each pin group
+   The routed top (run 19) with its partitions and SRAM, and each pin group
    with its pin count, drawn by ``make pin-map`` from the routed DEF.
 
 The partitions stand 12.96 um above the south die edge. ``u_bank2`` and
@@ -125,12 +125,24 @@ and ``scan_in`` 680 ps and their ``miss_*`` outputs 640 ps, and
 
 ``make handoff`` checks these budgets against the routed top in every
 position of the partition. For each pin it takes the top's data arrival (an
-input) or required time (an output) relative to the instance's clock pin, and
+input) or required time (an output) relative to the instance's clock, and
 compares it with what the partition's own sign-off allows or promises there:
 it counts from the register that sign-off names as the reference, with that
 register's late arrival for setup and its early arrival for hold, and stops
 if its arrival differs from sign-off's. Setup is read at SS and hold at FF,
-with sign-off's parasitics. On run 17:
+with sign-off's parasitics.
+
+The partition alone gives its ``clk`` port the ``BUFx4_ASAP7_75t_R`` that
+drives its clock pin in the top as driving cell, with the transition at that
+cell's input between 7 and 13 ps at SS and between 3.5 and 6.5 ps at FF. The
+timer adds to such a port only the cell's delay beyond its delay with no
+load, so the partition's times count from the cell's input plus that no-load
+delay. The table counts the instance's clock in the top from the same point:
+the arrival at the pin buffer's input plus the buffer's no-load delay at the
+transition found there (27 to 31 ps at SS, 14 to 16 ps at FF). The
+partitions' reference registers then read 0.8 to 2.1 ps later in the top
+than alone, and every pin buffer's input edge lies within those bounds (flat
+timing, run 19). On run 19:
 
 .. list-table::
    :header-rows: 1
@@ -146,62 +158,58 @@ with sign-off's parasitics. On run 17:
      - ``u_chunk_fill``
    * - ``lookup_bank``, ``func``
      - setup
-     - +45.9
-     - +50.4
-     - +86.1
-     - +70.2
-     - +45.9
+     - +13.0
+     - +13.0
+     - +93.1
+     - +38.2
+     - +17.5
      -
    * - ``lookup_bank``, ``func``
      - hold
-     - +12.5
-     - +33.1
-     - +40.7
-     - +12.5
-     - +20.5
+     - +3.4
+     - +28.0
+     - +18.9
+     - +3.4
+     - +31.0
      -
    * - ``chunk_fill``, ``func``
      - setup
-     - +43.0
+     - +29.9
      -
      -
      -
      -
-     - +43.0
+     - +29.9
    * - ``chunk_fill``, ``func``
      - hold
-     - +14.9
+     - +22.6
      -
      -
      -
      -
-     - +14.9
+     - +22.6
    * - ``lookup_bank``, ``shift``
      - setup
-     - +437.1
-     - +437.1
-     - +475.0
-     - +666.0
-     - +809.1
+     - +431.3
+     - +431.3
+     - +456.1
+     - +677.9
+     - +843.7
      -
    * - ``chunk_fill``, ``shift``
      - setup
-     - +502.1
+     - +490.6
      -
      -
      -
      -
-     - +502.1
+     - +490.6
 
 Every budget holds in every position, in ``shift`` with the hold figures of
 ``func``. The 12 constant AXI4 attribute outputs of ``chunk_fill`` and every
-``scan_en`` pin carry no timed path. The partition alone has its ``clk`` port
-driven by the SDC's driving cell, and in the top its registers stand 12.5 to
-22.8 ps earlier against its clock pin at SS (5.8 to 8.8 ps at FF, run 17), so
-the table reads input setup and output hold that much too loosely and output
-setup and input hold that much too strictly. The worst input setup and output
-hold budgets keep more than that in hand, and flat timing of both levels
-covers the whole paths.
+``scan_en`` pin carry no timed path. The tightest pin is the hold of the
+bank output ``hit_value[2]`` at ``u_bank2``, with 3.4 ps; flat timing of both
+levels covers the whole paths (hold +12.1 ps at FF).
 
 
 Clocks
@@ -210,11 +218,12 @@ Clocks
 ``clk`` enters at the middle of the south edge and has a period of 941 ps
 (10 ns in ``shift``). The block owns its tree from that pin. The chip's tree
 must deliver ``clk`` to the pin. From there the latest arrival at any register
-of either level is 586.8 ps at SS and 354.9 ps at FF, against a limit of
-595 ps, and the skew across both levels is 74.9 ps at SS and 41.0 ps at FF,
-against 100 ps (clock table, run 17). Each
-partition's clock pin is reached at the top's mean register arrival less the
-partition's own mean latency:
+of either level is 562.4 ps at SS and 347.2 ps at FF, against a limit of
+595 ps, and the skew across both levels is 89.4 ps at SS and 60.0 ps at FF,
+against 100 ps (clock table, run 19). The latest sink is the tenant table's
+SRAM; the latest flop is at about 517 ps at SS. Each partition's clock pin is
+reached at the top's mean register arrival less the partition's own mean
+latency (``chunk_fill`` 15 ps later on purpose, for its early SRAMs):
 
 .. list-table::
    :header-rows: 1
@@ -226,22 +235,26 @@ partition's own mean latency:
      - pin at FF (ps)
      - target at FF
    * - ``u_bank0`` to ``u_bank3``
-     - 321.7 to 347.8
-     - 320.1
-     - 209.1 to 221.8
-     - 207.6
+     - 301.1 to 306.9
+     - 308.0
+     - 182.5 to 193.2
+     - 192.8
    * - ``u_chunk_fill``
-     - 321.3
-     - 294.0
-     - 201.5
-     - 193.7
+     - 316.1
+     - 292.6
+     - 181.1
+     - 184.6
+
+Each partition clock pin is driven by a ``BUFx4_ASAP7_75t_R`` at the pin, fed
+by a delay buffer that drives nothing else, so that the transition at its
+input stays within the bounds that the partition's constraints assume.
 
 ``csr_clk`` is divided from ``clk`` inside the block and leaves on the west
 edge for the host side of AXI4-Lite. Its period is 1882 ps, it rises on every
 other rising edge of ``clk``, and it is high for one high phase of ``clk``, a
-duty cycle of 25%. It leaves the pin about 458 ps after ``clk`` at SS and
-287 ps at FF (the top's timing view of run 17, at the smallest load and input slew), and
-its registers inside are reached at most 534.1 ps after ``clk`` at SS (run 17). The host logic must
+duty cycle of 25%. It leaves the pin about 457 ps after ``clk`` at SS and
+280 ps at FF (the top's timing view of run 19, at the smallest load and input slew), and
+its registers inside are reached at most 506.4 ps after ``clk`` at SS (run 19). The host logic must
 use only its rising edge. The AXI4-Lite budgets count from this pin. In
 ``shift`` it equals ``clk``. It stops low while ``rst_n`` and ``csr_rst_n`` are
 both low, and it keeps running through a reset of either alone. The top's
@@ -293,7 +306,7 @@ pitch of 8.64 um, M7 straps at 8.64 um and the partitions' M6 straps. The
 static drop limit of 3% a rail is split into 2% for the top and 1% inside
 each partition, and sign-off read 1.51% (``VSS``) and 0.75% (``VDD``) at the
 top with one source point on each strap, and at most 0.74% inside a partition
-(run 17). The coordinates of every
+(run 19). The coordinates of every
 supply pin are in ``pins/route_lookup_supply.csv``.
 
 
@@ -437,12 +450,15 @@ take no clock until a change gives them one.
 Open items
 ----------
 
-Every level gives SIGNOFF PASS in release mode (run 17), and the project's own
-checks and the partition budget table pass on the same layouts.
+Every level gives SIGNOFF PASS (run 19), and the project's own checks and the
+partition budget table pass on the same layouts.
 
-- The budgets count from each partition alone, as above, so input setup and
-  output hold read up to 22.8 ps too loosely in the table. Flat timing of
-  both levels passes.
+- The latest clock sink is the tenant table's SRAM, 562.4 ps at SS: the
+  clock-net repair after the tree split the long wire to its clock buffer
+  with a small buffer. Insertion and skew meet their limits (run 19).
+- The partitions' reference registers read up to 2.1 ps later in the top
+  than alone, since the top's side has the short wire from the pin buffer to
+  the pin and the transition actually found there.
 - The top's Liberty view leaves out the register port's multicycle path, so
   it is slightly tighter than sign-off on those five outputs.
 - Every figure through an SRAM rests on a typical-only view and is an

@@ -1270,7 +1270,15 @@ to 50 ps. The builder then balances to the body of the registers, not to
 the latest gated row: the partitions' pin targets at SS came 45.6 ps earlier
 for the banks (320.1 to 274.5 ps) and 34.9 ps earlier for ``chunk_fill``
 (294.0 to 259.1 ps), and the insertion to the latest register of either
-level fell from 586.8 to 518.0 ps (runs 17 and 18, clock table).
+level fell from 586.8 to 518.0 ps (runs 17 and 18, clock table). In run 19
+the delay buffer of its own at each partition pin buffer made every
+partition branch about 20 ps later, and the builder balanced the rest of the
+tree to it; insertion rose to 562.4 ps at SS and skew to 89.4 ps, both
+within their limits. The latest sink is then the tenant table's SRAM: the
+clock-net repair that follows the SRAM step split the long wire to its clock
+buffer with a small buffer, about 69 ps after the SRAM step had placed it
+(record r19). Choosing the SRAM's leaf within the repair's wire length, or
+repairing the clock nets before the SRAM step, is left for a later layout.
 
 Scan chains are stitched by location before the tree. Once the tree and setup
 repair stand, the top orders each chain by its clock leaves, the leaves in

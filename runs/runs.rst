@@ -297,3 +297,34 @@ rests on typical-only views, so every figure that crosses an SRAM is an estimate
      - 0
      - 2,860.4
      - `r18 <records/r18_spares_clock_edge_release.rst>`_
+   * - 19
+     - lookup_bank
+     - GDS unchanged from run 18 (rebuilt with the same digests); sign-off PASS, ``record`` against run 18
+     - +5.6; +6.0 *signoff*
+     - 0
+     - +6.8; +11.5 *signoff*
+     - 0
+     - 0
+     - 2,330.2
+     - `r19 <records/r19_clock_edge_release.rst>`_
+   * - 19
+     - chunk_fill
+     - GDS unchanged from run 18 (rebuilt with the same digests); sign-off PASS, ``record`` against run 18
+     - +10.0; +9.8 *signoff*
+     - 0
+     - +10.0; +10.1 *signoff*
+     - 0
+     - 0
+     - 5,050.5
+     - `r19 <records/r19_clock_edge_release.rst>`_
+   * - 19
+     - route_lookup
+     - GDS with a delay buffer of its own ahead of each partition clock pin buffer, sized within the
+       partitions' edge bounds; sign-off PASS; flat timing and the budget table pass
+     - +12.6; +19.7 *signoff*
+     - 0
+     - +12.9; +12.9 *signoff*
+     - 0
+     - 0
+     - 2,843.7
+     - `r19 <records/r19_clock_edge_release.rst>`_

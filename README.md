@@ -15,31 +15,29 @@ records are in `runs/`.
 
 ## Status
 
-**Release 1.0.1 is commit `a7c16a9`, and it stays the release.** It signs off at every level in release mode
-and its hand-off passes (run 17, record r17).
+**Release 1.0.1 is commit `a7c16a9`.** It signs off at every level in release mode and its hand-off passes
+(run 17, record r17).
 
-**Run 18 (commit `4c3d564`) is the base-layer change meant for release 1.1, and it is not released.** It adds
-spare cells to every level, signs off each partition with the clock edge of the top's partition clock
-buffers, and cuts insertion. In a fresh clone with an empty build folder, `make signoff SIGNOFF_FLAGS=--release`
-gave **SIGNOFF PASS** at all three levels, and scan shift, the targets and the clock table passed; but flat
-timing failed its clock-edge check (the transition at three partition clock buffers lies outside the
-partitions' SDC bounds), and `make handoff` missed 31 partition pin budgets (at worst −44.4 ps, input
-setup of `lane0_valid` at `u_bank3`). Flat timing of both levels meets every path. Record r18 gives the
-causes and the fixes for the next layout.
+**Run 19 (commits `106fbbb` to `be35531`) is the base-layer change meant for release 1.1.** Against release
+1.0.1 it adds spare cells to every level (run 18), signs off each partition with the clock edge of the top's
+partition clock buffers, and keeps insertion under its limit with margin. Run 18 had failed its hand-off on
+the clock edge; run 19 gives each partition clock pin buffer a delay buffer of its own, so that the edge at
+its input stays within the partitions' SDC bounds, and the top's tables count the partitions' clock from the
+point where the partitions' own sign-off counts it. In the working build every level gives **SIGNOFF PASS**,
+`make checks` passes (flat timing's clock-edge table: the top reads each partition's reference register
+0.8 to 2.1 ps later than alone) and every partition pin meets its budget in every position (record r19).
 
 What is open:
 
-- The partitions' clock edge: the top's pin buffers at `u_bank0`, `u_bank3` and `u_chunk_fill` hang on tree
-  nets with a slow edge (up to 48.3 ps at SS against bounds of 7 to 13 ps), and the edge comparison counts
-  the pin buffer's own delay on the top's side only, so the reference registers read 30 to 45 ps later in
-  the top than alone (run 18). The budget table misses 31 pins. Needs a driver ahead of every pin buffer, a
-  table that compares the same segment, and all three levels laid out and signed off again.
+- The latest clock sink is the top's tenant-table SRAM (562.4 ps at SS against 595): the clock-net repair
+  after the tree split the long wire to its clock buffer with a small buffer, 69 ps after the SRAM step had
+  placed it. Insertion and skew (89.4 ps) meet their limits; the fix is for a later layout (record r19).
 - The bank's hold cells are at 9.75% of cell area (limit under 10%), 62% of them on shift paths: its scan
   chains are not yet ordered by the clock-tree walk that took the top from 7.47% to 2.51% (run 18).
-- The top's spare cells are 1.98% of its cells, set by the 40 um island cover, above the 1.5% aimed at.
+- The top's spare cells are 1.93% of its cells, set by the 40 um island cover, above the 1.5% aimed at.
 - One mutant survives the bench, and it is equivalent (`merge_file` `returned[2]`'s reset, record r14).
 - Every figure that crosses an SRAM rests on a typical-only view derated 10% and is an estimate.
-- Not run on the run 18 layouts: the bad-input cases of flat timing and of the hand-off, and `make model`.
+- Not run on the run 19 layouts: `make model`.
 
 RTL freeze: the RTL is frozen at commit `de6e5d1`. One later RTL change, commit `4528556` (the top drives the
 constant AXI4 read attributes from its own ties, after sign-off's `constrained` check), names its reason in the
@@ -47,35 +45,35 @@ commit message.
 
 ## Targets and results
 
-SS is 0.63 V and 100 C with 5% OCV; hold is judged at FF too. "r18" and so on are the runs of
-`runs/runs.rst`. Sign-off figures come from the release-mode run of run 18 in a fresh clone, excerpted in
-`runs/signoff_*.txt` and recorded in `runs/signoff.csv`; the project's own checks (`make checks`) ran on the
-same layouts.
+SS is 0.63 V and 100 C with 5% OCV; hold is judged at FF too. "r19" and so on are the runs of
+`runs/runs.rst`. Sign-off figures come from run 19's sign-off runs in the working build (the partitions'
+layouts are run 18's, rebuilt with the same digests), excerpted in `runs/signoff_*.txt` and recorded in
+`runs/signoff.csv`; the project's own checks (`make checks`) and `make handoff` ran on the same layouts.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS, lookup_bank / chunk_fill / top | ≥ 0 ps | +6.0 / +9.8 / +14.3 ps | sign-off, r18 |
-| hold, lookup_bank / chunk_fill / top | ≥ 0 ps | +11.5 / +10.1 / +10.1 ps | sign-off, r18 |
+| setup at SS, lookup_bank / chunk_fill / top | ≥ 0 ps | +6.0 / +9.8 / +19.7 ps | sign-off, r19 |
+| hold, lookup_bank / chunk_fill / top | ≥ 0 ps | +11.5 / +10.1 / +12.9 ps | sign-off, r19 |
 | sustained all-hit lookups | ≥ 1.8 a cycle | 1.997 | sign-off's bench, `+test=workload` |
 | first-level hit latency | ≤ 7 cycles | 5 | sign-off's bench, `+test=latency` |
 | chunk hit latency | ≤ 12 cycles | 10 | sign-off's bench, `+test=latency` |
-| clock insertion, clk / csr_clk | ≤ 595 / 714 ps | 518.0 / 486.0 ps at SS | clock table, r18 |
-| skew across both levels, SRAMs included | ≤ 100 ps | 71.1 ps at SS, 42.0 ps at FF | clock table, r18 |
-| hold buffers | < 10% of cell area | 9.75% (bank), 7.84% (chunk_fill), 2.51% (top) | targets check, r18 |
-| spare cells | about 1.5% of cells, an island within about 40 um | 1.40% / 1.46% / 1.98% (bank / chunk_fill / top); farthest point 28.0 / 32.4 / 32.3 um | targets check and insertion log, r18 |
-| SLVT cells | ≤ 25% | 0% at every level | targets check, r18 |
-| starting utilization, bank / chunk_fill | 54% / 52% | 54.00% / 51.99% | targets check, r18 floorplans |
-| outline, bank / chunk_fill / top | ≤ 11,400 / 19,000 / 90,000 um² | 11,332 / 18,902 / 89,550 um² | sign-off's goals, r18 |
-| channels | ≤ 12 um | 11.88 um | targets check, r18 |
-| static IR drop, bank / chunk_fill / top | 1% / 1% / 2% | 0.256% / 0.740% / 1.51% | sign-off, r18 |
-| flat timing, both levels | ≥ 0 ps | setup +13.4 ps (func, SS), hold +8.8 ps (func, FF) and +12.1 ps (shift, FF); **the check fails** on the clock-edge transition bounds | flat timing check, r18 |
-| partition clock edge, top against alone | within 3 ps | **+30.5 to +44.7 ps at SS**, +16.2 to +24.8 ps at FF | flat timing check, r18 |
-| partition budgets, every bank position | ≥ 0 ps | **31 pins missed**, worst −44.4 ps (setup, `lane0_valid` at `u_bank3`) and −12.6 ps (hold, `hit_value[5]` at `u_bank0`) | `make handoff`, r18 |
-| scan chains | ≤ 300 flops | at most 293 in each of the 88 chains through both levels | scan shift check, r18 |
-| coverage, lines / branches | ≥ 90% | 100 / 99.1 (bank), 100 / 100 (chunk_fill), 99.4 / 99.1 (top) | sign-off's coverage, r18 |
-| mutants caught, all / control | ≥ 26 of 30 / 14 of 20 | bank 30 / 20, chunk_fill 30 / 19, top 30 / 20 | sign-off's mutants, r18 |
-| power at TT on the workload, bank / chunk_fill / top | (none) | 28.2 / 54.3 / 177.0 mW (estimates: SRAM power from their views) | sign-off, r18 |
-| cells, bank / chunk_fill / top | about 20,000 / 20,000 / 12,000 | 13,295 / 31,349 / 16,455 placed | r18 |
+| clock insertion, clk / csr_clk | ≤ 595 / 714 ps | 562.4 / 506.4 ps at SS | clock table, r19 |
+| skew across both levels, SRAMs included | ≤ 100 ps | 89.4 ps at SS, 60.0 ps at FF | clock table, r19 |
+| hold buffers | < 10% of cell area | 9.75% (bank), 7.84% (chunk_fill), 2.73% (top) | targets check, r19 |
+| spare cells | about 1.5% of cells, an island within about 40 um | 1.40% / 1.46% / 1.93% (bank / chunk_fill / top); farthest point 28.0 / 32.4 / 32.3 um | targets check, r19; insertion log, r18 (placement unchanged) |
+| SLVT cells | ≤ 25% | 0% at every level | targets check, r19 |
+| starting utilization, bank / chunk_fill | 54% / 52% | 54.00% / 51.99% | targets check, r19 floorplans |
+| outline, bank / chunk_fill / top | ≤ 11,400 / 19,000 / 90,000 um² | 11,332 / 18,902 / 89,550 um² | sign-off's goals, r19 |
+| channels | ≤ 12 um | 11.88 um | targets check, r19 |
+| static IR drop, bank / chunk_fill / top | 1% / 1% / 2% | 0.256% / 0.740% / 1.51% | sign-off, r19 |
+| flat timing, both levels | ≥ 0 ps | setup +16.1 ps (func, SS), hold +12.1 ps (func, FF) and +12.1 ps (shift, FF) | flat timing check, r19 |
+| partition clock edge, top against alone | within 3 ps | +1.4 to +2.1 ps at SS, +0.8 to +1.2 ps at FF; pin buffer input edge within the SDC bounds at all five | flat timing check, r19 |
+| partition budgets, every bank position | ≥ 0 ps | all met; worst +13.0 ps (setup, `lane1_id[6]` at `u_bank0`) and +3.4 ps (hold, `hit_value[2]` at `u_bank2`) | `make handoff`, r19 |
+| scan chains | ≤ 300 flops | at most 293 in each of the 88 chains through both levels | scan shift check, r19 |
+| coverage, lines / branches | ≥ 90% | 100 / 99.1 (bank), 100 / 100 (chunk_fill), 99.4 / 99.1 (top) | sign-off's coverage, r19 |
+| mutants caught, all / control | ≥ 26 of 30 / 14 of 20 | bank 30 / 20, chunk_fill 30 / 19, top 30 / 20 | sign-off's mutants, r19 |
+| power at TT on the workload, bank / chunk_fill / top | (none) | 28.2 / 54.3 / 177.0 mW (estimates: SRAM power from their views) | sign-off, r19 |
+| cells, bank / chunk_fill / top | about 20,000 / 20,000 / 12,000 | 13,295 / 31,349 / 16,878 placed | r19 |
 
 ## Building and testing
 
