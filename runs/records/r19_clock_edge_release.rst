@@ -148,8 +148,15 @@ Hold cells
 
 Hold cells against cell area (targets check, run 19; spares left out): ``lookup_bank`` 9.75% (2,798
 cells), ``chunk_fill`` 7.84% (4,760 cells), as in run 18 since the partitions did not change;
-``route_lookup`` 2.73% (1,112 cells, 76.5 of 2,804.0 um2), against 2.51% in run 18. The bank's chains
-are still not ordered by the tree walk.
+``route_lookup`` 2.73% (1,112 cells, 76.5 of 2,804.0 um2), against 2.51% (1,015 cells) in run 18. The
+bank's chains are still not ordered by the tree walk.
+
+Where the top's hold cells went, following each through any hold cells behind it to the pins it reaches
+(final netlists): 79 reach scan inputs only (66 in run 18), 745 data inputs only (747), and 288 other
+pins (202). Of those, 150 pad the inputs of the tenant table's SRAM, whose clock now comes about 65 ps
+later than the registers' mean at the end of the tree step (section Insertion and skew); run
+18's split of its 202 by pin was not kept, so how many of the 86 added cells sit there is not measured.
+The late SRAM clock is the likely cause, and the fix of that clock wire should take them out again.
 
 Spare cells: unchanged in the partitions; the top's 319 cells are 1.93% of its function's 16,559 cells
 (1.98% in run 18, whose function had fewer cells).
@@ -163,3 +170,8 @@ figures. ``route_lookup`` with ``--record``: SIGNOFF PASS, 29 checks, setup +19.
 were written to ``runs/signoff.csv`` (commit ``3238aae``). The router's own final figures for the top were
 setup +12.6 ps and hold +12.9 ps. ``make checks``: scan shift, targets, clock table and flat timing
 passed.
+
+Bad inputs: ``make checks-cases`` (scan shift, targets, clock table and flat timing, the flat-timing edge case
+with bounds of 1 to 2 ps included) and ``make handoff-cases`` ran on the working build's layouts, and every
+check failed on each of its bad inputs with its own message.
+
