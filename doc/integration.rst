@@ -450,8 +450,11 @@ take no clock until a change gives them one.
 Open items
 ----------
 
-Every level gives SIGNOFF PASS (run 19), and the project's own checks and the
-partition budget table pass on the same layouts.
+Every level gives SIGNOFF PASS in release mode (run 19, release 1.1), and the
+project's own checks and the partition budget table pass on the same layouts.
+The SHA-256 of every level's routed database, DEF and GDS are in the runs
+folder's release hash list, which a later metal-only release checks its base
+against.
 
 - The latest clock sink is the tenant table's SRAM, 562.4 ps at SS: the
   clock-net repair after the tree split the long wire to its clock buffer

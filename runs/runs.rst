@@ -299,7 +299,7 @@ rests on typical-only views, so every figure that crosses an SRAM is an estimate
      - `r18 <records/r18_spares_clock_edge_release.rst>`_
    * - 19
      - lookup_bank
-     - GDS unchanged from run 18 (rebuilt with the same digests); sign-off PASS, ``record`` against run 18
+     - GDS unchanged from run 18 (rebuilt with the same digests); release sign-off PASS from a fresh clone
      - +5.6; +6.0 *signoff*
      - 0
      - +6.8; +11.5 *signoff*
@@ -309,7 +309,7 @@ rests on typical-only views, so every figure that crosses an SRAM is an estimate
      - `r19 <records/r19_clock_edge_release.rst>`_
    * - 19
      - chunk_fill
-     - GDS unchanged from run 18 (rebuilt with the same digests); sign-off PASS, ``record`` against run 18
+     - GDS unchanged from run 18 (rebuilt with the same digests); release sign-off PASS from a fresh clone
      - +10.0; +9.8 *signoff*
      - 0
      - +10.0; +10.1 *signoff*
@@ -320,7 +320,8 @@ rests on typical-only views, so every figure that crosses an SRAM is an estimate
    * - 19
      - route_lookup
      - GDS with a delay buffer of its own ahead of each partition clock pin buffer, sized within the
-       partitions' edge bounds; sign-off PASS; flat timing and the budget table pass
+       partitions' edge bounds; release sign-off PASS from a fresh clone; flat timing and the budget table
+       pass; release 1.1
      - +12.6; +19.7 *signoff*
      - 0
      - +12.9; +12.9 *signoff*

@@ -1,5 +1,5 @@
 Run 19: a driver of its own at each partition clock pin buffer, one clock origin on both sides, and release 1.1
-==============================================================================================================
+===============================================================================================================
 
 Run 19 changes the top's layout only. Each partition clock pin buffer gets a delay buffer of its own ahead
 of it, placed before the tree, and the top's tables count the partitions' clock from the point where the
@@ -174,4 +174,61 @@ passed.
 Bad inputs: ``make checks-cases`` (scan shift, targets, clock table and flat timing, the flat-timing edge case
 with bounds of 1 to 2 ps included) and ``make handoff-cases`` ran on the working build's layouts, and every
 check failed on each of its bad inputs with its own message.
+
+Release run
+-----------
+
+A fresh clone of ``be35531`` with an empty build folder ran ``make signoff SIGNOFF_FLAGS=--release``
+(8,745 s) and then ``make handoff`` (339 s); both ended with status 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release verdict
+     - setup / hold
+     - IR drop
+     - mutants, all / control
+     - coverage, lines / branches
+     - power at TT
+   * - ``lookup_bank``
+     - SIGNOFF PASS, 29 checks
+     - +6.0 / +11.5 ps
+     - 0.256%
+     - 30 / 20
+     - 100 / 99.1%
+     - 28.18 mW
+   * - ``chunk_fill``
+     - SIGNOFF PASS, 29 checks
+     - +9.8 / +10.1 ps
+     - 0.740%
+     - 30 / 19
+     - 100 / 100%
+     - 54.27 mW
+   * - ``route_lookup``
+     - SIGNOFF PASS, 30 checks
+     - +19.7 / +12.9 ps
+     - 1.51%
+     - 30 / 20
+     - 99.4 / 99.1%
+     - 177.0 mW
+
+Every level's ``record`` check passed: the partitions against run 18's figures, the top against those
+written from the working build (commit ``3238aae``). Scan shift (88 chains, longest 293 flops), the targets,
+the clock table, flat timing and the proofs passed; the hand-off's budget summary, flat timing's clock-edge
+table and the clock table are the same, to the last digit, as the working build's above. ``make
+release-hashes RELEASE=1.1 RELEASE_COMMIT=be35531`` wrote ``runs/release_hashes.txt``, and the working
+build's nine files equal it (``make release-hashes-check``). Release 1.1 is ``be35531``.
+
+Not run on these layouts: ``make model``.
+
+Open
+----
+
+- The tenant table's SRAM is the latest clock sink (562.4 ps at SS), after the clock-net repair split its
+  clock wire; choose its leaf within the repair's length, or repair before the SRAM step, at the next
+  layout. It likely also holds some of the top's added hold cells.
+- The bank's hold cells at 9.75%, 62% of them on shift paths: order the partitions' chains by the tree
+  walk at their next layout.
+- The top's spare share is 1.93%, set by the island cover, above the 1.5% aimed at.
 

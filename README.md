@@ -15,17 +15,20 @@ records are in `runs/`.
 
 ## Status
 
-**Release 1.0.1 is commit `a7c16a9`.** It signs off at every level in release mode and its hand-off passes
-(run 17, record r17).
+**Release 1.1 is commit `be35531` (run 19).** In a fresh clone with an empty build folder,
+`make signoff SIGNOFF_FLAGS=--release` gave **SIGNOFF PASS** at all three levels, with `record` passing
+against `runs/signoff.csv`, and then the project's own checks and proofs; it ended with status 0, and so did
+`make handoff` (record r19). The SHA-256 of every level's routed database, DEF and GDS are in
+`runs/release_hashes.txt`; `make release-hashes-check` compares a build with them. Release 1.0.1
+(`a7c16a9`, run 17) was the one before.
 
-**Run 19 (commits `106fbbb` to `be35531`) is the base-layer change meant for release 1.1.** Against release
-1.0.1 it adds spare cells to every level (run 18), signs off each partition with the clock edge of the top's
-partition clock buffers, and keeps insertion under its limit with margin. Run 18 had failed its hand-off on
-the clock edge; run 19 gives each partition clock pin buffer a delay buffer of its own, so that the edge at
-its input stays within the partitions' SDC bounds, and the top's tables count the partitions' clock from the
-point where the partitions' own sign-off counts it. In the working build every level gives **SIGNOFF PASS**,
-`make checks` passes (flat timing's clock-edge table: the top reads each partition's reference register
-0.8 to 2.1 ps later than alone) and every partition pin meets its budget in every position (record r19).
+Against release 1.0.1, release 1.1 changes the base layers of every level. It adds islands of spare cells to
+every level (run 18), signs off each partition with the clock edge of the top's partition clock buffers, and
+keeps insertion under its limit with margin. Each partition clock pin buffer has a delay buffer of its own,
+so that the edge at its input stays within the partitions' SDC bounds, and the top's tables count the
+partitions' clock from the point where the partitions' own sign-off counts it: flat timing reads each
+partition's reference register 0.8 to 2.1 ps later in the top than alone, and every partition pin meets its
+budget in every position.
 
 What is open:
 
@@ -46,9 +49,9 @@ commit message.
 ## Targets and results
 
 SS is 0.63 V and 100 C with 5% OCV; hold is judged at FF too. "r19" and so on are the runs of
-`runs/runs.rst`. Sign-off figures come from run 19's sign-off runs in the working build (the partitions'
-layouts are run 18's, rebuilt with the same digests), excerpted in `runs/signoff_*.txt` and recorded in
-`runs/signoff.csv`; the project's own checks (`make checks`) and `make handoff` ran on the same layouts.
+`runs/runs.rst`. Sign-off figures come from the release-mode run of run 19 in a fresh clone, excerpted in
+`runs/signoff_*.txt` and recorded in `runs/signoff.csv` (the partitions' layouts are run 18's, rebuilt with
+the same digests); the project's own checks (`make checks`) and `make handoff` ran on the same layouts.
 
 | target | limit | measured | source |
 |---|---|---|---|
