@@ -437,6 +437,13 @@ port alone changes no register.
      - 0
      - the last command has reported done; cleared by the next accepted
        command
+   * -
+     -
+     -
+     - 3 MEM_ERROR
+     - 0
+     - the read master has taken a beat whose ``mem_rresp`` is not OKAY
+       since the last accepted command or core reset (from release 1.2)
    * - 0x004
      - INV_ARG
      - RW
@@ -483,6 +490,36 @@ with OKAY. A write to STATUS, and any access to an offset not in the table, is
 answered SLVERR and has no effect, and such a read returns 0. After an OKAY
 response to INV_CMD, STATUS shows INV_BUSY or INV_DONE set until the next
 command.
+
+MEM_ERROR tells firmware that host memory answered a read with an error
+(SLVERR or DECERR). Only the lookups that needed that read show it otherwise,
+as status MEMORY.
+
+- It is set at every ``clk`` edge at which the read master takes a beat
+  (``mem_rvalid`` and ``mem_rready`` high) whose ``mem_rresp`` is not OKAY,
+  whichever read the beat belongs to.
+- It is cleared by the acceptance of an INV_CMD write, as INV_DONE is. The
+  acceptance cycle is the ``clk`` cycle in which the register file starts the
+  command; INV_BUSY is set at the edge that ends it, written A here. An
+  INV_CMD write whose AW and W handshakes are both complete at a ``csr_clk``
+  edge K, while no other access is in progress and no response waits, is
+  accepted in the cycle that ends at A = K + 3 (``clk`` edges). A write that
+  is answered SLVERR is not accepted and clears nothing.
+- Set wins: the set by a beat taken at A and the clear by the acceptance
+  meet at the flag in the same cycle. A beat taken at A - 1 or earlier is
+  cleared by the command; a beat taken at A or later leaves the flag set.
+- The set and the clear are each registered once on their way to the flag,
+  so the flag changes at the second edge after the beat or the acceptance
+  (B + 2 for a beat at B, A + 1 for the clear). A STATUS read whose response
+  the register file forms after that edge shows the change.
+- A core reset clears it (at R + 3), and beats taken from R + 2 to H + 1 do
+  not set it. The read master keeps taking and discarding the beats of reads
+  that the reset abandoned, up to RLAST (section Reset behaviour), and such a
+  beat with an error taken at H + 2 or later sets the flag again, since
+  nothing tells those beats apart from the others. A STATUS read in the
+  first cycles after a core reset therefore shows 0 only if no such beat has
+  come back with an error.
+- A reset of the register port alone leaves it unchanged.
 
 TENANT_TABLE lives in the tenant macro, which shares one access a cycle between
 the register port and the fill engine's tenant reads. Its contents are unknown
@@ -601,7 +638,9 @@ Core reset (``rst_n``), with R and H counted on ``clk``:
      - keeps dividing
    * - registers
      - STATUS, INV_ARG and TENANT_ENABLEk return to their reset values, and a
-       running command is lost; TENANT_TABLE keeps its contents
+       running command is lost; TENANT_TABLE keeps its contents; MEM_ERROR
+       is 0 from R+3, and an error beat of an abandoned read taken at H+2 or
+       later sets it again (section Register map)
 
 Register port reset (``csr_rst_n``), with C the first edge at which it is low:
 
@@ -625,6 +664,8 @@ Register port reset (``csr_rst_n``), with C the first edge at which it is low:
    * - every other port
      - unaffected: lookups go on, and a running command completes and sets
        INV_DONE
+   * - registers
+     - unchanged, MEM_ERROR included
 
 Both ``rst_n`` and ``csr_rst_n`` low together: ``csr_clk`` stops low within
 2 cycles of both being sampled low and restarts within 2 cycles of either
@@ -735,6 +776,13 @@ Where requests meet
        ARIDs are reused only after their RLAST; a pending AR stays until taken
    * - a core reset during a command
      - the command is lost; INV_BUSY and INV_DONE read 0
+   * - an error beat and the acceptance of an INV_CMD write in one cycle
+     - set wins: MEM_ERROR reads 1 after the command; a beat one cycle before
+       the acceptance is cleared by it, and one a cycle after sets the flag
+       again
+   * - a core reset during a burst of error beats
+     - MEM_ERROR is cleared, and the beats of the abandoned burst that the
+       read master takes from H+2 on set it again
    * - a register port reset during a command
      - the command completes and sets INV_DONE
 
