@@ -12,11 +12,11 @@ MACRO_NAMES := fakeram_256x64 fakeram_256x128 fakeram7_64x28 fakeram7_256x32
 MACRO_LIBS := $(foreach macro,$(MACRO_NAMES),$(ASAP7)/lib/NLDM/$(macro).lib)
 
 # SYNTHESIS
-# $(call synthesize,LEVEL,FILES,BLACKBOXES)
+# $(call synthesize,LEVEL,FILES,BLACKBOXES[,FOLDER])
 SYNTH_THREADS := 4
-synthesize = gatesyn tools/synth.tcl top $(1) out $(BUILD)/$(1)/synth sdc constraints/$(1)_func.sdc \
-  files "$(2)" blackbox "$(3)" threads $(SYNTH_THREADS) > $(BUILD)/$(1)/synth/synth.log 2>&1 \
-  || { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
+synthesize = gatesyn tools/synth.tcl top $(1) out $(or $(4),$(BUILD)/$(1)/synth) sdc constraints/$(1)_func.sdc \
+  files "$(2)" blackbox "$(3)" threads $(SYNTH_THREADS) > $(or $(4),$(BUILD)/$(1)/synth)/synth.log 2>&1 \
+  || { tail -20 $(or $(4),$(BUILD)/$(1)/synth)/synth.log; exit 1; }
 
 # SIMULATION
 SIMULATE = poppy sim
