@@ -197,6 +197,9 @@ module route_lookup
   logic                                table_grant;
   logic [13:0]                         table_read_base;
   logic [HOP_BITS-1:0]                 table_read_default;
+  logic                                mem_error;
+  logic                                mem_error_set;
+  logic                                mem_error_clear;
 
   // SCAN
   localparam int BANK_SCAN_BASE = TOP_OWN_SCAN_CHAINS;
@@ -502,6 +505,8 @@ module route_lookup
     .inv_busy         (inv_busy),
     .inv_done         (inv_done),
     .inv_closed       (inv_closed),
+    .mem_error        (mem_error),
+    .mem_error_clear  (mem_error_clear),
     .inv_start        (inv_start),
     .inv_start_scope  (inv_start_scope),
     .inv_start_tenant (inv_start_tenant),
@@ -700,6 +705,14 @@ module route_lookup
     .scan_in             (scan_in[BANK_SCAN_BASE + 3 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
     .scan_out            (scan_out[BANK_SCAN_BASE + 3 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS])
   );
+
+  // MEMORY ERROR FLAG
+  // STATUS.MEM_ERROR, added in release 1.2 in metal and via layers alone. The set term is registered
+  // once, as the clear is, so that both meet at the flag in the same cycle and a set wins.
+  always_ff @(posedge clk) begin
+    mem_error_set <= rst_top_q && mem_rvalid && mem_rready && (mem_rresp != 2'b00);
+    mem_error <= mem_error_set || (mem_error && !mem_error_clear);
+  end
 
   // CHUNK AND FILL
   // FIXED READ ATTRIBUTES

@@ -21,6 +21,8 @@ module top_register_file
   input  logic                   inv_busy,
   input  logic                   inv_done,
   input  logic                   inv_closed,        // both lanes closed for the new command
+  input  logic                   mem_error,
+  output logic                   mem_error_clear,   // registered: the cycle after acceptance, or core reset
 
   // INVALIDATE COMMAND
   output logic                   inv_start,
@@ -124,7 +126,7 @@ module top_register_file
         error = 1'b1;
       end else if (request_address == WORD_STATUS) begin
         error = request_write;
-        data = {29'b0, inv_done, inv_busy, banks_ready};
+        data = {28'b0, mem_error, inv_done, inv_busy, banks_ready};
       end else if (request_address == WORD_INV_ARG) begin
         arg_write = request_write;
         data = 32'(inv_arg);
@@ -166,6 +168,13 @@ module top_register_file
         state <= STATE_TABLE_READ;
       end
     end
+  end
+
+  // MEMORY ERROR CLEAR
+  // MEM_ERROR's flag stands beside the AXI4 pins, and both its set and this clear reach it one cycle
+  // late, so that an error beat in the acceptance cycle still sets it.
+  always_ff @(posedge clk) begin
+    mem_error_clear <= inv_start || !rst_n;
   end
 
   // RESPONSE DATA
