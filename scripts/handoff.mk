@@ -17,13 +17,17 @@ PYTHON             ?= python3
 
 .PHONY: handoff handoff-cases pin-map
 
+# The top's last stage is the metal-only change of release 1.2; the partitions end at 6_final.
+handoff_stage = $(if $(filter $(HANDOFF_TOP),$(1)),7_eco,6_final)
+
 # $(call handoff_session,LEVEL,CORNER,LOG,SCRIPT,VARIABLES)
-handoff_session = mkdir -p $(HANDOFF_WORK)/logs && FLOW_LEVEL=$(1) FLOW_LAYOUT_DIR=$(BUILD)/$(1)/layout FLOW_CORNERS=$(2) $(5) \
+handoff_session = mkdir -p $(HANDOFF_WORK)/logs && FLOW_LEVEL=$(1) FLOW_LAYOUT_DIR=$(BUILD)/$(1)/layout \
+  FLOW_FINAL_STAGE=$(call handoff_stage,$(1)) FLOW_CORNERS=$(2) $(5) \
   $(PNR_RUN) -log $(HANDOFF_WORK)/logs/$(3).log $(4) > /dev/null 2>&1 || { tail -n 5 $(HANDOFF_WORK)/logs/$(3).log; exit 1; }
 
 # INPUT STAMPS
 # A level's routed database and DEF, its partitions' views for the top, and sign-off's report and SPEF.
-handoff_inputs = $(BUILD)/$(1)/layout/6_final.odb $(BUILD)/$(1)/layout/6_final.def $(BUILD)/$(1)/layout/6_final.gds \
+handoff_inputs = $(foreach f,odb def gds,$(BUILD)/$(1)/layout/$(call handoff_stage,$(1)).$(f)) \
   $(BUILD)/signoff/$(1)/report.json $(foreach c,SS TT FF,$(BUILD)/signoff/$(1)/parasitics/$(c).spef) \
   $(if $(filter $(HANDOFF_TOP),$(1)),$(foreach p,$(HANDOFF_PARTITIONS),$(BUILD)/$(p)/views/$(p).lef \
     $(foreach c,$(HANDOFF_CORNERS),$(BUILD)/$(p)/views/$(p)_$(c).lib)),$(BUILD)/$(1)/views/$(1).lef)
@@ -36,11 +40,13 @@ $(HANDOFF_WORK)/%.inputs: FORCE
 # that is in the build now. The netlists and pin orders come from the final database.
 define handoff_level
 $(HANDOFF)/gds/$(1).gds: $(HANDOFF_WORK)/$(1).inputs scripts/handoff_inputs.py
-	$(PYTHON) scripts/handoff_inputs.py copy --source $(BUILD)/$(1)/layout/6_final.gds --report $(HANDOFF_REPORT) --out $$@
+	$(PYTHON) scripts/handoff_inputs.py copy --source $(BUILD)/$(1)/layout/$(call handoff_stage,$(1)).gds --report $(HANDOFF_REPORT) \
+	  --out $$@
 
 $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/spef/$(1)_$(c).spef) &: $(HANDOFF_WORK)/$(1).inputs scripts/handoff_inputs.py
 	$(PYTHON) scripts/handoff_inputs.py parasitics --level $(1) --report $(BUILD)/signoff/$(1)/report.json \
-	  --routed-def $(BUILD)/$(1)/layout/6_final.def --spef-dir $(BUILD)/signoff/$(1)/parasitics --out $(HANDOFF)/spef
+	  --routed-def $(BUILD)/$(1)/layout/$(call handoff_stage,$(1)).def --spef-dir $(BUILD)/signoff/$(1)/parasitics \
+	  --out $(HANDOFF)/spef
 
 $(HANDOFF)/verilog/$(1).v $(HANDOFF)/verilog/$(1)_power.v &: $(HANDOFF_WORK)/$(1).inputs flow/handoff/netlist.tcl $(HANDOFF_TCL)
 	$$(call handoff_session,$(1),ss,$(1)_netlist,flow/handoff/netlist.tcl,\
@@ -154,7 +160,7 @@ PIN_MAP_RUN := 16
 pin-map: $(HANDOFF_WORK)/$(HANDOFF_TOP).inputs scripts/pin_map.py
 	rm -f runs/$(HANDOFF_TOP)_pins.png
 	mkdir -p $(HANDOFF_WORK)/logs
-	$(PYTHON) scripts/pin_map.py --def $(BUILD)/$(HANDOFF_TOP)/layout/6_final.def $(addprefix --lef ,$(PIN_MAP_LEFS)) \
+	$(PYTHON) scripts/pin_map.py --def $(BUILD)/$(HANDOFF_TOP)/layout/$(call handoff_stage,$(HANDOFF_TOP)).def $(addprefix --lef ,$(PIN_MAP_LEFS)) \
 	  --blocks $(HANDOFF_PARTITIONS) fakeram7_256x32 --run $(PIN_MAP_RUN) --output runs/$(HANDOFF_TOP)_pins.png \
 	  > $(HANDOFF_WORK)/logs/pin_map.log 2>&1 || { tail -n 5 $(HANDOFF_WORK)/logs/pin_map.log; exit 1; }
 	tail -n 1 $(HANDOFF_WORK)/logs/pin_map.log

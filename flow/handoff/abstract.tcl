@@ -6,4 +6,4 @@ source flow/handoff/common.tcl
 set output $::env(HANDOFF_OUT)
 file mkdir [file dirname $output]
 write_abstract_lef -bloat_occupied_layers $output
-put_origin $output "# made by $made_by from $layout_dir/6_final.odb"
+put_origin $output "# made by $made_by from $layout_dir/$final_stage.odb"

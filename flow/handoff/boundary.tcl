@@ -31,7 +31,7 @@ proc edge_times {command pin} {
 }
 
 set output [open $::env(HANDOFF_OUT) w]
-puts $output "# made by $made_by from $layout_dir/6_final.odb, $mode, $corner"
+puts $output "# made by $made_by from $layout_dir/$final_stage.odb, $mode, $corner"
 foreach master $partition_masters {
   foreach instance [instances_of $master] {
     set pin_buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $instance/clk]] \

@@ -1,8 +1,9 @@
 # ROUTED DESIGN
 # Each hand-off session reads one level's final database, with one corner's Liberty loaded.
 set layout_dir $::env(FLOW_LAYOUT_DIR)
-if {![file readable $layout_dir/6_final.odb]} {
-  error "no routed database: $layout_dir/6_final.odb is missing"
+set final_stage [expr {[info exists ::env(FLOW_FINAL_STAGE)] ? $::env(FLOW_FINAL_STAGE) : "6_final"}]
+if {![file readable $layout_dir/$final_stage.odb]} {
+  error "no routed database: $layout_dir/$final_stage.odb is missing"
 }
 foreach corner [split $::env(FLOW_CORNERS)] {
   if {$corner ni {ss tt ff}} {
@@ -10,7 +11,7 @@ foreach corner [split $::env(FLOW_CORNERS)] {
   }
 }
 source flow/common/setup.tcl
-load_stage 6_final
+load_stage $final_stage
 
 # OUTPUT
 # Every file opens with a comment that names the script that wrote it, above the router's own first line.

@@ -15,7 +15,7 @@ read_sdc constraints/${level}_$mode.sdc
 set_propagated_clock [all_clocks]
 
 write_sdc $output
-put_origin $output "# made by $made_by from constraints/${level}_$mode.sdc on $layout_dir/6_final.odb, $corner"
+put_origin $output "# made by $made_by from constraints/${level}_$mode.sdc on $layout_dir/$final_stage.odb, $corner"
 
 # REFERENCE ARRIVAL
 # The register that sign-off's port budgets counted from, as its timing facts for this mode and corner
@@ -40,7 +40,7 @@ if {[llength $named] != 1} {
 lassign [lindex $named 0] reference_name signoff_midway
 set reference [get_pins -quiet $reference_name]
 if {[llength $reference] != 1} {
-  error "sign-off's reference register $reference_name is not in $layout_dir/6_final.odb"
+  error "sign-off's reference register $reference_name is not in $layout_dir/$final_stage.odb"
 }
 set times {}
 foreach pin [list $reference [get_ports clk]] {

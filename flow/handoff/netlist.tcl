@@ -9,5 +9,5 @@ file mkdir [file dirname $output] [file dirname $power_output]
 write_verilog $output
 write_verilog -include_pwr_gnd $power_output
 foreach path [list $output $power_output] {
-  put_origin $path "// made by $made_by from $layout_dir/6_final.odb"
+  put_origin $path "// made by $made_by from $layout_dir/$final_stage.odb"
 }

@@ -1,9 +1,10 @@
 set made_by [info script]
 set layout_dir $::env(FLOW_LAYOUT_DIR)
-if {![file readable $layout_dir/6_final.odb]} {
-  error "no routed database: $layout_dir/6_final.odb is missing"
+set final_stage [expr {[info exists ::env(FLOW_FINAL_STAGE)] ? $::env(FLOW_FINAL_STAGE) : "6_final"}]
+if {![file readable $layout_dir/$final_stage.odb]} {
+  error "no routed database: $layout_dir/$final_stage.odb is missing"
 }
-read_db $layout_dir/6_final.odb
+read_db $layout_dir/$final_stage.odb
 
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -42,11 +43,11 @@ foreach bterm [$block getBTerms] {
   }
 }
 if {[llength $rows] == 0} {
-  error "no signal pins in $layout_dir/6_final.odb"
+  error "no signal pins in $layout_dir/$final_stage.odb"
 }
 
 set output [open $::env(HANDOFF_OUT) w]
-puts $output "# made by $made_by from $layout_dir/6_final.odb"
+puts $output "# made by $made_by from $layout_dir/$final_stage.odb"
 puts $output "edge,order,pin,direction,layer,x_um,y_um"
 foreach edge {N E S W} {
   set order 0
@@ -60,7 +61,7 @@ close $output
 
 # SUPPLY PINS
 set output [open $::env(HANDOFF_SUPPLY_OUT) w]
-puts $output "# made by $made_by from $layout_dir/6_final.odb"
+puts $output "# made by $made_by from $layout_dir/$final_stage.odb"
 puts $output "net,layer,x_low_um,y_low_um,x_high_um,y_high_um"
 foreach row [lsort -index 0 $supplies] {
   lassign $row name layer xlow ylow xhigh yhigh

@@ -1,9 +1,10 @@
 set made_by [info script]
 set layout_dir $::env(FLOW_LAYOUT_DIR)
-if {![file readable $layout_dir/6_final.odb]} {
-  error "no routed database: $layout_dir/6_final.odb is missing"
+set final_stage [expr {[info exists ::env(FLOW_FINAL_STAGE)] ? $::env(FLOW_FINAL_STAGE) : "6_final"}]
+if {![file readable $layout_dir/$final_stage.odb]} {
+  error "no routed database: $layout_dir/$final_stage.odb is missing"
 }
-read_db $layout_dir/6_final.odb
+read_db $layout_dir/$final_stage.odb
 
 # SPARE CELLS
 # Every spare cell of the level (named spare_<island>_<cell> by the flow): island, instance, cell,
@@ -39,10 +40,10 @@ foreach inst [$block getInsts] {
     [$inst getOrient] [$inst getPlacementStatus] [join $inputs " "] [join $outputs " "]]
 }
 if {[llength $rows] == 0} {
-  error "no spare cells in $layout_dir/6_final.odb"
+  error "no spare cells in $layout_dir/$final_stage.odb"
 }
 set output [open $::env(HANDOFF_OUT) w]
-puts $output "# made by $made_by from $layout_dir/6_final.odb: [llength $rows] spare cells"
+puts $output "# made by $made_by from $layout_dir/$final_stage.odb: [llength $rows] spare cells"
 puts $output "island,instance,cell,x_um,y_um,centre_x_um,centre_y_um,orientation,status,inputs_tied_low,outputs_open"
 foreach row [lsort -dictionary -index 1 $rows] {
   puts $output [join $row ","]

@@ -33,4 +33,4 @@ file delete $sdc
 
 # TIMING VIEW
 write_timing_model -corner $corner -library_name ${level}_$corner $output
-put_origin $output "/* made by $made_by from $layout_dir/6_final.odb, $corner, sign-off parasitics */"
+put_origin $output "/* made by $made_by from $layout_dir/$final_stage.odb, $corner, sign-off parasitics */"
