@@ -9,7 +9,7 @@ TOP = "route_lookup"
 CORNERS = ["ss", "ff"]
 
 # Stages that hold a clock tree, latest first
-STAGES = ["6_final", "5_route", "5_1_grt", "4_cts"]
+STAGES = ["7_eco", "6_final", "5_route", "5_1_grt", "4_cts"]
 
 INSERTION_LIMIT = {"clk": 595.0, "csr_clk": 714.0}   # ps
 SKEW_LIMIT = 100.0                                    # ps, over the clk registers of both levels
@@ -116,6 +116,11 @@ def check(args):
                 failures.append(f"no insertion limit for clock {clock}")
             elif insertion + latest > limit:
                 failures.append(f"{name} insertion {insertion + latest:.1f} ps over {limit:.0f} at {corner}")
+        # Spare flip-flops that a metal-only change joined to the tree are sinks like any register.
+        for level in LEVELS:
+            for name, kind, clock, time in sorted(levels[level]["registers"]):
+                if name.startswith("spare_"):
+                    lines.append(f"spare flip-flop on the tree: {level} {name} ({clock}) at {time:.1f} ps")
         core = [row for row in rows if row[1] == "clk"]
         latest = max(row[2] + row[5] for row in core)
         skew = latest - min(row[2] + row[4] for row in core)

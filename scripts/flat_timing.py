@@ -18,10 +18,16 @@ class CheckFailure(Exception):
     pass
 
 
+# The top's metal-only change of release 1.2 is a stage after 6_final; the partitions end at 6_final.
+FINAL_STAGES = ["7_eco", "6_final"]
+
+
 def level_files(args, level):
     layout = os.path.join(args.build, level, "layout")
-    design = os.path.join(layout, f"{args.stage}.v")
-    spef = os.path.join(layout, f"{args.stage}.spef")
+    stages = [args.stage] if args.stage else FINAL_STAGES
+    stage = next((name for name in stages if os.path.isfile(os.path.join(layout, f"{name}.v"))), stages[-1])
+    design = os.path.join(layout, f"{stage}.v")
+    spef = os.path.join(layout, f"{stage}.spef")
     if not os.path.isfile(design):
         raise CheckFailure(f"no routed data: {design} not found")
     if args.no_spef:
@@ -210,7 +216,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--sta", required=True)
     parser.add_argument("--script", default="scripts/flat_timing.tcl")
-    parser.add_argument("--stage", default="6_final")
+    parser.add_argument("--stage", default="", help="layout stage to read; default the latest final stage")
     parser.add_argument("--no-spef", action="store_true", help="time without parasitics, to try the script early")
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--extra-sdc", help="constraints read after the top's own")
