@@ -38,11 +38,11 @@ def layer_sets(layout):
         own[cell.cell_index()] = {(layout.get_info(index).layer, layout.get_info(index).datatype)
                                   for index in layout.layer_indexes() if not cell.shapes(index).is_empty()}
     found = {}
-    for cell in layout.each_cell_bottom_up():
-        layers = set(own[cell.cell_index()])
-        for child in cell.each_child_cell():
+    for index in layout.each_cell_bottom_up():
+        layers = set(own[index])
+        for child in layout.cell(index).each_child_cell():
             layers |= found[child]
-        found[cell.cell_index()] = layers
+        found[index] = layers
     return {layout.cell(index).name: layers for index, layers in found.items()}
 
 
@@ -124,7 +124,8 @@ def main():
     except (CheckFailure, RuntimeError, OSError) as failure:
         print(f"CHECK {args.name}: FAIL ({failure})")
         return 1
-    print(f"CHECK {args.name}: PASS ({summary})")
+    print(summary)
+    print(f"CHECK {args.name}: PASS")
     return 0
 
 

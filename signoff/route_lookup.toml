@@ -10,12 +10,12 @@ def = "build/route_lookup/layout/7_eco.def"
 gds = "build/route_lookup/layout/7_eco.gds"
 
 # Release 1.2 is release 1.1's layout with a change in metal and via layers alone (STATUS.MEM_ERROR from
-# spare cells). The start is release 1.1's routed database, rebuilt and checked against its hashes.
+# spare cells). The start is release 1.1's routed DEF, rebuilt and checked against its recorded hash.
 [frozen]
-start = "build/route_lookup/layout/6_final.odb"
+start = "build/route_lookup/layout/6_final.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
-layers = ["V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
-reason = "the change connects spare cells and routes its nets with the top's layer rules: signal wires on M2 to M7, reaching the cells' M1 pins through V1"
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+reason = "the change connects spare cells and routes its nets with the top's layer rules: signal wires on M2 to M7, reaching the cells' M1 pins through V1, whose enclosures are drawn on M1"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -190,7 +190,7 @@ proc connect {inst_name pin net} {
   if {$old ne "NULL"} {
     set old_kept [$old isDoNotTouch]
     $old setDoNotTouch 0
-    if {![string match spare_* $inst_name] && [$old getName] ne [$net getName]} {
+    if {[$old getName] ne [$net getName]} {
       lappend touched [$old getName]
     }
     $iterm disconnect
