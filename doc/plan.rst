@@ -1667,6 +1667,88 @@ synthesised netlist and with the RTL, crossings and LVS pass with the spare
 cells in the netlist (run 18).
 
 
+Metal-only change of release 1.2
+--------------------------------
+
+Release 1.2 adds STATUS.MEM_ERROR (Route lookup engine: interface, section
+Register map) to release 1.1's layout in metal and via layers alone. The RTL
+change is in the register file and the top module. The partitions do not
+change, and their GDS is release 1.1's.
+
+The flag is three registers, each written once in the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - register
+     - next value
+     - where it stands
+   * - ``mem_error_clear``
+     - ``inv_start`` or core reset (``rst_top_q`` low)
+     - west column, beside the register file (island i01)
+   * - ``mem_error_set``
+     - an error beat taken with the core out of reset
+     - south channel, by the AXI4 pins (island i00)
+   * - ``mem_error``
+     - ``mem_error_set`` or (``mem_error`` and not ``mem_error_clear``)
+     - south channel (island i00)
+
+Both terms reach the flag one cycle late, so they meet there in the same
+cycle, and a beat in the acceptance cycle sets the flag although the command
+clears it. STATUS reads ``mem_error`` through an AND-OR in front of
+``response_data[3]``.
+
+Layout
+~~~~~~
+
+The base is release 1.1's layout, rebuilt from committed files. The top is
+synthesized from release 1.1's two files, kept unchanged in
+``rtl/release_1_1``, and the flow checks every level's database, DEF and GDS
+against the hashes recorded for release 1.1 before the change starts. It
+stops on any difference.
+
+The change is a stage of the top's flow (``7_eco``, after ``6_final``). It
+connects spare cells and nothing else, and a record of every cell's master,
+place, orientation and status, taken before and after, stops it on any
+difference. The changed nets are routed again with the top's layer rules.
+
+- The set term stands in island i19, next to the input buffers of the read
+  channel. The core reset comes from its buffer tree near i00 and joins the
+  term last, beside the flop, because that tree reaches the south channel
+  late (1,198 ps at ss against a 1,335 ps requirement).
+- The inputs reach the set flop from 0 ps outside, and its leaf is about
+  50 ps later than the mean that the input budget counts from. The four
+  gates of the term and the 60 um wire from i19 give its hold at ff 29 ps.
+- The clear and the flag cross the 350 um south channel and the west column
+  as register-to-register paths, repeated about every 60 um at every island on
+  the way (i20, i10, i21, i05, i15, i07, i16) by their ``BUFx2`` and their
+  ``OA21x2`` with A2 left on its tie. One inverter on each turns ``QN``.
+- Each spare flop joins the nearest leaf net of the clk tree: clknet_leaf_36
+  for the clear (17 um), clknet_leaf_39 for the other two.
+- Synthesis merged ``inv_start`` with the invalidate control's idle test, so
+  the clear is rebuilt from the two terms that the merged gate combines.
+  STATUS's select exists only inverted, and a NOR2 makes it again. Equivalence
+  with the resynthesized RTL and with the RTL proves both.
+
+The change uses 30 spare cells (27 gates and three flops) and routes 44
+existing and new nets again. The gds-layers check lists the layers that
+differ between the releases at every level. Only M1 (V1 enclosures), V1 to V6
+and M2 to M7 change in the top.
+
+The three flops are not scanned. Their ``SE`` and ``SI`` stay on their tie
+cells, so no chain changes. Their cones hold 160 stuck-at faults of 119,862 in
+the top's own cells (0.13%), counted on the pins of the cells used. A scan test
+with one capture can't detect them, since they are only seen through the
+unscanned flops. The testbench covers them in function.
+
+A later base-layer release takes the change in from RTL. The top is then
+synthesized from ``designs/route_lookup.json`` alone, ``rtl/release_1_1``,
+the base hash check, the ``7_eco`` stage and the ``[frozen]`` section of the
+top's sign-off go, and the three registers become scan flops placed with
+their logic. The spare islands are inserted again in full.
+
+
 Test plan
 ---------
 

@@ -14,8 +14,8 @@ gds = "build/route_lookup/layout/7_eco.gds"
 [frozen]
 start = "build/route_lookup/layout/6_final.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
-reason = "the change connects spare cells and routes its nets with the top's layer rules: signal wires on M2 to M7, reaching the cells' M1 pins through V1, whose enclosures are drawn on M1"
+layers = ["V7", "M8", "V8", "M9"]
+reason = "the change connects spare cells and routes its nets with the top's layer rules (signal wires on M2 to M7, reaching the cells' M1 pins through V1), so every base layer, every cell's place and the pins stay as in release 1.1, and so does the supply grid above the signal layers (V7 to M9)"
 
 [[macro]]
 name = "fakeram_256x64"
