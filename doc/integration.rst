@@ -447,6 +447,36 @@ Spare cells draw leakage only, and no timing path reaches them: the flip-flops
 take no clock until a change gives them one.
 
 
+Release 1.2: STATUS.MEM_ERROR
+-----------------------------
+
+Release 1.2 adds STATUS bit 3, MEM_ERROR (interface, section Register map),
+in the top's metal and via layers alone. Firmware reads it to learn that host
+memory answered a read with SLVERR or DECERR. An accepted INV_CMD and a core
+reset clear it, and a register port reset leaves it.
+
+- The partitions' GDS, LEF, Liberty views and netlists are release 1.1's,
+  equal by hash. The top's pins, pin order, outline, cells and cell places
+  are release 1.1's too, and so are its base layers and its supply grid
+  (V7 to M9). Only M1 to M7 and V1 to V6 change in the top.
+- The flag is built from 30 spare cells of the top (27 gates and three
+  flip-flops), listed with their new use in ``build/handoff/spares`` like every
+  other spare. 44 nets were changed and routed again, and the router also moved
+  the wires of a few neighbouring nets (sign-off's ``frozen`` check counts the
+  nets whose wires changed).
+- The three new flip-flops are not in any scan chain, so the scan ports,
+  chains and their lengths are those of release 1.1. The faults in the new
+  logic (0.13% of the top's stuck-at faults) are not covered by a scan test.
+- Timing, IR, the clock table and the partition budgets are those of the
+  release 1.2 layout. Three clock sinks were added at the top, on leaf nets
+  near the south AXI4 pins and in the west column.
+
+A later base-layer release takes the change in from RTL: the top is then
+synthesized from today's RTL, and the three registers become scan flip-flops
+placed with their logic (specification, section Metal-only change of release
+1.2).
+
+
 Open items
 ----------
 

@@ -143,13 +143,16 @@ handoff: $(HANDOFF_VIEWS)
 # RELEASE HASHES
 # SHA-256 of every level's routed database, DEF and GDS, which a metal-only release checks its rebuilt
 # base against. RELEASE and RELEASE_COMMIT name them.
-RELEASE_HASHES := runs/release_hashes.txt
+RELEASE_HASHES ?= runs/release_hashes.txt
+RELEASE_STAGES ?=
 .PHONY: release-hashes release-hashes-check
 release-hashes:
-	$(PYTHON) scripts/release_hashes.py --build $(BUILD) --release "$(RELEASE)" --commit "$(RELEASE_COMMIT)" --out $(RELEASE_HASHES)
+	$(PYTHON) scripts/release_hashes.py --build $(BUILD) --release "$(RELEASE)" --commit "$(RELEASE_COMMIT)" --out $(RELEASE_HASHES) \
+	  $(addprefix --stage ,$(RELEASE_STAGES))
 
 release-hashes-check:
-	$(PYTHON) scripts/release_hashes.py --build $(BUILD) --release "$(RELEASE)" --commit "$(RELEASE_COMMIT)" --check $(RELEASE_HASHES)
+	$(PYTHON) scripts/release_hashes.py --build $(BUILD) --release "$(RELEASE)" --commit "$(RELEASE_COMMIT)" --check $(RELEASE_HASHES) \
+	  $(addprefix --stage ,$(RELEASE_STAGES))
 
 # PIN MAP
 # The top's outline, blocks and pin groups, drawn from the routed DEF for the integration notes.

@@ -23,10 +23,14 @@ def main():
     parser.add_argument("--commit", required=True, help="commit that the layouts were built from")
     parser.add_argument("--out", help="file to write; the standard output if left out")
     parser.add_argument("--check", help="a file written before: stop on any difference")
+    parser.add_argument("--stage", action="append", default=[],
+                        help="LEVEL=STAGE for a level whose release ends after 6_final (the top's 7_eco in 1.2)")
     args = parser.parse_args()
+    stages = dict(item.split("=", 1) for item in args.stage)
     rows = []
     for level in LEVELS:
         for name in FILES:
+            name = name.replace("6_final", stages.get(level, "6_final"))
             path = os.path.join(args.build, level, "layout", name)
             if not os.path.isfile(path):
                 print(f"release hashes: {path} not found", file=sys.stderr)
