@@ -504,13 +504,14 @@ as status MEMORY.
   INV_CMD write whose AW and W handshakes are both complete at a ``csr_clk``
   edge K, while no other access is in progress and no response waits, is
   accepted in the cycle that ends at A = K + 3 (``clk`` edges). A write that
-  is answered SLVERR is not accepted and clears nothing.
+  is refused (SLVERR while INV_BUSY is set or READY is clear) clears
+  nothing.
 - Set wins: the set by a beat taken at A and the clear by the acceptance
   meet at the flag in the same cycle. A beat taken at A - 1 or earlier is
   cleared by the command; a beat taken at A or later leaves the flag set.
 - The set and the clear are each registered once on their way to the flag,
-  so the flag changes at the second edge after the beat or the acceptance
-  (B + 2 for a beat at B, A + 1 for the clear). A STATUS read whose response
+  so the flag changes one edge after the beat or the acceptance edge (B + 1
+  for a beat taken at B, A + 1 for the clear). A STATUS read whose response
   the register file forms after that edge shows the change.
 - A core reset clears it (at R + 3), and beats taken from R + 2 to H + 1 do
   not set it. The read master keeps taking and discarding the beats of reads
