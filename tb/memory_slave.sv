@@ -33,6 +33,7 @@ module memory_slave
     int              beats;
     int              sent;
     int              error_beat;
+    bit              every_beat_fails;
     longint unsigned ready_cycle;
     int unsigned     reset_mark;
     logic [127:0]    data [$];
@@ -135,6 +136,7 @@ module memory_slave
 
     if (chunk) begin
       read.error_beat = memory.chunk_error_beat(seen_araddr);
+      read.every_beat_fails = read.error_beat >= 0 && memory.chunk_error_every_beat(seen_araddr);
       for (int b = 0; b < read.beats; b++) begin
         read.data.push_back(memory.beat(seen_araddr + 40'(16 * b)));
       end
@@ -178,6 +180,16 @@ module memory_slave
       return null;
     end
     return candidates[$urandom_range(candidates.size() - 1)];
+  endfunction
+
+  // The oldest read with a beat left, for a beat placed at one edge whatever its latency.
+  function automatic memory_read placed_read();
+    foreach (reads[i]) begin
+      if (reads[i].sent < reads[i].beats) begin
+        return reads[i];
+      end
+    end
+    return null;
   endfunction
 
   function automatic void finish_read(memory_read read);
@@ -260,9 +272,13 @@ module memory_slave
       end
 
       // R beat offered; a beat not taken is held unchanged
+      // mem_rready comes from a register, so its value now is the one that the next edge samples.
       if (!(mem_rvalid && !seen_rready)) begin
         memory_read read;
-        read = next_read();
+        read = (settings.beat_edge == cycle + 1) ? placed_read() : next_read();
+        if ((settings.r_ready_only || settings.beat_edge == cycle + 1) && !mem_rready) begin
+          read = null;
+        end
         if (read == null) begin
           mem_rvalid <= 1'b0;
           mem_rdata <= {4{$urandom()}};
@@ -274,7 +290,7 @@ module memory_slave
           mem_rvalid <= 1'b1;
           mem_rid <= read.id;
           mem_rdata <= read.data[read.sent];
-          mem_rresp <= (read.sent == read.error_beat) ? 2'b10 : 2'b00;
+          mem_rresp <= (read.sent == read.error_beat || read.every_beat_fails) ? settings.error_response : 2'b00;
           mem_rlast <= (read.sent == read.beats - 1);
         end
       end

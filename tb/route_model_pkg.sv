@@ -97,6 +97,7 @@ package route_model_pkg;
     int unsigned chunk_parity_percent = 0;
     int unsigned line_error_permille  = 0;
     int unsigned chunk_error_permille = 0;
+    bit          chunk_error_every_beat;        // a failed chunk answers every beat with an error
   endclass
 
   // HOST MEMORY
@@ -229,6 +230,10 @@ package route_model_pkg;
       end
       return -1;
     endfunction
+
+    function bit chunk_error_every_beat(logic [39:0] chunk_address);
+      return profile_at(chunk_address).chunk_error_every_beat;
+    endfunction
   endclass
 
   // ENGINE MODEL
@@ -245,9 +250,89 @@ package route_model_pkg;
     bit               enable_off [256];
     longint unsigned  enable_settle [256];
 
+    // MEMORY ERROR FLAG
+    // Edges are counts of clk rising edges. An error beat taken at edge B shows from B + 2. A cut drops
+    // every beat taken before its value, from the edge at which it holds: an accepted command at A drops
+    // beats before A from A + 1, and a core reset drops those before H + 2 from R + 3.
+    localparam longint unsigned NEVER = 64'hffff_ffff_ffff_ffff;
+
+    longint unsigned  error_beats [$];
+    longint unsigned  cut_edges [$];
+    longint unsigned  cut_values [$];
+
     function new(host_memory memory);
       this.memory = memory;
       enable_reset();
+      cut_edges.push_back(0);
+      cut_values.push_back(NEVER);
+    endfunction
+
+    function void error_beat(longint unsigned edge_number);
+      error_beats.push_back(edge_number);
+      while (error_beats.size() > 2 && error_beats[1] + 200 < edge_number) begin
+        void'(error_beats.pop_front());
+      end
+    endfunction
+
+    function void add_cut(longint unsigned from_edge, longint unsigned value);
+      cut_edges.push_back(from_edge);
+      cut_values.push_back(value);
+      while (cut_edges.size() > 2 && cut_edges[1] + 200 < from_edge) begin
+        void'(cut_edges.pop_front());
+        void'(cut_values.pop_front());
+      end
+    endfunction
+
+    function void command_accepted(longint unsigned accept_edge);
+      add_cut(accept_edge + 1, accept_edge);
+    endfunction
+
+    function void core_reset_started(longint unsigned first_low);
+      add_cut(first_low + 3, NEVER);
+    endfunction
+
+    function void core_reset_ended(longint unsigned first_high);
+      cut_values[$] = first_high + 2;
+    endfunction
+
+    function bit mem_error_at(longint unsigned edge_number);
+      longint unsigned cut;
+      cut = 0;
+      foreach (cut_edges[i]) begin
+        if (cut_edges[i] <= edge_number) begin
+          cut = cut_values[i];
+        end
+      end
+      for (int i = error_beats.size() - 1; i >= 0; i--) begin
+        if (error_beats[i] + 2 <= edge_number) begin
+          return error_beats[i] >= cut;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // Values the flag may show to a STATUS read formed between two edges. A beat that shows one edge
+    // early is allowed for, since the bench cannot see the cycle in which the response is formed.
+    function void mem_error_range(longint unsigned first, longint unsigned last, output bit may_clear, output bit may_set);
+      may_clear = 1'b0;
+      may_set = 1'b0;
+      for (longint unsigned t = (first > 0) ? first - 1 : 0; t <= last; t++) begin
+        if (mem_error_at(t)) begin
+          may_set = 1'b1;
+        end else begin
+          may_clear = 1'b1;
+        end
+      end
+    endfunction
+
+    // The last error beat that shows at the edge, or NEVER.
+    function longint unsigned last_error_beat(longint unsigned edge_number = NEVER);
+      for (int i = error_beats.size() - 1; i >= 0; i--) begin
+        if (error_beats[i] + 2 <= edge_number || edge_number == NEVER) begin
+          return error_beats[i];
+        end
+      end
+      return NEVER;
     endfunction
 
     // TABLE CHANGES
@@ -432,6 +517,9 @@ package route_model_pkg;
     bit          ar_hold;                   // ARREADY held low
     bit          r_hold;                    // no read data returned
     bit          check_merge;               // a second read of an address still being read is an error
+    logic [1:0]  error_response    = 2'b10; // SLVERR, or DECERR
+    bit          r_ready_only;              // a beat is offered only for an edge where mem_rready is high
+    longint unsigned beat_edge;             // while not zero, the one held beat offered, for this clk edge
   endclass
 
   // SHARED OBJECTS
