@@ -269,6 +269,27 @@ module route_tb;
     mem_rst_low_edges <= mem_rst_n ? 0 : mem_rst_low_edges + 1;
   end
 
+  // MEMORY ERROR EVENTS
+  // Inputs driven at one falling edge and seen_mem_rready hold, at the next falling edge, what the rising
+  // edge between them sampled. cycle then counts that edge.
+  bit              rst_sampled = 1'b0;
+  longint unsigned reset_low_edge = 0;
+  longint unsigned reset_high_edge = 0;
+
+  always @(negedge clk) begin
+    if (mem_rvalid === 1'b1 && seen_mem_rready && mem_rresp != OKAY) begin
+      model.error_beat(cycle);
+    end
+    if (rst_sampled && !rst_n) begin
+      model.core_reset_started(cycle);
+      reset_low_edge = cycle;
+    end else if (!rst_sampled && rst_n) begin
+      model.core_reset_ended(cycle);
+      reset_high_edge = cycle;
+    end
+    rst_sampled = rst_n;
+  end
+
   // PORT RULES IN RESET
   always @(negedge clk) begin
     if (checks_on) begin
@@ -311,6 +332,10 @@ module route_tb;
   bit              csr_checks_on = 1'b0;
   bit              csr_busy = 1'b0;
   bit              csr_eager = 1'b0;    // address and data together, response taken at once
+  int              csr_order = -1;      // a fixed order of address and data for csr_write, else random
+  longint unsigned write_edge = 0;      // clk edge at which the last write had both handshakes
+  longint unsigned read_edge = 0;       // clk edge of the last read's handshake
+  bit              status_check_quiet = 1'b0;   // a case checks the next STATUS read itself
   longint unsigned csr_start = 0;
   int unsigned     csr_answer_edges = 0;   // csr_clk edges from the last handshake to the response
 
@@ -579,7 +604,7 @@ module route_tb;
     bit          waiting;
     logic [1:0]  held;
     csr_claim();
-    order = csr_eager ? 0 : $urandom_range(3);
+    order = (csr_order >= 0) ? csr_order : csr_eager ? 0 : $urandom_range(3);
     drive_awaddr = address;
     drive_wdata = data;
     drive_wstrb = 4'($urandom());
@@ -608,6 +633,7 @@ module route_tb;
         drive_awvalid = 1'b1;
       end
     end
+    write_edge = cycle;
     drive_bready = csr_eager || ($urandom_range(3) != 0);
     waiting = 1'b0;
     held = '0;
@@ -631,6 +657,11 @@ module route_tb;
     drive_bready = 1'b0;
     write_open = 1'b0;
     csr_busy = 1'b0;
+
+    // With the port idle, an INV_CMD write is accepted three edges after its handshakes.
+    if (address[11:2] == INV_CMD[11:2] && response == OKAY) begin
+      model.command_accepted(write_edge + 3);
+    end
   endtask
 
   task automatic csr_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
@@ -649,6 +680,7 @@ module route_tb;
         break;
       end
     end
+    read_edge = cycle;
     drive_arvalid = 1'b0;
     drive_rready = csr_eager || ($urandom_range(3) != 0);
     waiting = 1'b0;
@@ -674,7 +706,32 @@ module route_tb;
     drive_rready = 1'b0;
     read_open = 1'b0;
     csr_busy = 1'b0;
+    if (address[11:2] == STATUS[11:2] && response == OKAY && !status_check_quiet) begin
+      check_mem_error(data[3]);
+    end
   endtask
+
+  // A wrong flag is reported once for each last error beat, as the STATUS polls of a command repeat it.
+  bit              mem_error_reported = 1'b0;
+  longint unsigned mem_error_reported_beat = 0;
+
+  function automatic void check_mem_error(bit seen);
+    bit may_clear;
+    bit may_set;
+    model.mem_error_range(read_edge, cycle, may_clear, may_set);
+    if ((seen ? may_set : may_clear) || (mem_error_reported && mem_error_reported_beat == model.last_error_beat())) begin
+      return;
+    end
+    mem_error_reported = 1'b1;
+    mem_error_reported_beat = model.last_error_beat();
+    if (seen) begin
+      fail($sformatf("STATUS read at edges %0d to %0d shows MEM_ERROR without an error beat since the last accepted command or core reset",
+                     read_edge, cycle));
+    end else begin
+      fail($sformatf("STATUS read at edges %0d to %0d shows MEM_ERROR clear after the error beat taken at edge %0d",
+                     read_edge, cycle, model.last_error_beat(cycle)));
+    end
+  endfunction
 
   task automatic write_expect(input logic [11:0] address, input logic [31:0] data, input logic [1:0] expected);
     logic [1:0] response;
@@ -1592,7 +1649,7 @@ module route_tb;
     cold_percent = 20;
     rate_percent = 90;
     traffic_on = 1'b1;
-    repeat (12000) @(negedge clk);
+    status_in_traffic(12000);
     traffic_on = 1'b0;
     wait_idle();
     if (status_count[STATUS_MEMORY] == 0 || status_count[STATUS_TABLE] == 0 || status_count[STATUS_HOP] == 0) begin
@@ -1600,6 +1657,23 @@ module route_tb;
     end
     failed_chunk_rejoin();
     finish_run();
+  endtask
+
+  // STATUS reads and commands for an unused tenant meet the error beats of the traffic.
+  task automatic status_in_traffic(int edges);
+    longint unsigned stop;
+    logic [31:0]     data;
+    logic [1:0]      response;
+    stop = cycle + edges;
+    while (cycle < stop) begin
+      repeat ($urandom_range(400, 100)) @(negedge clk);
+      if ($urandom_range(2) == 0) begin
+        model.open_change();
+        invalidate(SCOPE_LINE, 201, '0);
+      end else begin
+        csr_read(STATUS, data, response);
+      end
+    end
   endtask
 
   // FAILED CHUNK
@@ -1936,8 +2010,86 @@ module route_tb;
     if (u_memory.late_beats == 0) begin
       fail("no beat of an abandoned read came after a core reset");
     end
+    error_burst_reset();
     reset_in_command();
     finish_run();
+  endtask
+
+  // CORE RESET IN AN ERROR BURST
+  // Every chunk of BURST_TENANT fails on every beat. Its 32-beat read streams one beat an edge into a core
+  // reset. Beats are offered only for edges where mem_rready is high, so that none is held in the memory
+  // network across the reset, and the rest wait until the first STATUS read after it has been answered.
+  localparam int BURST_TENANT = 44;
+
+  task automatic error_burst_reset();
+    table_profile    failing;
+    logic [31:0]     line;
+    int unsigned     beats;
+    int unsigned     in_reset;
+    longint unsigned late_edge;
+    failing = new();
+    failing.pointer_percent = 100;
+    failing.pointer_first = 800;
+    failing.pointer_count = 4;
+    failing.chunk_error_permille = 1000;
+    failing.chunk_error_every_beat = 1'b1;
+    memory.use_profile(home_base(BURST_TENANT), memory.add_profile(failing));
+    traffic_on = 1'b0;
+    wait_idle();
+    wait_reads_quiet(100);
+    settings.latency_min = 8;
+    settings.latency_max = 24;
+    settings.long_percent = 0;
+    settings.ar_stall_percent = 0;
+    settings.r_idle_percent = 0;
+    settings.interleave = 1'b0;
+    configure_tenant(BURST_TENANT, home_base(BURST_TENANT), 14'd4444);
+    set_enable(BURST_TENANT, 1'b1);
+
+    // the line is installed, its chunk fails
+    line = $urandom() & 32'hffff_fc00;
+    push_probe({8'(BURST_TENANT), line[31:10], 10'($urandom())});
+    wait_idle();
+    expect_status(32'h8, 32'h8, "after a failed chunk read");
+
+    // the chunk read again, its beats streamed into a core reset
+    hold_data(3000);
+    push_probe({8'(BURST_TENANT), line[31:10], 10'($urandom())});
+    wait_chunk_reads(1, 400);
+    settings.r_ready_only = 1'b1;
+    beats = u_memory.beats_sent;
+    settings.r_hold = 1'b0;
+    while (u_memory.beats_sent < beats + 8) begin
+      @(negedge clk);
+    end
+    core_reset(8);
+    settings.r_hold = 1'b1;
+    expect_status(32'h0, 32'hf, "first read after a core reset in an error burst");
+    in_reset = 0;
+    foreach (model.error_beats[i]) begin
+      if (model.error_beats[i] >= reset_low_edge + 2 && model.error_beats[i] <= reset_high_edge + 1) begin
+        in_reset++;
+      end
+    end
+    if (in_reset == 0) begin
+      fail("bench: no error beat was taken from R+2 to H+1 of the core reset in an error burst");
+    end
+
+    // the first abandoned beat taken after the reset sets the flag again
+    while (!mem_rready) begin
+      @(negedge clk);
+    end
+    late_edge = cycle + 2;
+    place_error_beat(late_edge, "first abandoned error beat after a core reset");
+    expect_status(32'h8, 32'h8, $sformatf("after an abandoned error beat at H+%0d", late_edge - reset_high_edge));
+    settings.r_ready_only = 1'b0;
+    while (u_memory.outstanding > 0) begin
+      @(negedge clk);
+    end
+    $display("core reset in an error burst: %0d error beats taken from R+2 to H+1, the first after the reset at H+%0d",
+             in_reset, late_edge - reset_high_edge);
+    settings.interleave = 1'b1;
+    reenable_after_core_reset();
   endtask
 
   // A core reset abandons 24 line reads whose data the memory network holds. Their IDs stay in flight
@@ -2177,6 +2329,173 @@ module route_tb;
     finish_run();
   endtask
 
+  // MEMORY ERROR FLAG
+  // Every line read of ERROR_TENANT answers with an error. A case holds one such read and offers its beat
+  // for a single clk edge that it chooses. Commands name a tenant with nothing cached.
+  localparam int ERROR_TENANT   = 60;
+  localparam int UNUSED_TENANT  = 201;
+  localparam int SWEEP_FIRST    = -3;
+  localparam int SWEEP_LAST     = 3;
+  localparam logic [1:0] DECERR = 2'b11;
+
+  task automatic expect_status(logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          may_clear;
+    bit          may_set;
+    status_check_quiet = 1'b1;
+    csr_read(STATUS, data, response);
+    status_check_quiet = 1'b0;
+    if (response != OKAY || ((data ^ expected) & mask) != 0) begin
+      fail($sformatf("%s: STATUS %h response %b, expected %h in bits %h", what, data, response, expected & mask, mask));
+    end
+    if (mask[3]) begin
+      model.mem_error_range(read_edge, cycle, may_clear, may_set);
+      if (!(expected[3] ? may_set : may_clear)) begin
+        fail($sformatf("bench: the model does not expect MEM_ERROR %b %s", expected[3], what));
+      end
+    end
+  endtask
+
+  task automatic hold_error_read();
+    hold_data(3000);
+    push_probe({8'(ERROR_TENANT), 32'($urandom())});
+    wait_outstanding(1, 200);
+  endtask
+
+  // The held beat is offered for this edge alone, and only if mem_rready is high there.
+  task automatic place_error_beat(longint unsigned edge_number, string what);
+    settings.beat_edge = edge_number;
+    while (cycle <= edge_number) begin
+      @(negedge clk);
+    end
+    settings.beat_edge = 0;
+    settings.r_hold = 1'b0;
+    if (model.last_error_beat() != edge_number) begin
+      fail($sformatf("%s: the error beat was not taken at edge %0d (mem_rready low)", what, edge_number));
+    end
+  endtask
+
+  task automatic set_mem_error(logic [1:0] response, string what);
+    settings.error_response = response;
+    hold_error_read();
+    place_error_beat(cycle + 4, what);
+    settings.error_response = SLVERR;
+  endtask
+
+  task automatic clearing_command(string what);
+    model.open_change();
+    invalidate(SCOPE_LINE, UNUSED_TENANT, '0);
+    expect_status(32'h0, 32'h8, what);
+  endtask
+
+  task automatic restore_after_reset();
+    wait_ready();
+    configure_all();
+    set_enable(ERROR_TENANT, 1'b1);
+  endtask
+
+  // One error beat at A + offset, A being the acceptance edge of a command written on a csr_clk edge.
+  // With a data lag the address is taken one csr_clk edge before the data.
+  task automatic beat_at_command(int data_lag, int offset);
+    logic [1:0]      response;
+    longint          handshake_edge;
+    longint          accept_edge;
+    string           what;
+    string           order;
+    order = (data_lag != 0) ? "apart" : "together";
+    clearing_command("cleared before a sweep step");
+    model.open_change();
+    hold_error_read();
+    csr_eager = 1'b1;
+    csr_order = (data_lag != 0) ? 2 : 0;
+    csr_edge();
+    handshake_edge = longint'(cycle) + 2 + 2 * data_lag;
+    accept_edge = handshake_edge + 3;
+    what = $sformatf("error beat at A%s%0d (edge %0d, address and data %s)", (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset,
+                     accept_edge + offset, order);
+    settings.beat_edge = accept_edge + offset;
+    csr_write(INV_CMD, {16'b0, 8'(UNUSED_TENANT), 6'b0, SCOPE_LINE}, response);
+    csr_eager = 1'b0;
+    csr_order = -1;
+    if (response != OKAY || write_edge != handshake_edge) begin
+      fail($sformatf("bench: INV_CMD handshakes complete at edge %0d with response %b, planned at edge %0d",
+                     write_edge, response, handshake_edge));
+    end
+    place_error_beat(accept_edge + offset, what);
+    model.command_written();
+    wait_invalidate_done();
+    model.close_change();
+    wait_idle();
+    expect_status((offset >= 0) ? 32'h8 : 32'h0, 32'h8, what);
+  endtask
+
+  task automatic mem_error_cases();
+    table_profile failing;
+    failing = new();
+    failing.pointer_percent = 0;
+    failing.line_error_permille = 1000;
+    memory.use_profile(home_base(ERROR_TENANT), memory.add_profile(failing));
+    configure_tenant(ERROR_TENANT, home_base(ERROR_TENANT), 14'd6060);
+    set_enable(ERROR_TENANT, 1'b1);
+    expect_status(32'h1, 32'hf, "before any error beat");
+
+    // set by SLVERR and DECERR, cleared by the next accepted command
+    set_mem_error(SLVERR, "SLVERR beat");
+    wait_idle();
+    expect_status(32'h8, 32'h8, "after a SLVERR beat");
+    clearing_command("cleared by the next accepted command");
+    set_mem_error(DECERR, "DECERR beat");
+    wait_idle();
+    expect_status(32'h8, 32'h8, "after a DECERR beat");
+
+    // a refused command clears nothing
+    // The read is issued before the command, because lookups wait while the banks walk their tags.
+    model.open_change();
+    hold_error_read();
+    write_expect(INV_CMD, {16'b0, 8'(UNUSED_TENANT), 6'b0, SCOPE_ALL}, OKAY);
+    model.command_written();
+    place_error_beat(cycle + 4, "error beat during a command");
+    write_expect(INV_CMD, {16'b0, 8'(UNUSED_TENANT), 6'b0, SCOPE_TENANT}, SLVERR);
+    expect_status(32'hb, 32'hf, "after a refused command");
+    wait_invalidate_done();
+    model.close_change();
+    wait_idle();
+
+    // a register port reset alone keeps the flag, a core reset clears it
+    expect_status(32'hd, 32'hf, "before a register port reset");
+    @(negedge clk);
+    drive_csr_rst_n = 1'b0;
+    repeat (CSR_RESET_EDGES + 3) @(negedge clk);
+    drive_csr_rst_n = 1'b1;
+    expect_status(32'hd, 32'hf, "first read after a register port reset");
+    core_reset(8);
+    expect_status(32'h0, 32'hf, "first read after a core reset");
+    restore_after_reset();
+
+    // both resets together
+    set_mem_error(SLVERR, "SLVERR beat before both resets");
+    wait_idle();
+    expect_status(32'h9, 32'hf, "before both resets");
+    @(negedge clk);
+    drive_rst_n = 1'b0;
+    drive_csr_rst_n = 1'b0;
+    repeat (CSR_RESET_EDGES + 5) @(negedge clk);
+    drive_rst_n = 1'b1;
+    drive_csr_rst_n = 1'b1;
+    expect_status(32'h0, 32'hf, "first read after both resets");
+    restore_after_reset();
+
+    // the beat moved around the acceptance edge, on both csr_clk phases
+    for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
+      beat_at_command(0, offset);
+    end
+    for (int offset = -1; offset <= 1; offset++) begin
+      beat_at_command(1, offset);
+    end
+    clearing_command("cleared after the sweep");
+  endtask
+
   // REGISTERS
   task automatic test_registers();
     logic [31:0] data;
@@ -2241,6 +2560,7 @@ module route_tb;
       write_expect(unmapped[i], $urandom(), SLVERR);
     end
     read_expect(ENABLE_BASE, '0, OKAY);
+    mem_error_cases();
 
     // a tenant with traffic for the rest of the run
     configure_tenant(50, home_base(50), 14'd5050);
