@@ -2395,6 +2395,24 @@ module route_tb;
     set_enable(ERROR_TENANT, 1'b1);
   endtask
 
+  // The reset is driven from rising edges, so that R and H are known before the beat is placed. Only a
+  // reset this short lets a beat be taken at H+1 or H+2, since mem_rready is low from R+5 until the core
+  // has left reset.
+  task automatic short_reset_beat(int late);
+    longint unsigned release_edge;
+    @(posedge clk);
+    drive_rst_n = 1'b0;
+    release_edge = cycle + 2;
+    settings.beat_edge = release_edge + late;
+    @(posedge clk);
+    drive_rst_n = 1'b1;
+    place_error_beat(release_edge + late, $sformatf("error beat at H+%0d of a one-cycle core reset", late));
+    if (reset_high_edge != release_edge || reset_low_edge + 1 != release_edge) begin
+      fail($sformatf("bench: core reset sampled low at edge %0d and high at %0d, planned high at %0d", reset_low_edge,
+                     reset_high_edge, release_edge));
+    end
+  endtask
+
   // One error beat at A + offset, A being the acceptance edge of a command written on a csr_clk edge.
   // With a data lag the address is taken one csr_clk edge before the data.
   task automatic beat_at_command(int data_lag, int offset);
@@ -2485,6 +2503,16 @@ module route_tb;
     drive_csr_rst_n = 1'b1;
     expect_status(32'h0, 32'hf, "first read after both resets");
     restore_after_reset();
+
+    // one-cycle core resets with a beat at H+1, then at H+2
+    for (int late = 1; late <= 2; late++) begin
+      set_mem_error(SLVERR, "SLVERR beat before a one-cycle core reset");
+      wait_idle();
+      hold_error_read();
+      short_reset_beat(late);
+      expect_status((late >= 2) ? 32'h8 : 32'h0, 32'h8, $sformatf("error beat at H+%0d of a one-cycle core reset", late));
+      restore_after_reset();
+    end
 
     // the beat moved around the acceptance edge, on both csr_clk phases
     for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
