@@ -13,7 +13,8 @@ Tests are testbench runs named by their plusarg: ``+test=workload``,
 ``fills``, ``reset_csr``, ``reset_both``, ``tenants`` and ``registers``. The
 ``invalidate`` run is made with seeds 1 and 2. Rows L1 to L14 were found later,
 by the layout, sign-off and hand-off runs, and name the runs of the runs record. Rows T1 to T9 come
-from mutants that survived the bench, each a case that no run exercised. The two
+from mutants that survived the bench, each a case that no run exercised. Rows P1
+and P2 concern the MEM_ERROR flag of release 1.2. The two
 Murphi models (the message model and the pipeline model of Route lookup
 engine: specification, section Model checking) run with ``make model``, and
 ``make model-fixes-off`` shows the failing case of each model-checked row
@@ -404,6 +405,32 @@ again.
        through every cycle of it, then bounds a burst of installs.
      - ``+test=reset_core`` (offsets 0 to 36, a 32-line burst within 300
        cycles)
+   * - P1
+     - MEM_ERROR in release 1.2. If the command's start strobe is registered
+       on its way to the flag beside the south AXI4 pins and the set is not,
+       set and clear meet at the flag in different cycles. An error beat
+       taken with the command's acceptance then reads 0 after it. A strobe
+       held for a whole csr_clk cycle clears a later beat too.
+     - serious
+     - The acceptance cycle is the clk cycle in which the register file
+       starts the command, and the clear is a pulse of one clk cycle. Set and
+       clear are each registered once, so both meet at the flag in the same
+       cycle, where the set wins.
+     - ``+test=registers`` (one error beat at each edge from A-3 to A+3 of
+       the acceptance edge, on both csr_clk phases); gate-level simulation of
+       the routed netlist, since sign-off's gatesim runs every bench run on
+       the final netlist
+   * - P2
+     - MEM_ERROR in release 1.2. A core reset alone does not leave the flag
+       clear. The read master takes and discards the beats of abandoned
+       reads up to RLAST after the reset, and an error beat among them sets
+       the flag again.
+     - moderate
+     - The interface states that such beats set the flag (Route lookup
+       engine: interface, section Register map). The top cannot tell them
+       apart, and ``chunk_fill`` does not change in a metal-only release.
+     - ``+test=reset_core`` (a core reset inside a 32-beat burst of error
+       beats, the first read after it and the first abandoned beat taken)
 
 Recomputed and found sound: starting utilization (bank 54%, ``chunk_fill``
 52% at about 0.13 um² a cell), the outline of about 740 × 123 um at 6:1, macro

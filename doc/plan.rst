@@ -1674,7 +1674,10 @@ One self-checking testbench serves all three levels, with the engine as its
 design. Every run checks each result against the reference model, the request
 and AXI rules of the ports in reset and in operation, and the register port's
 holding rule and reset length (Route lookup engine: interface, section AXI4-Lite
-register port). A run is chosen with ``+test=NAME``.
+register port). The model also keeps MEM_ERROR from the error beats taken at the
+memory pins, the accepted commands and the core resets, and bit 3 of every
+STATUS read must match it wherever the flag holds one value from the read's
+handshake to its response. A run is chosen with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -1826,3 +1829,47 @@ register port). A run is chosen with ``+test=NAME``.
        a fill credit is looked up once it has been answered.
      - The lookups read the line again and are answered. None joins the
        answered entry.
+   * - ``registers``
+     - Every line read of tenant 60 fails. The memory network holds one such
+       read and offers its beat for a single edge, with SLVERR and then with
+       DECERR. A command is then accepted and an error beat follows while it
+       runs, and a second command is refused.
+     - STATUS shows MEM_ERROR after either response, clear after the next
+       accepted command, and still set after the refused one.
+   * - ``registers``
+     - With MEM_ERROR set, a register port reset, a core reset, and both
+       resets together. A STATUS read is offered as each reset ends, so that
+       it is taken in the first cycle the port allows.
+     - The first read returns 0xD after the register port reset (the flag
+       kept) and 0 after the other two.
+   * - ``registers``
+     - With MEM_ERROR set, a core reset of one cycle, driven from a rising
+       edge so that R and H are known, and one error beat placed at H+1;
+       then a second such reset with the beat at H+2. Only so short a reset
+       lets a beat be taken there, because mem_rready is low from R+5 until
+       the core has left reset.
+     - MEM_ERROR reads 0 after the beat at H+1 and 1 after the beat at H+2.
+   * - ``registers``
+     - A LINE command is written on a csr_clk edge with address and data
+       together, and with the data one csr_clk edge later, so that its
+       acceptance edge A is known (Route lookup engine: interface, section
+       Register map). One error beat is placed at each edge from A-3 to A+3
+       (A-1 to A+1 with the data later), which covers both csr_clk phases on
+       each side. The bench fails the step if mem_rready was low at that
+       edge.
+     - After done, MEM_ERROR reads 1 for a beat at A or later and 0 for a
+       beat at A-1 or earlier.
+   * - ``reset_core``
+     - Every chunk of tenant 44 fails on all 32 beats. One chunk read streams
+       a beat every edge, offered only where mem_rready is high, into a core
+       reset of 8 cycles. The remaining beats are held until the first STATUS
+       read after the reset has been answered; then one is placed at the
+       first edge where mem_rready is high, and the rest drain.
+     - The first read shows 0, although error beats were taken from R+2 to
+       H+1 (the run takes three). The first abandoned beat after the reset
+       (at H+11 in the run) sets MEM_ERROR again.
+   * - ``errors``
+     - STATUS reads and LINE commands for an unused tenant, one every 100 to
+       400 cycles of the 12,000-cycle traffic window.
+     - MEM_ERROR matches the model among the random error beats of the
+       traffic.
