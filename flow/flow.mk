@@ -216,6 +216,21 @@ runs/%_final.png: build/%/layout/6_final.odb flow/common/picture.tcl
 	FLOW_LEVEL=$* FLOW_LAYOUT_DIR=build/$*/layout FLOW_STAGE=6_final FLOW_PICTURE=$@ $(PICTURE_RUN) flow/common/picture.tcl
 	test -s $@
 
+# Release 1.2's top: its final layout, and the nets and spare cells of the metal-only change.
+runs/route_lookup_final.png: build/route_lookup/layout/7_eco.odb flow/common/picture.tcl
+	rm -f $@
+	FLOW_LEVEL=route_lookup FLOW_LAYOUT_DIR=build/route_lookup/layout FLOW_STAGE=7_eco FLOW_PICTURE=$@ $(PICTURE_RUN) \
+	  flow/common/picture.tcl
+	test -s $@
+
+ECO_MAP_RUN ?= 20
+picture-route_lookup: runs/route_lookup_eco.png
+runs/route_lookup_eco.png: build/route_lookup/layout/7_eco.odb scripts/eco_map.py
+	$(PYTHON_EXE) scripts/eco_map.py --def build/route_lookup/layout/7_eco.def $(addprefix --lef ,$(filter %tech_1x_201209.lef \
+	  %_R_1x_220121a.lef %_L_1x_220121a.lef %fakeram7_256x32.lef,$(GDS_LEFS))) \
+	  $(foreach p,$(FLOW_PARTITIONS),--lef build/$(p)/views/$(p).lef) --blocks $(FLOW_PARTITIONS) fakeram7_256x32 \
+	  --run $(ECO_MAP_RUN) --output $@ > build/route_lookup/layout/eco_map.log 2>&1 || { tail -5 build/route_lookup/layout/eco_map.log; exit 1; }
+
 build/%/layout/5_1_grt.png: build/%/layout/5_1_grt.odb flow/common/picture.tcl
 	rm -f $@
 	FLOW_LEVEL=$* FLOW_LAYOUT_DIR=build/$*/layout FLOW_STAGE=5_1_grt FLOW_PICTURE=$@ $(PICTURE_RUN) flow/common/picture.tcl
