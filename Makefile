@@ -128,8 +128,10 @@ ci:
 SIGNOFF_PARTITIONS := lookup_bank chunk_fill
 SIGNOFF_FLAGS ?=
 
+# The top's files.synth is its changed RTL synthesized, which its layout (release 1.1's base plus a
+# metal-only change) does not read, so it is made here.
 signoff-level-%: FORCE
-	$(MAKE) --no-print-directory gds-$* $(if $(filter $*,$(SIGNOFF_PARTITIONS)),views-$*)
+	$(MAKE) --no-print-directory gds-$* $(BUILD)/$*/synth/netlist.v $(if $(filter $*,$(SIGNOFF_PARTITIONS)),views-$*)
 	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/$*.toml --out $(BUILD)/signoff/$*
 
 signoff:
