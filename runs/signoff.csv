@@ -46,8 +46,8 @@ route_lookup,exceptions,4
 route_lookup,hold_slack_ns,0.012922
 route_lookup,multicycles,3
 route_lookup,period_ns,0.941
-route_lookup,power_mw,177.004
-route_lookup,setup_slack_ns,0.019699
-route_lookup,synth_cells,9106
+route_lookup,power_mw,177.012
+route_lookup,setup_slack_ns,0.017353
+route_lookup,synth_cells,9113
 route_lookup,timed_endpoints,20232
-route_lookup,wire_length_um,451110
+route_lookup,wire_length_um,452299
