@@ -1731,8 +1731,9 @@ difference. The changed nets are routed again with the top's layer rules.
   STATUS's select exists only inverted, and a NOR2 makes it again. Equivalence
   with the resynthesized RTL and with the RTL proves both.
 
-The change uses 30 spare cells (27 gates and three flops) and routes 44
-existing and new nets again. The gds-layers check lists the layers that
+The change uses 30 spare cells (27 gates and three flops) and routes 55 nets
+again: 31 new ones, 13 of the base that gain or lose a pin, and 11 tie nets
+that spare inputs leave. The gds-layers check lists the layers that
 differ between the releases at every level. Only M1 (V1 enclosures), V1 to V6
 and M2 to M7 change in the top.
 
