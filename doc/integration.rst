@@ -461,9 +461,9 @@ reset clear it, and a register port reset leaves it.
   (V7 to M9). Only M1 to M7 and V1 to V6 change in the top.
 - The flag is built from 30 spare cells of the top (27 gates and three
   flip-flops), listed with their new use in ``build/handoff/spares`` like every
-  other spare. 44 nets were changed and routed again, and the router also moved
-  the wires of a few neighbouring nets (sign-off's ``frozen`` check counts the
-  nets whose wires changed).
+  other spare. 55 nets were changed and routed again (31 new, 13 of the base
+  and 11 tie nets), and the router also moved the wires of a few neighbouring
+  nets (sign-off's ``frozen`` check counts every net whose wires changed).
 - The three new flip-flops are not in any scan chain, so the scan ports,
   chains and their lengths are those of release 1.1. The faults in the new
   logic (0.13% of the top's stuck-at faults) are not covered by a scan test.
