@@ -83,11 +83,13 @@ class Tracer:
                     found.append(("partition", load[1], load[2], polarity))
         return found
 
+    # Spare flip-flops take no scan: one that a metal-only change uses (release 1.2) keeps SE and SI on
+    # its tie cell and is on no chain by design.
     def flop_count(self, module_name):
         module = self.modules[module_name]
         count = 0
         for instance in module.instances:
-            if "SI" in instance.pins and "QN" in instance.pins:
+            if "SI" in instance.pins and "QN" in instance.pins and not instance.name.startswith("spare_"):
                 count += 1
             elif instance.cell in self.modules:
                 count += self.flop_count(instance.cell)
