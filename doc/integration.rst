@@ -480,15 +480,17 @@ placed with their logic (specification, section Metal-only change of release
 Open items
 ----------
 
-Every level gives SIGNOFF PASS in release mode (run 19, release 1.1), and the
+Every level gives SIGNOFF PASS in release mode (run 20, release 1.2), and the
 project's own checks and the partition budget table pass on the same layouts.
 The SHA-256 of every level's routed database, DEF and GDS are in the runs
-folder's release hash list, which a later metal-only release checks its base
-against.
+folder's release hash lists: release 1.1's, which release 1.2 checks its base
+against, and release 1.2's.
 
-- The latest clock sink is the tenant table's SRAM, 562.4 ps at SS: the
+- The latest clock sink is the tenant table's SRAM, 562.3 ps at SS: the
   clock-net repair after the tree split the long wire to its clock buffer
-  with a small buffer. Insertion and skew meet their limits (run 19).
+  with a small buffer. Insertion and skew meet their limits (run 20).
+- The three flip-flops of STATUS.MEM_ERROR are in no scan chain, so a scan
+  test does not cover the change's faults (0.13% of the top's).
 - The partitions' reference registers read up to 2.1 ps later in the top
   than alone, since the top's side has the short wire from the pin buffer to
   the pin and the transition actually found there.

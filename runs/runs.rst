@@ -329,3 +329,35 @@ rests on typical-only views, so every figure that crosses an SRAM is an estimate
      - 0
      - 2,843.7
      - `r19 <records/r19_clock_edge_release.rst>`_
+   * - 20
+     - lookup_bank
+     - GDS of release 1.1 (rebuilt with the recorded digests); release sign-off PASS from a fresh clone
+     - +5.6; +6.0 *signoff*
+     - 0
+     - +6.8; +11.5 *signoff*
+     - 0
+     - 0
+     - 2,330.2
+     - `r20 <records/r20_mem_error_release.rst>`_
+   * - 20
+     - chunk_fill
+     - GDS of release 1.1 (rebuilt with the recorded digests); release sign-off PASS from a fresh clone
+     - +10.0; +9.8 *signoff*
+     - 0
+     - +10.0; +10.1 *signoff*
+     - 0
+     - 0
+     - 5,050.5
+     - `r20 <records/r20_mem_error_release.rst>`_
+   * - 20
+     - route_lookup
+     - release 1.1's layout with STATUS.MEM_ERROR from 30 spare cells in metal and via layers alone
+       (stage 7_eco, 55 nets routed); release sign-off PASS from a fresh clone, frozen against release
+       1.1; release 1.2
+     - +12.7; +17.4 *signoff*
+     - 0
+     - +12.9; +12.9 *signoff*
+     - 0
+     - 0
+     - 2,843.7
+     - `r20 <records/r20_mem_error_release.rst>`_
