@@ -83,8 +83,10 @@ with the recorded digests); the project's own checks (`make checks`) and `make h
 | outline, bank / chunk_fill / top | ≤ 11,400 / 19,000 / 90,000 um² | 11,332 / 18,902 / 89,550 um² | sign-off's goals, r20 |
 | channels | ≤ 12 um | 11.88 um | targets check, r20 |
 | static IR drop, bank / chunk_fill / top | 1% / 1% / 2% | 0.256% / 0.740% / 1.51% | sign-off, r20 |
-| flat timing, both levels | ≥ 0 ps | setup +16.1 ps (func, SS), hold +12.1 ps (func, FF) and +12.1 ps (shift, FF) | flat timing check, r19 |
-| partition clock edge, top against alone | within 3 ps | +1.4 to +2.1 ps at SS, +0.8 to +1.2 ps at FF; pin buffer input edge within the SDC bounds at all five | flat timing check, r19 |
+| flat timing, both levels | ≥ 0 ps | setup +16.1 ps (func, SS), hold +12.1 ps (func, FF) and +12.1 ps (shift, FF) | flat timing check, r20 |
+| partition clock edge, top against alone | within 3 ps | +1.4 to +2.1 ps at SS, +0.8 to +1.2 ps at FF; pin buffer input edge within the SDC bounds at all five | flat timing check, r20 |
+| GDS layers that differ from release 1.1 | metal and via layers only | top: M1 (V1 enclosures), M2 to M7, V1 to V6; partitions: none; base layers unchanged | gds-layers check, r20 |
+| frozen against release 1.1 | no cell added, removed, resized or moved | 0 / 0 / 0 / 0; 66 nets rerouted | sign-off's `frozen`, r20 |
 | partition budgets, every bank position | ≥ 0 ps | all met; worst +13.0 ps (setup, `lane1_id[6]` at `u_bank0`) and +3.4 ps (hold, `hit_value[2]` at `u_bank2`) | `make handoff`, r20 |
 | scan chains | ≤ 300 flops | at most 293 in each of the 88 chains through both levels (the change's three flip-flops are on none) | scan shift check, r20 |
 | coverage, lines / branches | ≥ 90% | 100 / 99.1 (bank), 100 / 100 (chunk_fill), 99.4 / 99.1 (top) | sign-off's coverage, r20 |
