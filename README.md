@@ -25,7 +25,7 @@ status 0 from one commit is still to be made. The SHA-256 of every level's route
 `runs/release_1_2_hashes.txt`. Release 1.1 (`be35531`, run 19) was the one before, and its hashes in
 `runs/release_hashes.txt` are the base that release 1.2 is checked against.
 
-Release 1.2 adds STATUS bit 3, MEM_ERROR (`doc/interface.rst`, section Register map): firmware sees from the
+Release 1.2 adds STATUS bit 3, MEM_ERROR (Route lookup engine: interface, section Register map): firmware sees from the
 register port that host memory answered a read with SLVERR or DECERR. An accepted INV_CMD and a core reset
 clear it, and a set in the acceptance cycle wins. The RTL change is in the top's register file and top
 module. It was made in metal and via layers alone, on release 1.1's layout:
@@ -40,7 +40,7 @@ module. It was made in metal and via layers alone, on release 1.1's layout:
   and no layer in either partition. Base layers, the supply grid (V7 to M9), pins and outline are release
   1.1's.
 - The three flip-flops are not scanned: 160 of the top's 119,862 stuck-at faults (0.13%) are left to the
-  testbench. A later base-layer release takes the change in from RTL (`doc/plan.rst`, section Metal-only
+  testbench. A later base-layer release takes the change in from RTL (Route lookup engine: specification, section Metal-only
   change of release 1.2).
 
 What is open:
