@@ -1561,6 +1561,107 @@ as 3 mW per 256x128, 2 mW per 256x64 and 1 mW for the others.
 The SRAMs add 63 mW. The cell power comes from the activity of the sustained
 workload run, and the drop figures are in the runs record.
 
+Power over the workload's window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3, every level's sign-off takes power over the workload's
+measured window: from the ``window_start_ns`` figure to the ``window_end_ns``
+figure that the workload run prints, in which both lanes are busy and every
+lookup hits, at TT. The top's run counts each partition by its Liberty, which
+gives none, so the whole engine's figure is the top's own plus four banks and
+``chunk_fill``. ``make power-breakdown`` runs sign-off's power check of each
+level in a folder of its own and splits the figure by class of cell
+(``scripts/power_breakdown.py``).
+
+Release 1.2's layouts measured so are the baseline (run 22):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - level
+     - window (mW)
+     - whole run, run 20 (mW)
+     - largest class
+   * - bank (each)
+     - 28.45
+     - 28.18
+     - SRAMs, 15.07 (53%)
+   * - ``chunk_fill``
+     - 54.43
+     - 54.27
+     - SRAMs, 29.98 (55%)
+   * - top's own
+     - 10.95
+     - 10.02
+     - combinational, 3.48 (32%)
+   * - whole engine
+     - 179.18
+     - 177.01
+     - SRAMs: 89.2 dynamic, 63.0 fixed
+
+The breakdown (record r22) shows three things:
+
+- The SRAMs' Liberty views charge 1.345 pJ on each edge of the clock pin,
+  whether or not the macro is enabled: 2.86 mW a macro at 1.0625 GHz. The
+  31 macros' dynamic power is 89.2 mW, half of the whole figure, nearly all
+  of it in their clock pins. No SRAM clock is gated. Over the
+  window a bank's five SRAMs are enabled in 38.3% of cycles, ``chunk_fill``'s
+  chunk store in 5.6 to 6.0% and its waiter store and the tenant table in none.
+  The fixed figures above (63 mW) do not depend on activity.
+- The logic is small beside them: clock network, flip-flops, combinational and
+  hold cells draw 2.38 mW in a bank, 6.45 mW in ``chunk_fill`` and 6.96 mW in
+  the top's own logic. Hold cells draw 0.21, 0.54 and 0.12 mW. Leakage outside
+  the SRAMs is at most 0.02 mW at each level.
+- The clock gates already stop most registers: of the 309 gates, 285 are
+  enabled in under 5% of the window, and they hold 11,063 of the 12,048 sinks
+  behind gates. The flip-flops behind no gate are 344 in a bank (202 of them
+  port registers), 1,917 in ``chunk_fill`` (455 in the waiter store, 443 in
+  the fill engine and 395 in the merge file, nearly all without a change in
+  the window) and 281 in the top.
+
+Recovery of release 1.3, in order of estimated gain:
+
+1. **SRAM clock gates.** Each SRAM's clock passes a ``clock_gate`` whose
+   enable is the macro's own enable (read or write) and whose test enable is
+   ``scan_en``, inside the SRAM wrapper. The clock pins' power then follows
+   the enable rates: an estimated 8.9 mW saved in each bank, 27.3 mW in
+   ``chunk_fill`` and 2.9 mW in the top, 65.8 mW in all, which brings the
+   whole figure to about 113 mW (37% below the baseline). A macro's output
+   then holds its last read in a cycle without enable, where the model gives
+   unknown data; the design reads a macro only in the cycle after a read
+   (section Memories), so no result changes. In shift the gate is open, as
+   the clock is now. In the layout the gate stands at the macro's clock pin,
+   in the place of the flow's own SRAM clock buffer, fed from one level above
+   the nearest ungated leaf, with the same lateness rule (section Clock
+   distribution). The saving rests on the views' estimate: whether a real
+   macro draws its clock energy in a cycle without enable is not known.
+2. **Scan chains of the partitions in the tree's order.** Hold cells are
+   little power but much area: the bank's 2,798 hold cells are 9.75% of its
+   cell area, 62% of them on shift paths (run 19). The partitions' chains take the order of a walk of the clock
+   tree, as the top's do, so that shift paths need few hold cells (target: at
+   most 5% of release 1.2's bank cell area).
+3. **Registers behind no gate with a low change rate.** ``chunk_fill``'s
+   waiter store, fill engine and merge file registers change in under 1% of
+   the window's cycles. Their clock pins and their share of the leaves draw an
+   estimated 0.6 to 0.9 mW (1.1 to 1.6% of ``chunk_fill``, under 1% of the
+   whole). They are gated after items 1 and 2, if the estimate at placement
+   holds, with the rules below.
+4. **Downsizing after routing.** Combinational cells draw 0.70, 0.90 and
+   3.48 mW and the cells' leakage outside the SRAMs is at most 0.02 mW at
+   each level, so downsizing
+   gains little power; it serves area (utilization, below) and is judged
+   after items 1 to 3.
+
+Rules for any new clock gate: a gated register with a synchronous reset has
+its domain's reset in the gate's enable, so that a reset of one domain alone
+still clears it; registers at a partition's ports and the top's boundary
+registers stay ungated, or are gated at their leaf with the gate's earlier
+clock counted in the partition budget table; the enable path meets the gate's
+setup at SS; every gate opens in shift through its test enable, so no flop
+leaves its chain. Every island of spare cells keeps an ungated leaf net within
+reach.
+
 
 Scan
 ----

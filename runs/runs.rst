@@ -361,3 +361,14 @@ rests on typical-only views, so every figure that crosses an SRAM is an estimate
      - 0
      - 2,843.7
      - `r20 <records/r20_mem_error_release.rst>`_
+   * - 22
+     - all levels
+     - release 1.2's layouts, unchanged: power over the workload's window (baseline of release 1.3,
+       179.18 mW for the whole engine) and its breakdown by class of cell
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - unchanged
+     - `r22 <records/r22_power_baseline.rst>`_

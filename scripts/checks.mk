@@ -186,3 +186,37 @@ gds-layers-cases:
 	  $(call gds_layers,gds-layers-missing,route_lookup,$(GDS_CASES)/none.gds,$(call release_gds,route_lookup),\
 	    $(GDS_CASES)/missing.txt))
 	@echo "gds layers failed on every bad case"
+
+# POWER BREAKDOWN
+# A report, not a check: sign-off's power run of a level over the workload's window (its own output
+# folder), then that level's power by class of cell, the enable rate of every clock gate and the
+# flip-flops behind no gate (scripts/power_breakdown.py). The top's run counts each partition as its
+# Liberty gives it (no power), so the top's figure is its own; the whole figure adds each partition's.
+POWER_LEVELS := lookup_bank chunk_fill route_lookup
+POWER_OUT := $(BUILD)/power
+.PHONY: power-breakdown power-breakdown-cases $(addprefix power-breakdown-,$(POWER_LEVELS))
+
+power-breakdown: $(addprefix power-breakdown-,$(POWER_LEVELS))
+
+$(addprefix power-breakdown-,$(POWER_LEVELS)): power-breakdown-%:
+	@mkdir -p $(POWER_OUT)
+	signoff run -j 4 signoff/$*.toml --only power --out $(POWER_OUT)/$* > $(POWER_OUT)/$*.log 2>&1 \
+	  || { tail -n 20 $(POWER_OUT)/$*.log; exit 1; }
+	grep -q '^PASS  power' $(POWER_OUT)/$*.log || { tail -n 20 $(POWER_OUT)/$*.log; exit 1; }
+	$(PYTHON) scripts/power_breakdown.py $(POWER_OUT)/$* --level $* > $(POWER_OUT)/$*.rst
+	@grep -E '^(Sign-off|Clock|Flip-flops)' $(POWER_OUT)/$*.rst
+
+# The report must stop on an activity line that it cannot read and on a missing power table.
+power-breakdown-cases:
+	rm -rf $(CHECK_CASES)/power && mkdir -p $(CHECK_CASES)/power
+	cp -r $(POWER_OUT)/lookup_bank $(CHECK_CASES)/power/unparsed
+	sed -i '3s/.*/set "::so::activity(clk)" {2.1e+09}/' $(CHECK_CASES)/power/unparsed/activity/activity.tcl
+	! $(PYTHON) scripts/power_breakdown.py $(CHECK_CASES)/power/unparsed --level lookup_bank \
+	  > $(CHECK_CASES)/power/unparsed.log 2>&1
+	grep 'FAIL: .*unparsed activity line' $(CHECK_CASES)/power/unparsed.log
+	cp -r $(POWER_OUT)/lookup_bank $(CHECK_CASES)/power/missing
+	rm $(CHECK_CASES)/power/missing/power/instances.tsv
+	! $(PYTHON) scripts/power_breakdown.py $(CHECK_CASES)/power/missing --level lookup_bank \
+	  > $(CHECK_CASES)/power/missing.log 2>&1
+	grep 'FAIL: missing .*instances.tsv' $(CHECK_CASES)/power/missing.log
+	@echo "power breakdown failed on every bad case"

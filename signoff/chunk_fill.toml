@@ -6,6 +6,13 @@ synth = "build/chunk_fill/synth/netlist.v"
 def = "build/chunk_fill/layout/6_final.def"
 gds = "build/chunk_fill/layout/6_final.gds"
 
+
+# Power is taken over the workload's measured window (both lanes busy, all hits), from the two figures that
+# the workload run prints, at the default corner (TT).
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]

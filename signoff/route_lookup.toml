@@ -17,6 +17,13 @@ keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 reason = "the change connects spare cells and routes its nets with the top's layer rules (signal wires on M2 to M7, reaching the cells' M1 pins through V1), so every base layer, every cell's place and the pins stay as in release 1.1, and so does the supply grid above the signal layers (V7 to M9)"
 
+
+# Power is taken over the workload's measured window (both lanes busy, all hits), from the two figures that
+# the workload run prints, at the default corner (TT).
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
