@@ -509,6 +509,7 @@ module chunk_fill
   waiter_store u_store (
     .clk           (clk),
     .rst_n         (rst_q),
+    .scan_en       (scan_en),
     .write_valid   (store_write),
     .write_slot    (store_slot),
     .write_payload (store_payload),

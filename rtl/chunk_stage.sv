@@ -259,6 +259,7 @@ module chunk_stage
 
     sram_256x64 u_sram (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (write_here || read0_here || read1_here),
       .write      (write_here),
       .address    (address),

@@ -259,6 +259,7 @@ module lookup_bank
   // MACROS
   sram_256x128 u_tag (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (tag_enable),
     .write      (tag_write),
     .address    (macro_address),
@@ -269,6 +270,7 @@ module lookup_bank
   for (genvar way = 0; way < WAYS; way++) begin : g_way
     sram_256x64 u_data (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (data_read || data_write[way]),
       .write      (data_write[way]),
       .address    (macro_address),

@@ -92,6 +92,7 @@ module top_tenant_table
   // MACRO
   sram_256x32 u_table (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (table_grant || read_grant),
     .write      (table_grant && table_write),
     .address    (table_grant ? table_index : read_head),

@@ -4,6 +4,7 @@ module waiter_store
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // PAYLOAD WRITE FROM THE MERGE FILE
   input  logic             write_valid,
@@ -59,6 +60,7 @@ module waiter_store
 
   sram_64x56 u_sram (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (write_valid || read_request),
     .write      (write_valid),
     .address    (write_valid ? write_slot : read_slot),
