@@ -11,17 +11,27 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 
 # SRAM CLOCK PINS
 # Left on the clock net, the SRAMs would get a macro tree of their own, balanced apart from the
-# registers. Those on the clock port's own net come off it here and are hung on the register tree below.
+# registers. Each SRAM's clock enters through its own clock gate (the SRAM wrapper's): that gate's clock
+# pin comes off the clock port's net here and is hung on the register tree below, with the gate moved
+# to the SRAM's clock pin. An SRAM without a gate of its own is hung by its own clock pin.
 set block [ord::get_db_block]
 set sram_pins {}
+set sram_of {}
 foreach master $memory_masters {
   foreach name [instances_of $master] {
     set iterm [[$block findInst $name] findITerm clk]
-    if {[llength [[$iterm getNet] getBTerms]] == 0} {
+    set entry $iterm
+    foreach driver_iterm [[$iterm getNet] getITerms] {
+      if {[$driver_iterm isOutputSignal] && [string match ICG* [[[$driver_iterm getInst] getMaster] getName]]} {
+        set entry [[$driver_iterm getInst] findITerm CLK]
+      }
+    }
+    if {[dict exists $sram_of $entry] || [llength [[$entry getNet] getBTerms]] == 0} {
       continue
     }
-    lappend sram_pins $iterm
-    $iterm disconnect
+    dict set sram_of $entry $name
+    lappend sram_pins $entry
+    $entry disconnect
   }
 }
 
@@ -55,10 +65,13 @@ if {[llength $partition_masters] > 0} {
 # CLOCK TREE
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew $clock_skew_limit \
   -apply_ndr half
+# The tree's long nets are repaired before the SRAMs are hung on it, so that the arrivals that place
+# each SRAM's feed are those of the repaired tree.
+repair_clock_nets
 
 # SRAMS ON THE TREE
-# Each SRAM gets a clock buffer of its own at its pin, fed from the net one level above the ungated
-# leaf nearest to it. The SRAMs stand at the edge, away from the registers, and on a leaf their
+# Each SRAM gets a clock buffer of its own at its pin (after its gate, where it has one), fed from the
+# net one level above the ungated leaf nearest to it. The SRAMs stand at the edge, away from the registers, and on a leaf their
 # wire and pin would slow every register of that leaf.
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
@@ -102,7 +115,9 @@ if {[llength $leaves] == 0 && [llength $sram_pins] > 0} {
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set sram_buffers {}
 foreach iterm $sram_pins {
-  lassign [$iterm getAvgXY] found x y
+  set name [dict get $sram_of $iterm]
+  lassign [[[$block findInst $name] findITerm clk] getAvgXY] found x y
+  set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
   set best ""
   foreach leaf $leaves {
     lassign $leaf net leaf_x leaf_y
@@ -113,11 +128,27 @@ foreach iterm $sram_pins {
     }
   }
   $iterm connect $best
-  set name [[$iterm getInst] getName]
-  set buffer [insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $name/clk] \
-    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-    -buffer_name sram_clock -net_name sram_clock]
-  dict set sram_buffers $name $buffer
+  set gate [$iterm getInst]
+  if {$gate ne [$block findInst $name]} {
+    # A gated SRAM: its gate takes the feed's place, and a clock buffer after the gate drives the wire
+    # to the SRAM's pin (or the pins of the SRAMs that share the gate). Both go to the SRAM's clock pin,
+    # where detailed placement finds them sites; the SRAM pins face channels without rows, so the gate
+    # alone would drive that wire.
+    $gate setLocation $x $y
+    set loads {}
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      }
+    }
+    insert_buffer -buffer_cell $clock_buffer -load_pins $loads -location $location \
+      -buffer_name sram_gated_clock -net_name sram_gated_clock
+    dict set sram_buffers $name $iterm
+  } else {
+    set buffer [insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $name/clk] -location $location \
+      -buffer_name sram_clock -net_name sram_clock]
+    dict set sram_buffers $name [[$block findInst [get_full_name $buffer]] findITerm A]
+  }
 }
 detailed_placement
 
@@ -126,8 +157,7 @@ detailed_placement
 estimate_parasitics -placement
 lassign [register_clock_pins] register_pins
 lassign [arrival_summary $register_pins ss] count least register_mean most
-dict for {name buffer} $sram_buffers {
-  set input [[$block findInst [get_full_name $buffer]] findITerm A]
+dict for {name input} $sram_buffers {
   while {1} {
     set arrival [clock_arrival [get_pins $name/clk] ss]
     set feed [clock_driver [$input getNet]]
@@ -147,7 +177,7 @@ dict for {name buffer} $sram_buffers {
 # Where the level's settings give sram_clock_earliness, buffers at its pin delay it until it lies no
 # more than that ahead of the registers' mean at ss, a buffer at a time, up to sram_clock_buffers.
 if {[info exists sram_clock_earliness]} {
-  dict for {name buffer} $sram_buffers {
+  dict for {name input} $sram_buffers {
     set clock_pin [get_pins $name/clk]
     set arrival [clock_arrival $clock_pin ss]
     set target [expr {$register_mean - $sram_clock_earliness}]
@@ -399,6 +429,15 @@ if {[llength $partition_masters] > 0} {
 
 repair_clock_nets
 detailed_placement
+
+# Each SRAM's clock once every clock net is repaired: a wire that the repair split shows here.
+estimate_parasitics -placement
+lassign [register_clock_pins] register_pins
+lassign [arrival_summary $register_pins ss] count least register_mean most
+dict for {name input} $sram_buffers {
+  puts [format "SRAM clock %s/clk at %.1f ps after the clock-net repair, registers' mean %.1f ps" $name \
+    [clock_arrival [get_pins $name/clk] ss] $register_mean]
+}
 
 # SCAN ORDER
 # Where the level's settings ask for the tree's order, the chains are ordered once the tree's leaves

@@ -4,6 +4,7 @@ set clock_wire_layer M5
 set min_clock_layer M4
 set clock_skew_limit 30          ;# ps
 set sram_clock_lateness 0        ;# ps after the registers' mean at ss
+set scan_leaf_order tree         ;# chains follow a walk of the clock tree, ordered after setup repair, as the top's
 
 # TIMING REPAIR
 set setup_margin 10              ;# ps
