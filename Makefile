@@ -54,21 +54,6 @@ $(BUILD)/%/synth/netlist.v: $(BUILD)/%/synth/inputs.sha256
 	$(call synthesize,$*,$(call design_files,$*),$(SYNTH_BLACKBOX_$*))
 	cp constraints/$*_func.sdc $(BUILD)/$*/synth/constraints.sdc
 
-# BASE LAYERS OF RELEASE 1.1
-# Release 1.2 changes the top's register map in metal and via layers alone, so the top's layout is
-# still built from release 1.1's RTL: the two files that changed are kept as they were released, and
-# the rest of the top is today's. The metal-only change then follows as a stage of the layout flow.
-BASE_RTL_route_lookup := rtl/top_register_file.sv rtl/route_lookup.sv
-base_files = $(foreach f,$(call design_files,$(1)),$(if $(filter $(f),$(BASE_RTL_$(1))),$(dir $(f))release_1_1/$(notdir $(f)),$(f)))
-
-$(BUILD)/route_lookup/base_synth/inputs.sha256: FORCE
-	$(call stamp,$(call base_files,route_lookup) constraints/route_lookup_func.sdc tools/synth.tcl tools/tools.mk \
-	  /opt/signoff/sdc.tcl,$(SYNTH_VERSION) threads=$(SYNTH_THREADS) blackbox=$(SYNTH_BLACKBOX_route_lookup))
-
-$(BUILD)/route_lookup/base_synth/netlist.v: $(BUILD)/route_lookup/base_synth/inputs.sha256
-	$(call synthesize,route_lookup,$(call base_files,route_lookup),$(SYNTH_BLACKBOX_route_lookup),$(@D))
-	cp constraints/route_lookup_func.sdc $(@D)/constraints.sdc
-
 # BENCH
 # The three levels' bench, mutant and coverage runs are independent, so CI runs them side by side.
 bench: $(addprefix bench-,$(LEVELS))

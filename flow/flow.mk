@@ -12,7 +12,7 @@ FLOW_TIMED      := flow/common/setup.tcl flow/common/lefs.tcl flow/common/report
 
 LOOKUP_BANK_NETLIST  ?= build/lookup_bank/synth/netlist.v
 CHUNK_FILL_NETLIST   ?= build/chunk_fill/synth/netlist.v
-ROUTE_LOOKUP_NETLIST ?= build/route_lookup/base_synth/netlist.v
+ROUTE_LOOKUP_NETLIST ?= build/route_lookup/synth/netlist.v
 LOOKUP_BANK_SDC      ?= constraints/lookup_bank_func.sdc
 CHUNK_FILL_SDC       ?= constraints/chunk_fill_func.sdc
 ROUTE_LOOKUP_SDC     ?= constraints/route_lookup_func.sdc
@@ -42,7 +42,7 @@ FLOW_VIEWS := $(foreach p,$(FLOW_PARTITIONS),build/$(p)/views/$(p).lef build/$(p
         layout check-floorplan check-floorplan-cases pictures
 
 # Every stage's database is kept for the stages that restart from it.
-.SECONDARY: $(foreach l,$(FLOW_LEVELS),$(foreach s,1_floorplan 2_scan_pdn 3_place 4_cts 5_1_grt 5_route 5_2_eco 6_final 7_eco,build/$(l)/layout/$(s).odb build/$(l)/layout/$(s).sources))
+.SECONDARY: $(foreach l,$(FLOW_LEVELS),$(foreach s,1_floorplan 2_scan_pdn 3_place 4_cts 5_1_grt 5_route 5_2_eco 6_final,build/$(l)/layout/$(s).odb build/$(l)/layout/$(s).sources))
 
 layout: $(foreach l,$(FLOW_LEVELS),build/$(l)/layout/3_place.odb)
 
@@ -133,35 +133,6 @@ build/%/layout/6_final.gds: build/%/layout/6_final.odb build/%/layout/6_final.gd
 	  --empty 'fakeram*' --output $@.new > $(@D)/6_final.gds.log 2>&1 || { cat $(@D)/6_final.gds.log; exit 1; }
 	mv $@.new $@
 
-# RELEASE 1.2: METAL-ONLY CHANGE OF THE TOP
-# The base is release 1.1's layout of every level, rebuilt from committed files. Its databases, DEFs and
-# GDS must equal release 1.1's recorded hashes before the change starts, and the stage stops on any
-# difference. The change then connects spare cells of the top's routed database (7_eco) and draws its
-# GDS. The partitions do not change.
-RELEASE_BASE_HASHES := runs/release_hashes.txt
-BASE_FILES := $(foreach l,$(FLOW_LEVELS),$(foreach f,odb def gds,build/$(l)/layout/6_final.$(f)))
-
-eco-base-check: build/route_lookup/layout/7_base.check
-build/route_lookup/layout/7_base.check: $(filter-out %.def,$(BASE_FILES)) $(RELEASE_BASE_HASHES) scripts/release_hashes.py
-	$(PYTHON) scripts/release_hashes.py --build build --release 1.1 --commit base --check $(RELEASE_BASE_HASHES)
-	sha256sum $(BASE_FILES) > $@
-
-build/route_lookup/layout/7_eco.sources: FORCE
-	$(call flow_stamp,flow/route_lookup/mem_error_eco.tcl $(FLOW_TIMED) flow/route_lookup/route_settings.tcl)
-
-eco-route_lookup-mem-error: build/route_lookup/layout/7_eco.odb
-build/route_lookup/layout/7_eco.odb: build/route_lookup/layout/7_base.check build/route_lookup/layout/7_eco.sources
-	$(call flow_env,route_lookup) $(ROUTE_RUN) -log $(@D)/7_eco.log flow/route_lookup/mem_error_eco.tcl
-
-gds-route_lookup: build/route_lookup/layout/7_eco.gds
-build/route_lookup/layout/7_eco.gds: build/route_lookup/layout/7_eco.odb build/route_lookup/layout/6_final.gds.sources \
-    $(foreach p,$(FLOW_PARTITIONS),build/$(p)/layout/6_final.gds build/$(p)/views/$(p).lef)
-	$(PYTHON_EXE) flow/common/gds.py --def $(@D)/7_eco.def $(addprefix --lef ,$(GDS_LEFS)) \
-	  $(foreach p,$(FLOW_PARTITIONS),--lef build/$(p)/views/$(p).lef) \
-	  $(addprefix --gds ,$(GDS_CELLS)) $(foreach p,$(FLOW_PARTITIONS),--gds build/$(p)/layout/6_final.gds) \
-	  --empty 'fakeram*' --output $@.new > $(@D)/7_eco.gds.log 2>&1 || { cat $(@D)/7_eco.gds.log; exit 1; }
-	mv $@.new $@
-
 # PARTITION VIEWS
 # From the routed partition, one session a corner: with both corners loaded the fast view would take
 # the slow clock-to-output. Each corner's clock table gives the insertion to the port registers. The
@@ -215,21 +186,6 @@ runs/%_final.png: build/%/layout/6_final.odb flow/common/picture.tcl
 	rm -f $@
 	FLOW_LEVEL=$* FLOW_LAYOUT_DIR=build/$*/layout FLOW_STAGE=6_final FLOW_PICTURE=$@ $(PICTURE_RUN) flow/common/picture.tcl
 	test -s $@
-
-# Release 1.2's top: its final layout, and the nets and spare cells of the metal-only change.
-runs/route_lookup_final.png: build/route_lookup/layout/7_eco.odb flow/common/picture.tcl
-	rm -f $@
-	FLOW_LEVEL=route_lookup FLOW_LAYOUT_DIR=build/route_lookup/layout FLOW_STAGE=7_eco FLOW_PICTURE=$@ $(PICTURE_RUN) \
-	  flow/common/picture.tcl
-	test -s $@
-
-ECO_MAP_RUN ?= 20
-picture-route_lookup: runs/route_lookup_eco.png
-runs/route_lookup_eco.png: build/route_lookup/layout/7_eco.odb scripts/eco_map.py
-	$(PYTHON_EXE) scripts/eco_map.py --def build/route_lookup/layout/7_eco.def $(addprefix --lef ,$(filter %tech_1x_201209.lef \
-	  %_R_1x_220121a.lef %_L_1x_220121a.lef %fakeram7_256x32.lef,$(GDS_LEFS))) \
-	  $(foreach p,$(FLOW_PARTITIONS),--lef build/$(p)/views/$(p).lef) --blocks $(FLOW_PARTITIONS) fakeram7_256x32 \
-	  --run $(ECO_MAP_RUN) --output $@ > build/route_lookup/layout/eco_map.log 2>&1 || { tail -5 build/route_lookup/layout/eco_map.log; exit 1; }
 
 build/%/layout/5_1_grt.png: build/%/layout/5_1_grt.odb flow/common/picture.tcl
 	rm -f $@

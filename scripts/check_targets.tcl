@@ -15,7 +15,7 @@ set channel_limit 12.0           ;# um
 set hold_pattern {^hold[0-9]+$}
 # Spare cells are named spare_<island>_<cell> by the flow.
 set spare_pattern {spare_*}
-set stages {7_eco 6_final 5_route 5_1_grt 4_cts 3_place}
+set stages {6_final 5_route 5_1_grt 4_cts 3_place}
 
 set failures {}
 proc verdict {name ok detail} {

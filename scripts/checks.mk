@@ -19,12 +19,10 @@ SCAN_SHIFT_TARGETS := $(addprefix scan-shift-,$(CHECK_LEVELS))
 CHECK_TARGETS_TARGETS := $(addprefix check-targets-,$(CHECK_LEVELS))
 
 .PHONY: checks checks-cases $(SCAN_SHIFT_TARGETS) $(CHECK_TARGETS_TARGETS) clock-table flat-timing \
-  scan-shift-cases check-targets-cases clock-table-cases flat-timing-cases $(GDS_LAYERS_TARGETS) gds-layers-cases
+  scan-shift-cases check-targets-cases clock-table-cases flat-timing-cases
 
-GDS_LAYERS_TARGETS := $(addprefix gds-layers-,$(CHECK_LEVELS))
-
-checks: $(SCAN_SHIFT_TARGETS) $(CHECK_TARGETS_TARGETS) clock-table flat-timing $(GDS_LAYERS_TARGETS)
-checks-cases: scan-shift-cases check-targets-cases clock-table-cases flat-timing-cases gds-layers-cases
+checks: $(SCAN_SHIFT_TARGETS) $(CHECK_TARGETS_TARGETS) clock-table flat-timing
+checks-cases: scan-shift-cases check-targets-cases clock-table-cases flat-timing-cases power-breakdown-cases
 
 # $(call run_check,NAME,LOG,SECONDS,COMMAND)
 define run_check
@@ -85,7 +83,7 @@ $(CHECK_TARGETS_TARGETS): check-targets-%:
 # Each case is a level's latest layout edited by a sed script: hold buffers too large, every cell
 # SLVT, larger macros at the floorplan, chunk_fill moved off the row, and no spare cells.
 TARGET_CASES := $(CHECK_CASES)/check_targets
-latest_def = $$(ls $(foreach s,7_eco 6_final 5_route 5_1_grt 4_cts 3_place,$(BUILD)/$(1)/layout/$(s).def) 2>/dev/null | head -n 1)
+latest_def = $$(ls $(foreach s,6_final 5_route 5_1_grt 4_cts 3_place,$(BUILD)/$(1)/layout/$(s).def) 2>/dev/null | head -n 1)
 
 # $(call target_case,CASE,LEVEL,EDITED FILE,TARGET MISSED)
 define target_case
@@ -148,44 +146,6 @@ flat-timing-cases:
 	$(call expect_failure,flat-timing-missing,$(FLAT_CASES)/missing.log,no routed data,\
 	  $(call flat_timing,flat-timing-missing,$(FLAT_CASES)/missing,--build $(FLAT_CASES)/empty))
 	@echo "flat timing failed on every bad case"
-
-# GDS LAYERS OF RELEASE 1.2
-# Each level's GDS of release 1.2 against release 1.1's, which must equal the recorded hash: the
-# layers that differ, and a failure if any base layer or any cell's placement does. The partitions'
-# GDS of release 1.2 is their release 1.1 GDS, and the top's is that of its metal-only stage.
-RELEASE_1_1_HASHES := runs/release_hashes.txt
-LAYER_PROPERTIES := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
-GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
-release_gds = $(BUILD)/$(1)/layout/$(if $(filter route_lookup,$(1)),7_eco,6_final).gds
-gds_layers = $(GDS_PYTHON) scripts/gds_layers.py --name $(1) --level $(2) --old $(3) --new $(4) \
-  --recorded $(RELEASE_1_1_HASHES) --recorded-name $(2)/layout/6_final.gds --layers $(LAYER_PROPERTIES) --out $(5)
-
-$(GDS_LAYERS_TARGETS): gds-layers-%:
-	$(call run_check,$@,$(CHECKS)/gds_layers/$*.log,3600,$(call gds_layers,$@,$*,$(BUILD)/$*/layout/6_final.gds,\
-	  $(call release_gds,$*),$(CHECKS)/gds_layers/$*.txt))
-
-# A shape on Active, a standard cell moved by one site, a start GDS that is not release 1.1's, and a
-# missing GDS must each fail.
-GDS_CASES := $(CHECK_CASES)/gds_layers
-gds-layers-cases:
-	rm -rf $(GDS_CASES) && mkdir -p $(GDS_CASES)
-	$(GDS_PYTHON) tests/cases/gds_layers/make_bad.py --gds $(call release_gds,route_lookup) --kind active \
-	  --out $(GDS_CASES)/active.gds
-	$(GDS_PYTHON) tests/cases/gds_layers/make_bad.py --gds $(call release_gds,route_lookup) --kind moved \
-	  --out $(GDS_CASES)/moved.gds
-	$(call expect_failure,gds-layers-active,$(GDS_CASES)/active.log,base layers changed: 11/0 Active,\
-	  $(call gds_layers,gds-layers-active,route_lookup,$(BUILD)/route_lookup/layout/6_final.gds,\
-	    $(GDS_CASES)/active.gds,$(GDS_CASES)/active.txt))
-	$(call expect_failure,gds-layers-moved,$(GDS_CASES)/moved.log,placement changed,\
-	  $(call gds_layers,gds-layers-moved,route_lookup,$(BUILD)/route_lookup/layout/6_final.gds,\
-	    $(GDS_CASES)/moved.gds,$(GDS_CASES)/moved.txt))
-	$(call expect_failure,gds-layers-start,$(GDS_CASES)/start.log,is not the recorded,\
-	  $(call gds_layers,gds-layers-start,route_lookup,$(call release_gds,route_lookup),\
-	    $(call release_gds,route_lookup),$(GDS_CASES)/start.txt))
-	$(call expect_failure,gds-layers-missing,$(GDS_CASES)/missing.log,not found,\
-	  $(call gds_layers,gds-layers-missing,route_lookup,$(GDS_CASES)/none.gds,$(call release_gds,route_lookup),\
-	    $(GDS_CASES)/missing.txt))
-	@echo "gds layers failed on every bad case"
 
 # POWER BREAKDOWN
 # A report, not a check: sign-off's power run of a level over the workload's window (its own output

@@ -9,7 +9,7 @@ TOP = "route_lookup"
 CORNERS = ["ss", "ff"]
 
 # Stages that hold a clock tree, latest first
-STAGES = ["7_eco", "6_final", "5_route", "5_1_grt", "4_cts"]
+STAGES = ["6_final", "5_route", "5_1_grt", "4_cts"]
 
 INSERTION_LIMIT = {"clk": 595.0, "csr_clk": 714.0}   # ps
 SKEW_LIMIT = 100.0                                    # ps, over the clk registers of both levels

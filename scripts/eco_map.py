@@ -1,3 +1,6 @@
+# Draws the change map of release 1.2's metal-only change (runs/route_lookup_eco.png) from the top's
+# routed DEF of that change (7_eco). Release 1.3 takes the change from the RTL, so the metal-only stage
+# and this script's make rule left the build; both stand at release 1.2's commit, where the map was made.
 import argparse
 import os
 import re

@@ -19,7 +19,7 @@ class CheckFailure(Exception):
 
 
 # The top's metal-only change of release 1.2 is a stage after 6_final; the partitions end at 6_final.
-FINAL_STAGES = ["7_eco", "6_final"]
+FINAL_STAGES = ["6_final"]
 
 
 def level_files(args, level):

@@ -17,8 +17,8 @@ PYTHON             ?= python3
 
 .PHONY: handoff handoff-cases pin-map
 
-# The top's last stage is the metal-only change of release 1.2; the partitions end at 6_final.
-handoff_stage = $(if $(filter $(HANDOFF_TOP),$(1)),7_eco,6_final)
+# Every level ends at 6_final.
+handoff_stage = 6_final
 
 # $(call handoff_session,LEVEL,CORNER,LOG,SCRIPT,VARIABLES)
 handoff_session = mkdir -p $(HANDOFF_WORK)/logs && FLOW_LEVEL=$(1) FLOW_LAYOUT_DIR=$(BUILD)/$(1)/layout \

@@ -10,7 +10,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
 
-STAGES = ["7_eco", "6_final", "5_route", "4_cts", "3_place"]
+STAGES = ["6_final", "5_route", "4_cts", "3_place"]
 PARTITIONS = ["lookup_bank", "chunk_fill"]
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")

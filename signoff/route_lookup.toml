@@ -6,17 +6,8 @@ views = "hardened"
 
 [files]
 synth = "build/route_lookup/synth/netlist.v"
-def = "build/route_lookup/layout/7_eco.def"
-gds = "build/route_lookup/layout/7_eco.gds"
-
-# Release 1.2 is release 1.1's layout with a change in metal and via layers alone (STATUS.MEM_ERROR from
-# spare cells). The start is release 1.1's routed DEF, rebuilt and checked against its recorded hash.
-[frozen]
-start = "build/route_lookup/layout/6_final.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "the change connects spare cells and routes its nets with the top's layer rules (signal wires on M2 to M7, reaching the cells' M1 pins through V1), so every base layer, every cell's place and the pins stay as in release 1.1, and so does the supply grid above the signal layers (V7 to M9)"
-
+def = "build/route_lookup/layout/6_final.def"
+gds = "build/route_lookup/layout/6_final.gds"
 
 # Power is taken over the workload's measured window (both lanes busy, all hits), from the two figures that
 # the workload run prints, at the default corner (TT).
