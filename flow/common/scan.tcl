@@ -244,7 +244,9 @@ proc scan_chains {{through_repair 0}} {
 # chain first reaches them. Only the hops between leaves then see the skew of the tree, so hold
 # repair pads far fewer shift paths. With by_tree, the leaves follow each other in the order of a walk
 # of the clock tree from its root instead, so that each hop between leaves goes to the nearest branch
-# and the two clock paths part as late as they can: hold is then derated on less of them, and chains
+# and the two clock paths part as late as they can: hold is then derated on less of them. Branches
+# under one node are taken nearest first, which keeps the scan wires short (taken by name, they made
+# the partitions' scan wires 1.6 to 1.8 times as long as in leaf order). With by_tree, chains
 # are traced past repair's inverters and delay cells too. Buffers (and with by_tree, inverters and
 # delay cells) left without loads are removed.
 proc clock_path_from_root {flop} {
@@ -273,6 +275,91 @@ proc clock_path_from_root {flop} {
   return $path
 }
 
+# Mean location (um) of a list of flops.
+proc flop_centre {flops} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count [llength $flops]
+  return [list [expr {$sum_x / $count / $units}] [expr {$sum_y / $count / $units}]]
+}
+
+# The walk of the tree: entries {path leaf centre} are grouped by the tree's node at each depth, so
+# that every subtree is walked whole before the next; the subtrees under one node follow each other
+# nearest first, from where the walk stands (x_name, y_name), and the walk's place moves with it. Given
+# an end {x y} (the chain's scan_out pin), the subtree nearest to it is kept for last at every node on
+# the way, so that the chain ends beside its port: taken nearest first alone, chains of chunk_fill ended
+# up to 150 um from scan_out and missed its output budget by 23 ps.
+proc group_centre {members} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach member $members {
+    lassign [lindex $member 2] member_x member_y
+    set sum_x [expr {$sum_x + $member_x}]
+    set sum_y [expr {$sum_y + $member_y}]
+  }
+  return [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+}
+
+proc nearest_group {groups x y} {
+  set best ""
+  set best_distance ""
+  dict for {key members} $groups {
+    lassign [group_centre $members] centre_x centre_y
+    set distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $key
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc tree_walk {entries depth x_name y_name {end {}}} {
+  upvar $x_name x $y_name y
+  set groups {}
+  foreach entry $entries {
+    set path [lindex $entry 0]
+    set key [expr {$depth < [llength $path] ? [lindex $path $depth] : "leaf [lindex $entry 1]"}]
+    dict lappend groups $key $entry
+  }
+  set last ""
+  if {$end ne "" && [dict size $groups] > 1} {
+    set last [nearest_group $groups {*}$end]
+    set last_members [dict get $groups $last]
+    dict unset groups $last
+  }
+  set order {}
+  while {[dict size $groups] > 0 || $last ne ""} {
+    if {[dict size $groups] > 0} {
+      set best [nearest_group $groups $x $y]
+      set members [dict get $groups $best]
+      dict unset groups $best
+      set best_end {}
+    } else {
+      set best $last
+      set members $last_members
+      set last ""
+      set best_end $end
+    }
+    if {$end ne "" && [dict size $groups] == 0 && $last eq "" && $best_end eq ""} {
+      set best_end $end
+    }
+    if {[llength $members] == 1 && ([string match "leaf *" $best] || $depth >= [llength [lindex $members 0 0]] - 1)} {
+      lappend order [lindex $members 0 1]
+      lassign [lindex $members 0 2] x y
+    } else {
+      lappend order {*}[tree_walk $members [expr {$depth + 1}] x y $best_end]
+    }
+  }
+  return $order
+}
+
 proc scan_order_by_leaf {{by_tree 0}} {
   set hops 0
   set chains [scan_chains $by_tree]
@@ -285,11 +372,15 @@ proc scan_order_by_leaf {{by_tree 0}} {
     if {$by_tree} {
       set walked {}
       dict for {leaf members} $leaves {
-        lappend walked [list [join [clock_path_from_root [lindex $members 0]] " "] $leaf]
+        lappend walked [list [clock_path_from_root [lindex $members 0]] $leaf [flop_centre $members]]
       }
+      lassign [flop_centre [list [lindex $flops 0]]] x y
+      set units [[ord::get_db_tech] getDbUnitsPerMicron]
+      set pin [$scan_out getBBox]
+      set end [list [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $units}] [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $units}]]
       set sorted {}
-      foreach entry [lsort -dictionary -index 0 $walked] {
-        dict set sorted [lindex $entry 1] [dict get $leaves [lindex $entry 1]]
+      foreach leaf [tree_walk $walked 0 x y $end] {
+        dict set sorted $leaf [dict get $leaves $leaf]
       }
       set leaves $sorted
     }
