@@ -2,10 +2,14 @@ source scripts/libraries.tcl
 
 # TARGETS
 set targets {
-  lookup_bank  {utilization 54.0 channels 0}
-  chunk_fill   {utilization 52.0 channels 0}
-  route_lookup {utilization {} channels 1}
+  lookup_bank  {utilization 54.0 channels 0 hold_area 115.6 release_cell_area 2312.9}
+  chunk_fill   {utilization 52.0 channels 0 hold_area 393.2 release_cell_area 5011.9}
+  route_lookup {utilization {} channels 1 hold_area 76.5 release_cell_area 2804.0}
 }
+# Release 1.3's hold-cell area, in um2 (specification, Power): the bank's at most 5% of release 1.2's
+# bank cell area (2,312.9 um2), chunk_fill's and the top's no larger than in release 1.2 (393.2 and 76.5
+# um2). release_cell_area is release 1.2's cell area of the function (run 20), against which the
+# utilization of the function's cells and the white space are reported.
 set hold_area_limit 10.0         ;# percent of cell area
 set slvt_limit 25.0              ;# percent of cells
 set utilization_tolerance 1.0    ;# points either side of the starting target
@@ -116,6 +120,11 @@ proc check {level layout_dir} {
       $spare_cells $spare_flops $spare_area [expr {100.0 * $spare_cells / $cells}] $cells \
       [expr {100.0 * $spare_area / $core_area}]]
   puts "  hold cells and SLVT count the function's cells, without the spare cells"
+  set hold_goal [dict get $target hold_area]
+  verdict hold_cell_area [expr {$hold_area <= $hold_goal}] \
+    [format "%.1f um2 (%d cells), limit %.1f um2 (%.2f%% of release 1.2's cell area of %.1f um2)" \
+      $hold_area $hold_cells $hold_goal [expr {100.0 * $hold_area / [dict get $target release_cell_area]}] \
+      [dict get $target release_cell_area]]
   set hold_share [expr {100.0 * $hold_area / $cell_area}]
   verdict hold_buffer_area [expr {$hold_share < $hold_area_limit}] \
     [format "%.2f%% of cell area (%d cells, %.1f of %.1f um2), limit under %.1f%%" \
@@ -123,6 +132,25 @@ proc check {level layout_dir} {
   set slvt_share [expr {100.0 * $slvt_cells / $cells}]
   verdict slvt_cells [expr {$slvt_share <= $slvt_limit}] \
     [format "%.2f%% of cells (%d of %d), limit %.1f%%" $slvt_share $slvt_cells $cells $slvt_limit]
+
+  # UTILIZATION AND WHITE SPACE
+  # Reported beside the starting target: the outline stays, so the area that the function's cells give
+  # up becomes white space. Macros and partitions count as used; spare cells are given apart.
+  set block_area 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set block_area [expr {$block_area + [master_area [$inst getMaster]]}]
+    }
+  }
+  set used [expr {$cell_area + $block_area}]
+  set release_used [expr {[dict get $target release_cell_area] + $block_area}]
+  puts [format "  utilization of the function's cells and macros at %s: %.2f%% (%.1f um2 of %.1f), release 1.2 %.2f%% (%.1f um2 of cells)" \
+    $stage [expr {100.0 * $used / $core_area}] $used $core_area [expr {100.0 * $release_used / $core_area}] \
+    [dict get $target release_cell_area]]
+  puts [format "  white space: %.1f um2 (%.2f%% of the core), of which spare cells take %.1f um2; cell area %+.1f um2 (%+.2f%%) against release 1.2" \
+    [expr {$core_area - $used}] [expr {100.0 * ($core_area - $used) / $core_area}] $spare_area \
+    [expr {$cell_area - [dict get $target release_cell_area]}] \
+    [expr {100.0 * ($cell_area - [dict get $target release_cell_area]) / [dict get $target release_cell_area]}]]
 
   # STARTING UTILIZATION
   # Cells and macros of the floorplan, before taps, scan and repair, over the core.

@@ -96,7 +96,7 @@ $(call expect_failure,check-targets-$(1),$(TARGET_CASES)/$(1).log,$(4) missed,\
 endef
 
 check-targets-cases:
-	$(call target_case,hold_buffers,lookup_bank,3_place.def,hold_buffer_area)
+	$(call target_case,hold_buffers,lookup_bank,3_place.def,hold_cell_area$(comma) hold_buffer_area)
 	$(call target_case,slvt,lookup_bank,3_place.def,slvt_cells)
 	$(call target_case,macro_area,chunk_fill,1_floorplan.def,starting_utilization)
 	$(call target_case,channel,route_lookup,3_place.def,channels)
