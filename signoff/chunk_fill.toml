@@ -13,6 +13,12 @@ gds = "build/chunk_fill/layout/6_final.gds"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
+# Release 1.3's power over that window, rounded up to the next mW (26.96 mW in the power run of release
+# 1.3's layout; release 1.2's baseline over the same window is given in the specification, section Power).
+[[goal]]
+figure = "power_mw"
+max = 27
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
