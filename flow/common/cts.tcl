@@ -193,6 +193,112 @@ if {[info exists sram_clock_earliness]} {
   }
 }
 
+# LATE GATED BRANCHES
+# The tree builder hangs a clock gate on a leaf and builds the gate's own subtree below it, so a gate
+# with many sinks clocks them the depth of that subtree after the registers' mean: in release 1.3's
+# first top layout the north port's payload gate clocked its registers 46 ps after the mean (518 against
+# 472 ps at ss after routing), and their paths to the far bank missed setup by 33 ps. Where the level's
+# settings give gate_clock_lateness, each gate with at least gate_clock_sinks registers below it whose
+# mean arrival lies more than that after the registers' mean has its clock input moved up the tree a
+# level at a time, while that brings its registers nearer the mean; a tree buffer left without loads
+# goes. Gates feeding SRAMs are the SRAM step's.
+proc gated_registers {gate} {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found [get_pins [[$iterm getInst] getName]/CLK]
+      } elseif {[string match BUF* $master]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Mean clk arrival at ss of a list of clock pins, or "" where one of them is not clocked by clk (csr_clk).
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set arrival [clock_arrival $pin ss]
+    if {$arrival eq ""} {
+      return ""
+    }
+    set sum [expr {$sum + $arrival}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+if {[info exists gate_clock_lateness]} {
+  estimate_parasitics -placement
+  lassign [register_clock_pins] register_pins
+  lassign [arrival_summary $register_pins ss] count least register_mean most
+  set sram_gates {}
+  dict for {entry name} $sram_of {
+    lappend sram_gates [[$entry getInst] getName]
+  }
+  # Tree buffers that a move leaves without loads are destroyed, so the gates are listed first.
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $sram_gates} {
+      lappend gates [$inst getName]
+    }
+  }
+  foreach gate_name $gates {
+    set gate [$block findInst $gate_name]
+    set sinks [gated_registers $gate]
+    if {[llength $sinks] < $gate_clock_sinks} {
+      continue
+    }
+    set input [$gate findITerm CLK]
+    set mean [mean_arrival $sinks]
+    if {$mean eq ""} {
+      continue
+    }
+    set start $mean
+    set moves 0
+    while {$mean > $register_mean + $gate_clock_lateness} {
+      set lower [$input getNet]
+      set feed [clock_driver $lower]
+      if {$feed eq "" || ![string match BUF* [[$feed getMaster] getName]]} {
+        break
+      }
+      $input disconnect
+      $input connect [[$feed findITerm A] getNet]
+      estimate_parasitics -placement
+      set moved [mean_arrival $sinks]
+      if {abs($moved - $register_mean) >= abs($mean - $register_mean)} {
+        $input disconnect
+        $input connect $lower
+        estimate_parasitics -placement
+        break
+      }
+      if {[llength [$lower getITerms]] == 1 && [llength [$lower getBTerms]] == 0} {
+        odb::dbInst_destroy $feed
+        odb::dbNet_destroy $lower
+        estimate_parasitics -placement
+        set moved [mean_arrival $sinks]
+      }
+      set mean $moved
+      incr moves
+    }
+    if {$moves > 0} {
+      puts [format "clock gate %s: %d registers at %.1f ps, moved up %d levels to %.1f ps, registers' mean %.1f ps" \
+        [$gate getName] [llength $sinks] $start $moves $mean $register_mean]
+    }
+  }
+}
+
 # A pin buffer's own driver: a delay buffer whose output net has no load but the pin buffer.
 proc own_driver {pin_buffer} {
   set net [[$pin_buffer findITerm A] getNet]
@@ -333,13 +439,29 @@ if {[llength $partition_masters] > 0} {
           break
         }
         set lower [$head_input getNet]
+        # The head's input takes the feed's own input net only where that net's driver stands within
+        # partition_feed_reach of the head: in release 1.3's first top layouts a bank's pin moved onto
+        # a net driven from 145 um away, and the edge at the pin buffer's input was then 13.8 to 16.0 ps
+        # at ss against bounds of 7 to 13, which no trim cell mended.
+        set upper [clock_driver [[$feed findITerm A] getNet]]
+        if {[info exists partition_feed_reach] && $upper ne ""} {
+          lassign [[chain_head $pin_buffer] getLocation] head_x head_y
+          lassign [$upper getLocation] upper_x upper_y
+          set reach [expr {(abs($head_x - $upper_x) + abs($head_y - $upper_y)) / double($units)}]
+          if {$reach > $partition_feed_reach} {
+            puts [format "partition clock %s/clk: the next feed up the tree stands %.1f um away, kept at %.1f ps" \
+              $name $reach $arrival]
+            break
+          }
+        }
         $head_input disconnect
         $head_input connect [[$feed findITerm A] getNet]
+        estimate_parasitics -placement
         if {[llength [$lower getITerms]] == 1 && [llength [$lower getBTerms]] == 0} {
           odb::dbInst_destroy $feed
           odb::dbNet_destroy $lower
+          estimate_parasitics -placement
         }
-        estimate_parasitics -placement
         set arrival [clock_arrival [get_pins $name/clk] ss]
         puts [format "partition clock %s/clk: the pin's buffer moved up the tree, %.1f ps" $name $arrival]
       }

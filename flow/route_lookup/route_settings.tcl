@@ -10,6 +10,8 @@ set sram_clock_earliness 10      ;# ps ahead of the registers' mean at ss, at mo
 set sram_clock_buffers 4         ;# at most, an SRAM
 set partition_pin_buffer BUFx4_ASAP7_75t_R      ;# at each partition's clock pin: its SDC's driving cell
 set scan_leaf_order tree         ;# chains follow a walk of the clock tree, ordered after setup repair
+set gate_clock_lateness 10       ;# ps after the registers' mean at ss, at most, for a gate's registers
+set gate_clock_sinks 16          ;# registers below a gate, at least, for its input to move up the tree
 set partition_clock_buffer BUFx4_ASAP7_75t_L
 # Delay buffers of its own ahead of each partition's pin buffer, placed before the tree, which counts
 # them. One gave 10.7 to 12.0 ps at the pin buffers' inputs at ss after the tree; two gave 7.7 to 8.4 ps
@@ -18,6 +20,7 @@ set partition_clock_buffer BUFx4_ASAP7_75t_L
 set partition_own_stages 1
 set partition_clock_buffers 6    ;# at most, a partition
 set partition_clock_tolerance 8  ;# ps
+set partition_feed_reach 60      ;# um, from a pin buffer's head to the driver of the net it may move up to
 # chunk_fill clocks its SRAMs up to 46 ps before its flops (run 18), and the skew across both levels
 # counts them: its pin stands this much later than its port registers' alignment, within the 20 ps that
 # the boundary rule allows.
