@@ -8,6 +8,9 @@ set target_utilization 0.52
 set site asap7sc7p5t
 set core_rows 360                ;# 97.2 um, so that the die is 368 rows of the top
 set core_margin 1.08
+# The outline is release 1.2's, sized then from its cells at the target utilization; release 1.3's
+# clock gates would widen it by a site, and the recovered area stays as white space.
+set outline_core_width 188.082       ;# um
 set macro_halo 2.0
 set macro_channel 4.0            ;# between macro columns, no rows
 set macro_stack_gap 1.0

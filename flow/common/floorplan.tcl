@@ -42,11 +42,16 @@ proc snap_up {value step} {
 # The height is fixed so that all partitions stand in one row of the top, and the width follows
 # from the netlist at the starting utilization.
 proc partition_outline {} {
-  global site core_rows core_margin target_utilization
+  global site core_rows core_margin target_utilization outline_core_width
   lassign [design_areas] cell_area macro_area
   lassign [site_size $site] site_width row_height
   set core_height [expr {$core_rows * $row_height}]
-  set core_width [snap_up [expr {($cell_area + $macro_area) / $target_utilization / $core_height}] $site_width]
+  # A level whose settings give outline_core_width keeps that width, whatever its cells now take.
+  if {[info exists outline_core_width]} {
+    set core_width $outline_core_width
+  } else {
+    set core_width [snap_up [expr {($cell_area + $macro_area) / $target_utilization / $core_height}] $site_width]
+  }
   set die_width [expr {$core_width + 2 * $core_margin}]
   set die_height [expr {$core_height + 2 * $core_margin}]
   initialize_floorplan -site $site \
