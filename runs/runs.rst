@@ -361,6 +361,36 @@ rests on typical-only views, so every figure that crosses an SRAM is an estimate
      - 0
      - 2,843.7
      - `r20 <records/r20_mem_error_release.rst>`_
+   * - 21
+     - lookup_bank
+     - release 1.2.1: release 1.2 rebuilt in a fresh clone of 4860032 with the lock in place; whole release command status 0; hashes equal release 1.2's
+     - +5.6; +6.0 *signoff*
+     - 0
+     - +6.8; +11.5 *signoff*
+     - 0
+     - 0
+     - 2,330.2
+     - `r21 <records/r21_release_1_2_1.rst>`_
+   * - 21
+     - chunk_fill
+     - release 1.2.1, as above
+     - +10.0; +9.8 *signoff*
+     - 0
+     - +10.0; +10.1 *signoff*
+     - 0
+     - 0
+     - 5,050.5
+     - `r21 <records/r21_release_1_2_1.rst>`_
+   * - 21
+     - route_lookup
+     - release 1.2.1, as above (7_eco, frozen 9 of 9); make handoff, its cases, checks-cases and both models status 0
+     - +12.7; +17.4 *signoff*
+     - 0
+     - +12.9; +12.9 *signoff*
+     - 0
+     - 0
+     - 2,843.7
+     - `r21 <records/r21_release_1_2_1.rst>`_
    * - 22
      - all levels
      - release 1.2's layouts, unchanged: power over the workload's window (baseline of release 1.3,
