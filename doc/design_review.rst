@@ -431,6 +431,61 @@ again.
        apart, and ``chunk_fill`` does not change in a metal-only release.
      - ``+test=reset_core`` (a core reset inside a 32-beat burst of error
        beats, the first read after it and the first abandoned beat taken)
+   * - Q1
+     - Power recovery of release 1.3. A new clock gate drops a synchronous
+       reset: a register that changes only on a write strobe, gated by that
+       strobe, gets no edge in a core reset alone, and keeps a stale value
+       (a disabled tenant's enable, or a write response held through a
+       register port reset).
+     - serious
+     - A gated register with a synchronous reset has its domain's reset in
+       the gate's enable (specification, section Power). Release 1.3 adds no
+       register gate: its new gates clock the SRAM macros, which have no
+       reset, by the macro's own read or write enable, and open in shift.
+     - ``+test=reset_core``, ``+test=reset_csr`` and ``+test=reset_both``
+       (each reset alone, in mid-traffic, and an access in the first cycle
+       after) on the release 1.3 RTL at every level (run 23); on the
+       partitions' routed netlists through sign-off's gatesim (run 23); the
+       top's routed netlist is not yet signed off
+   * - Q2
+     - Power recovery of release 1.3. Gating a partition's port register
+       moves its capture clock ahead of the budget: the gate's clock is
+       earlier than the leaf by the depth of the subtree below it, and the
+       inside share of the input budget shrinks by that much.
+     - serious
+     - Port registers of the partitions and the top's boundary registers stay
+       ungated, or are gated at their leaf with the gate's earlier clock
+       counted in the budget table. Release 1.3 gates none of them.
+     - The partition budget table of ``make handoff`` in every bank position
+       and the flat timing check of both levels; not yet run on release 1.3,
+       whose top is not closed (record r23)
+   * - Q3
+     - Area recovery under a fixed outline moves the ratio targets: fewer
+       cells lower the utilization below the starting 54% and 52%, and a 5%
+       hold-cell share of a smaller cell area asks for a larger cut than
+       intended.
+     - moderate
+     - The outline stays; the starting utilization is that of release 1.2's
+       cells, and the recovered area is reported as white space beside it.
+       The bank's hold-cell target is an area, at most 5% of release 1.2's
+       bank cell area (115.6 um²).
+     - The targets check (``hold_cell_area`` against release 1.2's areas,
+       utilization of the function's cells and white space beside release
+       1.2's cell area) and the README's table (run 23: the bank's target
+       missed by 2.6 um²)
+   * - Q5
+     - A spare flip-flop's nearest leaf net may lie behind a clock gate with
+       a low enable rate, so a later metal-only fix that uses it stops
+       clocking in all-hit traffic.
+     - moderate
+     - Every island keeps an ungated leaf net within reach, and a change
+       that uses a spare flip-flop joins the nearest ungated leaf
+       (Route lookup engine: integration notes, section Spare cells).
+     - The hand-off's spare listing names the nearest register clock pin on
+       an ungated leaf for every island, with its distance
+       (``nearest_ungated_leaf``, ``leaf_distance_um``); the script was run
+       on release 1.2's top, and ``make handoff`` on release 1.3 is not yet
+       run (record r23)
 
 Recomputed and found sound: starting utilization (bank 54%, ``chunk_fill``
 52% at about 0.13 um² a cell), the outline of about 740 × 123 um at 6:1, macro

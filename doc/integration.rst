@@ -436,9 +436,14 @@ A change that uses them:
   stays on the tie net;
 - uses a spare flip-flop through its inverting output ``QN``, with ``SE`` and
   ``SI`` left on the tie net (the flip-flop is then outside every scan chain,
-  which the change must state), and joins its ``CLK`` to the nearest leaf net
-  of the tree, where the added pin load is a few fF on a net that drives
-  tens of pins;
+  which the change must state), and joins its ``CLK`` to the ungated leaf net
+  that ``build/handoff/spares`` names for its island (columns
+  ``nearest_ungated_leaf``, ``leaf_clock`` and ``leaf_distance_um``: the
+  register clock pin on a leaf that no clock gate drives, nearest to the
+  island's centre), where the added pin load is a few fF on a net that drives
+  tens of pins. A leaf behind a clock gate stops in every cycle that the
+  gate's enable is low, which in all-hit traffic is most of them, so a spare
+  flip-flop never joins one;
 - routes only the changed nets, with the level's layer rules, and leaves every
   cell and every other wire where it is;
 - is proved like any netlist: the routed netlist against the changed RTL.
@@ -447,44 +452,44 @@ Spare cells draw leakage only, and no timing path reaches them: the flip-flops
 take no clock until a change gives them one.
 
 
-Release 1.2: STATUS.MEM_ERROR
------------------------------
+STATUS.MEM_ERROR
+----------------
 
-Release 1.2 adds STATUS bit 3, MEM_ERROR (interface, section Register map),
-in the top's metal and via layers alone. Firmware reads it to learn that host
-memory answered a read with SLVERR or DECERR. An accepted INV_CMD and a core
-reset clear it, and a register port reset leaves it.
+STATUS bit 3, MEM_ERROR (interface, section Register map), tells firmware
+that host memory answered a read with SLVERR or DECERR. An accepted INV_CMD
+and a core reset clear it, and a register port reset leaves it. Release 1.2
+added it in the top's metal and via layers alone, on release 1.1's layout,
+from 30 spare cells, with its three flip-flops outside the scan chains.
 
-- The partitions' GDS, LEF, Liberty views and netlists are release 1.1's,
-  equal by hash. The top's pins, pin order, outline, cells and cell places
-  are release 1.1's too, and so are its base layers and its supply grid
-  (V7 to M9). Only M1 to M7 and V1 to V6 change in the top.
-- The flag is built from 30 spare cells of the top (27 gates and three
-  flip-flops), listed with their new use in ``build/handoff/spares`` like every
-  other spare. 55 nets were changed and routed again (31 new, 13 of the base
-  and 11 tie nets), and the router also moved the wires of a few neighbouring
-  nets (sign-off's ``frozen`` check counts every net whose wires changed).
-- The three new flip-flops are not in any scan chain, so the scan ports,
-  chains and their lengths are those of release 1.1. The faults in the new
-  logic (0.13% of the top's stuck-at faults) are not covered by a scan test.
-- Timing, IR, the clock table and the partition budgets are those of the
-  release 1.2 layout. Three clock sinks were added at the top, on leaf nets
-  near the south AXI4 pins and in the west column.
-
-A later base-layer release takes the change in from RTL: the top is then
-synthesized from today's RTL, and the three registers become scan flip-flops
-placed with their logic (specification, section Metal-only change of release
-1.2).
+From release 1.3 it is built from RTL like the rest of the top: the three
+registers are scan flip-flops on the top's chains, placed with their logic,
+and no spare cell is in use. Release 1.2's GDS, netlists and views build
+from its own commit (README, section Status).
 
 
 Open items
 ----------
 
-Every level gives SIGNOFF PASS in release mode (run 20, release 1.2), and the
-project's own checks and the partition budget table pass on the same layouts.
-The SHA-256 of every level's routed database, DEF and GDS are in the runs
-folder's release hash lists: release 1.1's, which release 1.2 checks its base
-against, and release 1.2's.
+The current release is 1.2.1 (commit ``4860032``), whose layouts are release
+1.2's: every level gives SIGNOFF PASS in release mode with the lock in place
+(run 21), and the project's own checks, the partition budget table, the
+hand-off's bad cases and the models pass at the same commit. The SHA-256 of
+every level's routed database, DEF and GDS are in the runs folder's release
+hash lists (release 1.1's and release 1.2's).
+
+Release 1.3 is in progress on main and not yet for integration (run 23):
+
+- Both partitions are signed off on release 1.3's layouts, at release 1.2's
+  outline and pins, with power over the workload's window of 19.30 mW a bank
+  and 26.90 mW for ``chunk_fill`` (28.45 and 54.43 in release 1.2). Their
+  SRAM clocks pass clock gates at the macros' pins.
+- The top's layout does not yet meet setup, so release 1.3's partition budget
+  table, clock table and flat timing are not made; the whole engine's power,
+  112.85 mW over the window against 179.18, is taken from that layout.
+- STATUS.MEM_ERROR's three flip-flops are scan flip-flops from release 1.3,
+  and no spare cell is in use.
+
+In release 1.2.1:
 
 - The latest clock sink is the tenant table's SRAM, 562.3 ps at SS: the
   clock-net repair after the tree split the long wire to its clock buffer

@@ -1289,8 +1289,27 @@ chains are traced past the buffers, inverters and delay cells that repair
 put on them. Before run 18 the trace followed buffers alone and stopped at the
 first inverter pair, so that 15 of the top's 16 chains kept the placement's
 order and hold repair padded some 2,600 shift paths; with all 16 ordered, the
-top's hold cells fell from 7.47% to 2.51% of its cell area (runs 17 and 18). The partitions
-still order only the chains that the old trace reaches (section Scan).
+top's hold cells fell from 7.47% to 2.51% of its cell area (runs 17 and 18).
+From release 1.3 the partitions order all their chains the same way (section
+Scan).
+
+In release 1.3 each SRAM's clock gate stands at the macro's clock pin, with a
+clock buffer after it to drive the wire into the pin, and the gate is hung on
+the register tree like the SRAM buffer before it. The clock nets are repaired
+before the SRAMs are hung on the tree, so that the tenant table's SRAM, the
+latest sink of release 1.2 (545.8 ps at SS after the tree, 562.3 ps after
+routing), now stands at the registers' mean (465 to 468 ps after the tree).
+Two rules were added at the top. A clock gate with 16 registers or more whose
+registers' mean arrival lies more than 10 ps after the registers' mean has its
+clock input moved up the tree while that brings them nearer, since the tree
+builder hangs a gate on a leaf and builds the gate's own subtree below it. A
+partition pin's buffer moves up the tree only onto a net whose driver stands
+within 60 um, since a bank's pin moved onto a net driven from 145 um away saw
+13.8 to 16.0 ps at its buffer's input against bounds of 7 to 13 ps. The top is
+not yet closed: its tree took 11, 14 or 15 levels as the placement moved (the
+builder's reserve takes the whole 50 ps bound in every run), and at 15 levels
+the far bank's lane valid misses setup by 20.9 ps, launched from the north
+port's payload-gated registers 48 ps after the registers' mean.
 
 
 Timing budgets
@@ -1663,6 +1682,61 @@ leaves its chain. Every island of spare cells keeps an ungated leaf net within
 reach.
 
 
+Recovery as built in release 1.3 (run 23)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Items 1 and 2 are built; items 3 and 4 are not. Power over the same window,
+by sign-off's power run of each level (record r23):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - level
+     - release 1.2 (mW)
+     - release 1.3 (mW)
+     - change
+   * - bank (each)
+     - 28.45
+     - 19.30
+     - −32.2%
+   * - ``chunk_fill``
+     - 54.43
+     - 26.90
+     - −50.6%
+   * - top's own
+     - 10.95
+     - 8.76
+     - −20.0%
+   * - whole engine
+     - 179.18
+     - 112.85
+     - −37.0%
+
+The SRAMs' dynamic power fell from 14.42 to 5.52 mW in a bank and from 28.69
+to 1.36 mW in ``chunk_fill``; the tenant table's is 0, its gate never opening
+in the window. The estimate of item 1 (65.8 mW) held: the whole figure fell
+by 66.3 mW. The top's figure comes from a layout that does not yet meet setup,
+so it may still move a little.
+
+Item 2 took the bank's hold cells that feed a scan input directly from 1,736
+to 188, but its hold cells as a whole only from 225.6 to 118.2 um², against the target
+of 115.6 um²: most of what is left pads its input ports, each about 100 ps at
+FF to cover the port registers' insertion. HB delay cells in the bank's hold
+repair gave 62.3 to 66.1 um², but each of the two such layouts left one path
+that the repair could not close (a ``scan_in`` hold 1.1 ps short at sign-off;
+``hit_valid`` 5.1 ps short of setup in the router), so the bank keeps
+buffers. ``chunk_fill``'s hold cells fell from 393.2 to 253.1 um².
+
+The outline stays release 1.2's: both partitions keep its core width
+(``outline_core_width``), since sized from their cells the clock gates would
+have widened each by a site. The function's cells take 4.6% less area in the
+bank and 0.6% less in ``chunk_fill``; at ``6_final`` the function's cells and
+macros fill 59.03% and 58.95% of the cores (release 1.2: 60.01% and 59.11%),
+and the white space is 40.97% and 41.05% of each core, beside the starting
+utilization of 54.00% and 52.04%.
+
+
 Scan
 ----
 
@@ -1702,13 +1776,18 @@ Size). Each level's chains hold its flops with some room, the bank's with the
 least, a few percent.
 
 After the clock tree each chain is ordered by clock leaf (section Clock
-distribution). In the partitions the trace that finds a chain's flops follows
-buffers alone, and repair puts inverter pairs on most chains during
-placement: 4 of the bank's 12 chains and 9 of ``chunk_fill``'s 24 are ordered
-(counted on the placed layouts of run 18), and the others keep the order of
-their stitching. Their hold cells stay under the 10% target (section Boundary hold,
-run 18), so the partitions keep this order until their next layout;
-the top traces past inverters and delay cells and orders all 16 of its chains.
+distribution). From release 1.3 every level, the partitions too, traces its
+chains past the buffers, inverters and delay cells that repair put on them
+and orders all of them by a walk of the clock tree: the flops of one leaf
+are neighbours, and every subtree is walked whole before the next. Under
+each node of the tree the subtrees follow each other nearest first, from
+where the chain stands, and the subtree nearest to the chain's ``scan_out``
+pin is kept for last, so that the chain ends beside its port. Taken by the
+buffers' names, the walk made the partitions' scan wires 1.6 to 1.8 times as
+long as the leaf order of release 1.2 and left a ``chunk_fill`` chain ending
+150 um from its port, 23 ps short of its output budget at global route
+(release 1.3's trials). Chains keep their length (at most 300 flops) and
+ports.
 
 
 Spare cells
@@ -1740,8 +1819,10 @@ many as brings the level's spare cells to about 1.5% of its placed cells (the
 count after placement, before the clock tree and hold repair, which add about
 a fifth). Every input is on a tie-low cell of the island, and every output is
 left open. The spare flip-flops take no clock and are in no scan chain: a
-change that uses one joins its ``CLK`` to the nearest leaf net of the tree and
-uses ``QN``.
+change that uses one joins its ``CLK`` to the nearest leaf net of the tree that
+no clock gate drives, which the hand-off's spare listing names for every island
+with its distance, and uses ``QN``. A leaf behind a gate stops whenever the
+gate's enable is low, which in all-hit traffic is most cycles.
 
 The islands cover the level's standard-cell area: the core's rows less the
 macros and partitions with their halos and less the hard placement blockages,
@@ -1844,11 +1925,15 @@ the top's own cells (0.13%), counted on the pins of the cells used. A scan test
 with one capture can't detect them, since they are only seen through the
 unscanned flops. The testbench covers them in function.
 
-A later base-layer release takes the change in from RTL. The top is then
-synthesized from ``designs/route_lookup.json`` alone, ``rtl/release_1_1``,
-the base hash check, the ``7_eco`` stage and the ``[frozen]`` section of the
-top's sign-off go, and the three registers become scan flops placed with
-their logic. The spare islands are inserted again in full.
+Release 1.3 takes the change in from RTL. The top is synthesized from its
+current RTL (``designs/route_lookup.json``) and laid out with it, and every
+level ends at ``6_final``: ``rtl/release_1_1``, the base hash check, the
+``7_eco`` stage, the change map, the ``[frozen]`` section of the top's
+sign-off and the gds-layers check left the build. The three registers are
+scan flops on the top's chains, placed with their logic, and the spare
+islands are inserted in full again, none of them in use. The description
+above is release 1.2's, which builds from its own commit (``4860032``, where
+``make signoff`` rebuilds release 1.1's base and the change).
 
 
 Test plan

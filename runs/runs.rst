@@ -402,3 +402,33 @@ rests on typical-only views, so every figure that crosses an SRAM is an estimate
      - not run
      - unchanged
      - `r22 <records/r22_power_baseline.rst>`_
+   * - 23
+     - lookup_bank
+     - release 1.3 (in progress): SRAM clock gates, chains in tree order, release 1.2's outline; sign-off PASS with --record; 19.30 mW over the window
+     - +2.3; +2.8 *signoff*
+     - 0
+     - +6.7; +6.9 *signoff*
+     - 0
+     - 0
+     - 2,223.9
+     - `r23 <records/r23_release_1_3_recovery.rst>`_
+   * - 23
+     - chunk_fill
+     - release 1.3 (in progress), as above; sign-off PASS with --record; 26.90 mW over the window
+     - +10.1; +10.2 *signoff*
+     - 0
+     - +10.4; +10.9 *signoff*
+     - 0
+     - 0
+     - 5,021.4
+     - `r23 <records/r23_release_1_3_recovery.rst>`_
+   * - 23
+     - route_lookup
+     - release 1.3 (in progress): MEM_ERROR from RTL, the tenant table's SRAM gated, late gates moved up the tree; GDS, not signed off (setup missed at the far bank's lane valid); whole engine 112.85 mW over the window
+     - -20.9
+     - -41.5
+     - +16.2
+     - 0
+     - not run
+     - 2,969.4
+     - `r23 <records/r23_release_1_3_recovery.rst>`_

@@ -4,35 +4,35 @@ chunk_fill,bench_first_level_latency,5
 chunk_fill,bench_lookups_per_cycle,1.997
 chunk_fill,bench_window_end_ns,22996.2
 chunk_fill,bench_window_start_ns,4176.2
-chunk_fill,cell_area_um2,5050.53
+chunk_fill,cell_area_um2,5021.41
 chunk_fill,core_area_um2,18281.6
 chunk_fill,die_area_um2,18902.4
 chunk_fill,excepted_endpoints,0
 chunk_fill,exceptions,2
-chunk_fill,hold_slack_ns,0.010072
+chunk_fill,hold_slack_ns,0.01085
 chunk_fill,period_ns,0.941
-chunk_fill,power_mw,54.2686
-chunk_fill,setup_slack_ns,0.009767
-chunk_fill,synth_cells,22854
-chunk_fill,timed_endpoints,29708
-chunk_fill,wire_length_um,282743
+chunk_fill,power_mw,26.9017
+chunk_fill,setup_slack_ns,0.010206
+chunk_fill,synth_cells,22949
+chunk_fill,timed_endpoints,29726
+chunk_fill,wire_length_um,299471
 lookup_bank,bench_chunk_latency,10
 lookup_bank,bench_first_level_latency,5
 lookup_bank,bench_lookups_per_cycle,1.997
 lookup_bank,bench_window_end_ns,22996.2
 lookup_bank,bench_window_start_ns,4176.2
-lookup_bank,cell_area_um2,2330.25
+lookup_bank,cell_area_um2,2223.89
 lookup_bank,core_area_um2,10875.5
 lookup_bank,die_area_um2,11331.8
 lookup_bank,excepted_endpoints,0
 lookup_bank,exceptions,2
-lookup_bank,hold_slack_ns,0.011523
+lookup_bank,hold_slack_ns,0.006881
 lookup_bank,period_ns,0.941
-lookup_bank,power_mw,28.1823
-lookup_bank,setup_slack_ns,0.006045
-lookup_bank,synth_cells,8880
-lookup_bank,timed_endpoints,15140
-lookup_bank,wire_length_um,109590
+lookup_bank,power_mw,19.2953
+lookup_bank,setup_slack_ns,0.002806
+lookup_bank,synth_cells,8898
+lookup_bank,timed_endpoints,15150
+lookup_bank,wire_length_um,116922
 route_lookup,bench_chunk_latency,10
 route_lookup,bench_first_level_latency,5
 route_lookup,bench_lookups_per_cycle,1.997

@@ -15,6 +15,13 @@ gds = "build/route_lookup/layout/6_final.gds"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
+# Release 1.3's power over that window, rounded up to the next mW: 112.85 mW for the whole engine in the
+# power run of release 1.3's first complete top layout, which does not yet meet setup (record r23), with
+# each partition at the figure of its own sign-off.
+[[goal]]
+figure = "power_mw"
+max = 113
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]

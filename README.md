@@ -15,57 +15,58 @@ records are in `runs/`.
 
 ## Status
 
-**Release 1.2 is commit `8904c6f` (run 20).** In a fresh clone with an empty build folder,
-`make signoff SIGNOFF_FLAGS=--release` gave **SIGNOFF PASS** at all three levels, with `record` passing
-against `runs/signoff.csv`. The project's own checks that follow in the same command then stopped on the scan
-shift check, which counted the change's three unscanned spare flip-flops as scan flops on no chain, so the
-command ended with status 2. Commit `eeb4dd8` leaves spare flip-flops out of that count; `make checks proofs`
-and `make handoff` then ended with status 0 in the same clone (record r20). A run of the whole command to
-status 0 from one commit is still to be made. The SHA-256 of every level's routed database, DEF and GDS are in
-`runs/release_1_2_hashes.txt`. Release 1.1 (`be35531`, run 19) was the one before, and its hashes in
-`runs/release_hashes.txt` are the base that release 1.2 is checked against.
+**Release 1.2.1 is commit `4860032` (run 21); its layouts are release 1.2's.** In a fresh clone of that
+commit beside the checkout, with an empty build folder, `make signoff SIGNOFF_FLAGS=--release` ended with
+status 0: **SIGNOFF PASS** at all three levels, `lock` passing at each against the locked limits and
+testbench, `record` passing against `runs/signoff.csv`, then every project check and the proof. `make
+handoff`, `make handoff-cases`, `make checks-cases`, `make model` and `make model-fixes-off` ended with
+status 0 at the same commit, and every level's routed database, DEF and GDS equal
+`runs/release_1_2_hashes.txt` (record r21). Release 1.2 (`8904c6f`, run 20) added STATUS bit 3,
+MEM_ERROR (Route lookup engine: interface, section Register map), in the top's metal and via layers on
+release 1.1's layout (`be35531`, run 19; hashes in `runs/release_hashes.txt`). Release 1.2 and 1.2.1
+build from their own commits: check out `4860032` and run `make signoff`, which rebuilds release 1.1's
+base from `rtl/release_1_1`, checks it against release 1.1's hashes and makes the metal-only stage.
 
-Release 1.2 adds STATUS bit 3, MEM_ERROR (Route lookup engine: interface, section Register map): firmware sees from the
-register port that host memory answered a read with SLVERR or DECERR. An accepted INV_CMD and a core reset
-clear it, and a set in the acceptance cycle wins. The RTL change is in the top's register file and top
-module. It was made in metal and via layers alone, on release 1.1's layout:
+**Release 1.3 (power and area recovery, MEM_ERROR from RTL) is in progress on main, and not released**
+(record r23). Done so far:
 
-- The top is synthesized from release 1.1's two files (`rtl/release_1_1`), and the flow checks every level's
-  database, DEF and GDS against release 1.1's recorded hashes before the change starts.
-- The change is the top's stage `7_eco`. It connects 30 spare cells (27 gates and three flip-flops) and
-  routes 55 nets again (31 new, 13 of the base, 11 tie nets). Sign-off's `frozen` check against release
-  1.1's DEF counts no cell added, removed, resized or moved, and 66 nets rerouted (the router also moved
-  11 neighbouring nets).
-- The gds-layers check lists M1 (V1 enclosures), M2 to M7 and V1 to V6 as the layers that differ in the top,
-  and no layer in either partition. Base layers, the supply grid (V7 to M9), pins and outline are release
-  1.1's.
-- The three flip-flops are not scanned: 160 of the top's 119,862 stuck-at faults (0.13%) are left to the
-  testbench. A later base-layer release takes the change in from RTL (Route lookup engine: specification, section Metal-only
-  change of release 1.2).
+- Power is taken over the workload's window at every level; release 1.2's baseline is 179.18 mW for the
+  whole engine (record r22; Route lookup engine: specification, section Power).
+- Each SRAM's clock passes a clock gate on the macro's own enable. With the partitions' chains ordered
+  by the clock-tree walk and the top's MEM_ERROR registers built from RTL, the window's power is 19.30 mW
+  a bank (28.45 before), 26.90 mW for `chunk_fill` (54.43) and about 112.85 mW for the whole engine
+  (37.0% below the baseline; the top's share comes from a layout that does not yet meet setup).
+- Both partitions are signed off on release 1.3's layouts with `--record` (SIGNOFF PASS; run 23), at
+  release 1.2's outline. `chunk_fill`'s hold cells are 253.1 um² (release 1.2: 393.2).
+- The top is synthesized from its current RTL; `rtl/release_1_1`, the base check, `7_eco`, `[frozen]` and
+  the gds-layers check left the build, and the three MEM_ERROR registers are scan flops on its chains.
+  The hand-off's spare listing names the nearest ungated leaf of every island.
 
 What is open:
 
-- The latest clock sink is the top's tenant-table SRAM (562.4 ps at SS against 595): the clock-net repair
-  after the tree split the long wire to its clock buffer with a small buffer, 69 ps after the SRAM step had
-  placed it. Insertion and skew (89.4 ps) meet their limits; the fix is for a later base-layer layout
-  (record r19).
-- The bank's hold cells are at 9.75% of cell area (limit under 10%), 62% of them on shift paths: its scan
-  chains are not yet ordered by the clock-tree walk that took the top from 7.47% to 2.51% (run 18).
-- The top's spare cells are 1.93% of its cells, set by the 40 um island cover, above the 1.5% aimed at;
-  30 of its 319 are now in use.
-- Every figure that crosses an SRAM rests on a typical-only view derated 10% and is an estimate.
-- Not run: `make model`.
+- The top's layout of release 1.3 misses setup by 20.9 ps at SS in the router's own timing (far bank's
+  lane valid, launched from the north port's payload-gated registers 48 ps after the registers' mean);
+  the tree builder's depth moved between 11, 14 and 15 levels as the placement moved. The top is not
+  signed off, so the hand-off, flat timing, clock table and the release run of 1.3 are not run.
+- The bank's hold cells are 118.2 um², 5.11% of release 1.2's bank cell area, against the target of 5%
+  (115.6 um²); the top's are 153.5 um² against release 1.2's 76.5 um² (layout not closed).
+- Not done: gating the low-rate registers behind no gate in `chunk_fill`, downsizing after routing.
+- Every figure that crosses an SRAM rests on a typical-only view derated 10%, and every SRAM power figure
+  is an estimate from those views.
 
-RTL freeze: the RTL is frozen at commit `de6e5d1`. Two later RTL changes name their reason in the commit
+RTL freeze: the RTL was frozen at commit `de6e5d1`. Later RTL changes name their reason in the commit
 message: `4528556` (the top drives the constant AXI4 read attributes from its own ties, after sign-off's
-`constrained` check) and `138b8b1` (STATUS.MEM_ERROR, the change request of release 1.2).
+`constrained` check), `138b8b1` (STATUS.MEM_ERROR, release 1.2) and `63b8106` (SRAM clock gates,
+release 1.3).
 
 ## Targets and results
 
-SS is 0.63 V and 100 C with 5% OCV; hold is judged at FF too. "r20" and so on are the runs of
-`runs/runs.rst`. Sign-off figures come from the release-mode run of run 20 in a fresh clone, excerpted in
-`runs/signoff_*.txt` and recorded in `runs/signoff.csv` (the partitions' layouts are release 1.1's, rebuilt
-with the recorded digests); the project's own checks (`make checks`) and `make handoff` ran on the same layouts.
+The table gives release 1.2.1, the current release. SS is 0.63 V and 100 C with 5% OCV; hold is judged
+at FF too. "r20" and so on are the runs of `runs/runs.rst`. Sign-off figures come from the release-mode run
+of run 20 in a fresh clone, repeated with the same figures by run 21 (excerpted in `runs/signoff_*.txt`);
+the partitions' layouts are release 1.1's, rebuilt with the recorded digests; the project's own checks
+(`make checks`) and `make handoff` ran on the same layouts. `runs/signoff.csv` now holds the partitions'
+release 1.3 figures (run 23). Release 1.3's figures so far follow the table.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -93,6 +94,23 @@ with the recorded digests); the project's own checks (`make checks`) and `make h
 | mutants caught, all / control | ≥ 26 of 30 / 14 of 20 | bank 30 / 20, chunk_fill 30 / 19, top 30 / 20 | sign-off's mutants, r20 |
 | power at TT on the workload, bank / chunk_fill / top | (none) | 28.2 / 54.3 / 177.0 mW (estimates: SRAM power from their views) | sign-off, r20 |
 | cells, bank / chunk_fill / top | about 20,000 / 20,000 / 12,000 | 13,295 / 31,349 / 16,878 placed | r20 (no cell added by the change) |
+
+Release 1.3 so far (run 23; power by sign-off's power run over the workload's window at TT, timing of the
+partitions by sign-off, the top's by the router; the top is not signed off):
+
+| figure | target | release 1.2 (r22, r20) | release 1.3 so far (r23) |
+|---|---|---|---|
+| power over the window, bank / chunk_fill / top's own | each partition below its baseline | 28.45 / 54.43 / 10.95 mW | 19.30 / 26.90 / 8.76 mW |
+| power over the window, whole engine | at least 10% below 179.18 mW | 179.18 mW | 112.85 mW (−37.0%; the top's layout misses setup) |
+| setup / hold, lookup_bank | ≥ 0 ps | +6.0 / +11.5 ps | +2.8 / +6.9 ps, SIGNOFF PASS |
+| setup / hold, chunk_fill | ≥ 0 ps | +9.8 / +10.1 ps | +10.2 / +10.9 ps, SIGNOFF PASS |
+| setup / hold, top (router) | ≥ 0 ps | +12.7 / +12.9 ps | −20.9 / +16.2 ps (open) |
+| hold cells, bank | ≤ 115.6 um² (5% of 2,312.9) | 225.6 um² | 118.2 um² (missed) |
+| hold cells, chunk_fill / top | ≤ release 1.2's | 393.2 / 76.5 um² | 253.1 / 153.5 um² (top missed, not closed) |
+| cell area of the function, bank / chunk_fill / top | (reported) | 2,312.9 / 5,011.9 / 2,804.0 um² | 2,206.5 / 4,982.8 / 2,929.6 um² |
+| utilization of function cells and macros at 6_final, bank / chunk_fill | starting 54.00% / 51.99% | 60.01% / 59.11% | 59.03% / 58.95%; white space 40.97% / 41.05% of the core |
+| outline, bank / chunk_fill / top | release 1.2's | 11,332 / 18,902 / 89,550 um² | 11,332 / 18,902 / 89,550 um² |
+| SLVT cells | ≤ 25% | 0% | 0% |
 
 ## Building and testing
 
