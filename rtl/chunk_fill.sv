@@ -246,7 +246,8 @@ module chunk_fill
   logic                              beat_last;
 
   // RESETS
-  // Both resets are taken once at the pin; the memory reset alone clears the read master's IDs.
+  // Both resets are taken once at the pin; the memory reset alone clears the read master's IDs. The read
+  // master also takes the memory reset straight from the pin at its AR valid register.
   always_ff @(posedge clk) begin
     rst_q <= rst_n;
     mem_rst_q <= mem_rst_n;
@@ -649,6 +650,7 @@ module chunk_fill
   fill_read_master u_read (
     .clk         (clk),
     .rst_n       (rst_q),
+    .mem_rst_pin (mem_rst_n),
     .mem_rst_n   (mem_rst_q),
     .scan_en     (scan_en),
     .load        (ar_load),

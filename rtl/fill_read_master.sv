@@ -4,7 +4,8 @@ module fill_read_master
 (
   input  logic                     clk,
   input  logic                     rst_n,
-  input  logic                     mem_rst_n,
+  input  logic                     mem_rst_pin,       // memory reset at the pin, unregistered (low active)
+  input  logic                     mem_rst_n,         // memory reset, registered once
   input  logic                     scan_en,
 
   // READ REQUESTS
@@ -52,11 +53,16 @@ module fill_read_master
 
   // ADDRESS REGISTER
   // Valid and payload follow the memory reset only, so an address pending at a core reset stays until it
-  // is accepted. The valid register takes mem_arready straight from the pin, as the handshake requires.
-  assign load_ready = !mem_arvalid;
+  // is accepted. The valid register takes mem_arready and the memory reset straight from the pins, so
+  // that it is low from the edge after the memory reset is first sampled low, and it stays low until the
+  // edge after the first one that samples the reset high again. No load is taken while the registered
+  // memory reset is low, so that a new read goes out only after the in-flight IDs have been cleared; a
+  // load at the first edge of the reset is dropped, and it can come only from a fill engine whose core
+  // reset follows within four edges (the memory reset is asserted only while the core reset is).
+  assign load_ready = !mem_arvalid && mem_rst_n;
 
   always_ff @(posedge clk) begin
-    if (!mem_rst_n) begin
+    if (!mem_rst_pin || !mem_rst_n) begin
       mem_arvalid <= 1'b0;
     end else if (mem_arvalid) begin
       mem_arvalid <= !mem_arready;
@@ -109,8 +115,10 @@ module fill_read_master
   end
 
   // READ DATA REGISTER
+  // Cleared by the memory reset alone, so that every beat taken at the pins reaches the in-flight IDs,
+  // also while the core reset is under way; the consumers in reset ignore it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!mem_rst_n) begin
       r_valid <= 1'b0;
       ready_seen <= 1'b0;
     end else begin

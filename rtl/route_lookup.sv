@@ -86,7 +86,6 @@ module route_lookup
   logic [BANKS-1:0]                    rst_bank_q;
   logic                                rst_chunk_q;
   logic                                csr_rst_pin_q;
-  logic                                mem_rst_q;
   logic                                csr_phase;
   logic                                csr_gated_clk;
   logic                                port_rst_n;
@@ -210,13 +209,11 @@ module route_lookup
     .clk           (clk),
     .rst_n         (rst_n),
     .csr_rst_n     (csr_rst_n),
-    .mem_rst_n     (mem_rst_n),
     .rst_pin_q     (rst_pin_q),
     .rst_top_q     (rst_top_q),
     .rst_bank_q    (rst_bank_q),
     .rst_chunk_q   (rst_chunk_q),
-    .csr_rst_pin_q (csr_rst_pin_q),
-    .mem_rst_q     (mem_rst_q)
+    .csr_rst_pin_q (csr_rst_pin_q)
   );
 
   // REGISTER PORT CLOCK
@@ -322,6 +319,7 @@ module route_lookup
     .DISABLED_FIFO_DEPTH (DISABLED_FIFO_DEPTH)
   ) u_result_return0 (
     .clk            (clk),
+    .rst_pin_n      (rst_pin_q),
     .rst_n          (rst_top_q),
     .scan_en        (scan_en),
     .hit_valid      (hit_valid),
@@ -363,6 +361,7 @@ module route_lookup
     .DISABLED_FIFO_DEPTH (DISABLED_FIFO_DEPTH)
   ) u_result_return1 (
     .clk            (clk),
+    .rst_pin_n      (rst_pin_q),
     .rst_n          (rst_top_q),
     .scan_en        (scan_en),
     .hit_valid      (hit_valid),
@@ -731,7 +730,7 @@ module route_lookup
   chunk_fill u_chunk_fill (
     .clk                (clk),
     .rst_n              (rst_chunk_q),
-    .mem_rst_n          (mem_rst_q),
+    .mem_rst_n          (mem_rst_n),
     .chunk0_valid       (chunk_valid[0]),
     .chunk0_id          (chunk_id[0]),
     .chunk0_tenant      (chunk_tenant[0]),

@@ -5,14 +5,12 @@ module top_reset_tree
   input  logic             clk,
   input  logic             rst_n,
   input  logic             csr_rst_n,
-  input  logic             mem_rst_n,
 
   output logic             rst_pin_q,       // north port registers
   output logic             rst_top_q,       // own logic of the top
   output logic [BANKS-1:0] rst_bank_q,
   output logic             rst_chunk_q,
-  output logic             csr_rst_pin_q,
-  output logic             mem_rst_q
+  output logic             csr_rst_pin_q
 );
 
   // CORE RESET
@@ -28,10 +26,11 @@ module top_reset_tree
     rst_chunk_q <= rst_top_q;
   end
 
-  // REGISTER PORT AND MEMORY RESETS
+  // REGISTER PORT RESET
+  // The memory reset passes the top unregistered: chunk_fill's read master takes it at its AR valid
+  // register from the edge that samples it at the pin.
   always_ff @(posedge clk) begin
     csr_rst_pin_q <= csr_rst_n;
-    mem_rst_q <= mem_rst_n;
   end
 
 endmodule

@@ -6,6 +6,7 @@ module top_result_return
   parameter int   DISABLED_FIFO_DEPTH = 4
 ) (
   input  logic                                     clk,
+  input  logic                                     rst_pin_n,       // registered pin reset
   input  logic                                     rst_n,
   input  logic                                     scan_en,
 
@@ -192,8 +193,10 @@ module top_result_return
   end
 
   // NORTH OUTPUT REGISTERS
+  // The valid register samples the registered pin reset, as the north port's registers do, so that no
+  // result leaves after R+1; the top's own reset comes one edge later and holds it low until H+1.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_pin_n || !rst_n) begin
       res_valid <= 1'b0;
     end else begin
       res_valid <= north_load;
