@@ -89,7 +89,7 @@ early-%: $$(or $$(PLACED_$$*),$(BUILD)/%/synth/netlist.v) FORCE
 # CI
 # Every check runs, whatever failed before it, and the last line counts them.
 CI_CHECKS := bench-parallel place-lookup_bank equivalence-lookup_bank \
-  $(addprefix early-,$(LEVELS)) check-floorplan-lookup_bank proofs
+  $(addprefix early-,$(LEVELS)) check-floorplan-lookup_bank proofs four-state four-state-cases
 
 ci:
 	@passed=0; failed=0; begin=$$SECONDS; \

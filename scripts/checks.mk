@@ -5,6 +5,13 @@
 
 BUILD ?= build
 SHELL := /bin/bash
+
+# Run alone, this file reads the tools' commands itself. The Makefile has included tools.mk already.
+ifndef SIMULATE
+include tools/tools.mk
+endif
+include tools/simulation.mk
+
 CHECK_LEVELS := route_lookup lookup_bank chunk_fill
 CHECKS := $(BUILD)/checks
 CHECK_CASES := $(BUILD)/cases
@@ -18,11 +25,12 @@ CHECK_VERILATOR := verilator --binary --timing -j 4 --x-initial unique --x-assig
 SCAN_SHIFT_TARGETS := $(addprefix scan-shift-,$(CHECK_LEVELS))
 CHECK_TARGETS_TARGETS := $(addprefix check-targets-,$(CHECK_LEVELS))
 
-.PHONY: checks checks-cases $(SCAN_SHIFT_TARGETS) $(CHECK_TARGETS_TARGETS) clock-table flat-timing \
-  scan-shift-cases check-targets-cases clock-table-cases flat-timing-cases
+.PHONY: checks checks-cases $(SCAN_SHIFT_TARGETS) $(CHECK_TARGETS_TARGETS) clock-table flat-timing four-state \
+  scan-shift-cases check-targets-cases clock-table-cases flat-timing-cases four-state-cases
 
-checks: $(SCAN_SHIFT_TARGETS) $(CHECK_TARGETS_TARGETS) clock-table flat-timing
-checks-cases: scan-shift-cases check-targets-cases clock-table-cases flat-timing-cases power-breakdown-cases
+checks: $(SCAN_SHIFT_TARGETS) $(CHECK_TARGETS_TARGETS) clock-table flat-timing four-state
+checks-cases: scan-shift-cases check-targets-cases clock-table-cases flat-timing-cases power-breakdown-cases \
+  four-state-cases
 
 # $(call run_check,NAME,LOG,SECONDS,COMMAND)
 define run_check
@@ -146,6 +154,34 @@ flat-timing-cases:
 	$(call expect_failure,flat-timing-missing,$(FLAT_CASES)/missing.log,no routed data,\
 	  $(call flat_timing,flat-timing-missing,$(FLAT_CASES)/missing,--build $(FLAT_CASES)/empty))
 	@echo "flat timing failed on every bad case"
+
+# FOUR-STATE SIMULATION
+# The top's RTL with the SRAM models and the clock gate cell, every register starting unknown. The
+# testbench reports each control output that is unknown once reset has acted, and a lookup answered wrongly.
+FOUR_STATE_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/route_lookup.json"))["files"]))') \
+  $(MACRO_MODELS) tb/xprop_tb.sv
+FOUR_STATE_LIBRARIES := $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+four_state = $(PYTHON) scripts/four_state.py --name $(1) --out $(2) \
+  --simulate "$(call four_state_sim,xprop_tb,$(3),$(FOUR_STATE_LIBRARIES))"
+
+four-state:
+	$(call run_check,$@,$(CHECKS)/four_state/check.log,900,$(call four_state,$@,$(CHECKS)/four_state,$(FOUR_STATE_FILES)))
+
+# The result FIFO's head valid loses its reset in a copy of the file, so the top's result valids stay
+# unknown after reset. A missing source file must fail too.
+FOUR_STATE_CASES := $(CHECK_CASES)/four_state
+four-state-cases:
+	rm -rf $(FOUR_STATE_CASES) && mkdir -p $(FOUR_STATE_CASES)
+	sed -f tests/cases/four_state/fifo_valid_reset.sed rtl/top_result_fifo.sv > $(FOUR_STATE_CASES)/top_result_fifo.sv
+	if cmp -s rtl/top_result_fifo.sv $(FOUR_STATE_CASES)/top_result_fifo.sv; then \
+	  echo "fifo_valid_reset.sed no longer changes rtl/top_result_fifo.sv"; exit 1; fi
+	$(call expect_failure,four-state-fifo-valid,$(FOUR_STATE_CASES)/fifo_valid.log,res_valid xx,\
+	  $(call four_state,four-state-fifo-valid,$(FOUR_STATE_CASES)/fifo_valid,\
+	    $(patsubst rtl/top_result_fifo.sv,$(FOUR_STATE_CASES)/top_result_fifo.sv,$(FOUR_STATE_FILES))))
+	$(call expect_failure,four-state-missing,$(FOUR_STATE_CASES)/missing.log,without a verdict,\
+	  $(call four_state,four-state-missing,$(FOUR_STATE_CASES)/missing,\
+	    $(patsubst rtl/top_result_fifo.sv,$(FOUR_STATE_CASES)/missing.sv,$(FOUR_STATE_FILES))))
+	@echo "four-state check failed on every bad case"
 
 # POWER BREAKDOWN
 # A report, not a check: sign-off's power run of a level over the workload's window (its own output
