@@ -79,7 +79,7 @@ again.
        ``csr_clk`` dividing. The power-up case is fixed as in S3.
      - ``+test=reset_core``, ``+test=reset_csr`` and ``+test=reset_both``,
        each with an access in the first cycle allowed after the reset; the
-       four-state check
+       four-state check, which ``make checks`` runs, and so ``make signoff``
    * - R6
      - A fixed drain window after a core reset. With 20 chunk bursts in
        flight the old beats outlast any window, since the memory network has
@@ -127,7 +127,7 @@ again.
      - Own models for each macro type (plain write, unknown until written),
        and a stage that can stall registers its read data.
      - every testbench run on RTL and both netlists with those models; the
-       four-state check
+       four-state check, which ``make checks`` runs, and so ``make signoff``
    * - S1
      - A tenant is moved to new tables. An old-epoch lookup still queued in a
        bank when the TENANT invalidate reaches the fill engine misses after

@@ -272,7 +272,8 @@ All three resets are synchronous to ``clk``, active low, and driven by the
 chip's reset controller on ``clk``.
 
 - ``rst_n`` resets the core, ``csr_rst_n`` the register port, and
-  ``mem_rst_n`` only the read master's in-flight mask and its AR register.
+  ``mem_rst_n`` only the read master's in-flight mask, its AR register and its
+  read data register.
 - ``mem_rst_n`` is the memory network's own AXI reset. Assert it together with
   the memory network's reset, and only while ``rst_n`` is low.
 - Hold ``rst_n`` and ``csr_rst_n`` low for at least 4 cycles.
@@ -289,10 +290,11 @@ host then writes each tenant's table entry, enables the tenants and may send
 lookups. A core reset clears the enables, so the host enables the tenants
 again after every core reset. The tenant table keeps its contents.
 
-A core reset alone loses every lookup in flight. Results already presented in
-the two cycles after the reset edge are valid. The register port keeps running,
-with its readies low while the core is in reset. A reset of the register port
-alone leaves lookups and a running invalidate undisturbed.
+A core reset alone loses every lookup in flight. Results sampled at R and R+1,
+where R is the first edge that samples ``rst_n`` low, are valid. The register
+port keeps running, with its readies low while the core is in reset. A reset
+of the register port alone leaves lookups and a running invalidate
+undisturbed.
 
 
 Power
@@ -342,7 +344,8 @@ To move a tenant to a new base or give it a new default next hop:
 One command runs at a time, and the host waits for INV_DONE after every command
 of these procedures. A command written while INV_BUSY is set, or before
 STATUS.READY, is answered SLVERR and ignored. A core reset while the write of
-INV_CMD waits for its response also answers it SLVERR. Lookups accepted after
+INV_CMD waits for its response answers it OKAY or SLVERR by the edge at which
+it was accepted (interface, section Reset behaviour). Lookups accepted after
 the write response of a command see the tables as they were in memory when the
 command was written.
 

@@ -8,9 +8,10 @@ it through an AXI4-Lite register port at the west edge. Scan ports are on the
 east edge. Everything is synchronous to ``clk``, and the register port runs on
 ``csr_clk``, which the engine divides from ``clk`` and forwards to the host.
 
-Edges are rising edges of ``clk`` unless a rule names ``csr_clk``. An edge at
-which a reset input is first low is written R, and the first edge at which it
-is high again is written H.
+Edges are rising edges of ``clk`` unless a rule names ``csr_clk``. A signal
+high or low at edge n is its value sampled at n, which was set at the edge
+before. An edge at which a reset input is first low is written R, and the
+first edge at which it is high again is written H.
 
 
 Top ports
@@ -405,8 +406,9 @@ Register map
 
 Registers are 32-bit words, selected by address bits 11:2. Reserved bits read
 as 0 and are ignored on write. A write takes effect before its response is
-sent. Reset values are those after a core reset, and a reset of the register
-port alone changes no register.
+sent. A write answered SLVERR, or whose response a reset drops, may or may not
+have taken effect, and the host writes it again. Reset values are those after
+a core reset, and a reset of the register port alone changes no register.
 
 .. list-table::
    :header-rows: 1
@@ -449,7 +451,8 @@ port alone changes no register.
      - RW
      - 21:0 ARG
      - 0
-     - line address bits 31:10 (LINE) or the pointer in 13:0 (CHUNK)
+     - line address bits 31:10 (LINE) or the pointer in 13:0 (CHUNK); bits
+       21:14 are ignored
    * - 0x008
      - INV_CMD
      - WO
@@ -484,12 +487,14 @@ port alone changes no register.
 Writing INV_CMD starts a command, which takes INV_ARG as it stands at that
 write. Its OKAY response is sent only after both lanes have closed for it, so
 every lookup accepted after the response is new-epoch. A core reset while the
-response waits answers the write SLVERR. The write is answered SLVERR and
+response waits answers the write OKAY or SLVERR by the edge at which it was
+accepted (section Reset behaviour). The write is answered SLVERR and
 ignored while INV_BUSY is set or READY is clear. A read of INV_CMD returns 0
 with OKAY. A write to STATUS, and any access to an offset not in the table, is
-answered SLVERR and has no effect, and such a read returns 0. After an OKAY
-response to INV_CMD, STATUS shows INV_BUSY or INV_DONE set until the next
-command.
+answered SLVERR and has no effect, and such a read returns 0. A STATUS read
+shows the flags as they stood at one ``clk`` edge between its AR handshake and
+its response. After an OKAY response to INV_CMD, STATUS shows INV_BUSY or
+INV_DONE set until the next command.
 
 MEM_ERROR tells firmware that host memory answered a read with an error
 (SLVERR or DECERR). Only the lookups that needed that read show it otherwise,
@@ -634,12 +639,16 @@ Core reset (``rst_n``), with R and H counted on ``clk``:
    * - ``csr_bvalid``, ``csr_rvalid``
      - keep working; an access in progress at R, or taken up to R+3, is
        answered OKAY or SLVERR, and a read answered SLVERR returns 0; an
-       INV_CMD write still waiting for the lanes to close is answered SLVERR
+       INV_CMD write in progress at R is answered SLVERR if it was accepted
+       at R or not yet, and OKAY if it was accepted at A ≤ R−1 (A as in
+       section Register map), in which case its command is lost with the
+       reset as any running command is
    * - ``csr_clk``
      - keeps dividing
    * - registers
      - STATUS, INV_ARG and TENANT_ENABLEk return to their reset values, and a
-       running command is lost; TENANT_TABLE keeps its contents; MEM_ERROR
+       running command is lost; every bank tag and CAM entry is cleared, so no
+       line or chunk stays cached; TENANT_TABLE keeps its contents; MEM_ERROR
        is 0 from R+3, and an error beat of an abandoned read taken at H+2 or
        later sets it again (section Register map)
 
@@ -659,7 +668,10 @@ Register port reset (``csr_rst_n``), with C the first edge at which it is low:
        reset)
    * - ``csr_bvalid``, ``csr_rvalid``
      - low at every ``csr_clk`` edge from C+3; a response owed at C is
-       dropped
+       dropped; an INV_CMD write whose response is dropped may or may not have
+       started its command, and STATUS cannot tell, since INV_DONE may be left
+       from the command before, so the host writes the command again once
+       INV_BUSY is clear
    * - ``csr_clk``
      - keeps dividing
    * - every other port
@@ -670,15 +682,17 @@ Register port reset (``csr_rst_n``), with C the first edge at which it is low:
 
 Both ``rst_n`` and ``csr_rst_n`` low together: ``csr_clk`` stops low within
 2 cycles of both being sampled low and restarts within 2 cycles of either
-being sampled high. ``csr_awready``, ``csr_wready``, ``csr_arready``,
-``csr_bvalid`` and ``csr_rvalid`` are low all the while, although the register
-port's flops see no clock edge then. The readies then rise at the sixth
-``csr_clk`` edge after ``csr_rst_n`` is sampled high, as above. Every other port
-behaves as for each reset alone.
+being sampled high. ``csr_awready``, ``csr_wready`` and ``csr_arready`` are low
+from C+3, or from R+4 if that is earlier, and ``csr_bvalid`` and ``csr_rvalid``
+from C+3, as for each reset alone, although the register port's flops see no
+clock edge then. The readies then rise at the sixth ``csr_clk`` edge after
+``csr_rst_n`` is sampled high, as above. Every other port behaves as for each
+reset alone.
 
 ``mem_rst_n`` is asserted only while ``rst_n`` is low. It clears the in-flight
-mask and the AR output register, and no other reset touches them. Reads that
-were outstanding are then forgotten, since the memory network was reset too.
+mask, the AR output register and the read data register, and no other reset
+touches them. Reads that were outstanding are then forgotten, since the memory
+network was reset too.
 
 After power-up with all three resets low, every control output (``req*_ready``,
 ``res*_valid``, ``mem_arvalid``, ``mem_rready``, the AXI4-Lite readies and
@@ -716,11 +730,12 @@ Where requests meet
      - they wait in the fill buffer, which serves hits on them, and are
        installed when the work ends
    * - two misses on one line or one chunk
-     - the later joins the earlier's read while that read is live and not
-       stale, also after its data has returned, and is answered from that
-       data; while INV_BUSY is low there is at most one outstanding read per
-       ``{tenant, line}`` and per ``{tenant, pointer}``, abandoned reads after
-       a core reset aside
+     - the later joins the earlier's read while that read is live, not stale
+       and its data has not returned; after that a line miss reads the line
+       again, and a chunk miss hits the installed chunk (or reads it again if
+       the read failed or was stale); while INV_BUSY is low there is at most
+       one outstanding read per ``{tenant, line}`` and per
+       ``{tenant, pointer}``, abandoned reads after a core reset aside
    * - a new-epoch miss and a stale read of the same line or chunk
      - the miss issues its own read, and the two may be outstanding together
    * - an old-epoch miss and a stale read of the same line or chunk
@@ -976,8 +991,10 @@ pulses.
      - in
      - 1
      - south
-     - the memory network's reset, the only reset of the in-flight mask and
-       the AR register
+     - the memory network's reset from the die's pin, not registered in the
+       top; registered once here and also taken straight into the AR valid
+       register, as ``mem_arready`` is; the only reset of the in-flight mask,
+       the AR register and the read data register
    * - ``chunkL_valid``
      - in
      - 1

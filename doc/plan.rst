@@ -50,10 +50,12 @@ Levels
 Both partitions are hardened and placed as blocks in the top. Every partition
 port is registered inside the partition next to its pin, with nothing between
 the pin and the register but hold delay, and every partition output comes
-straight from a flop. The top's centre registers drive and capture across the
-channel in one cycle. Links between levels carry valid pulses and credits, one
-bit a cycle per queue, and never a ready. Valid/ready is used only on the
-request lanes, and the AXI ports follow their protocols.
+straight from a flop. ``chunk_fill``'s AR valid register also takes
+``mem_arready`` and ``mem_rst_n`` straight from their pins, as the AXI
+handshake and reset rules require. The top's centre registers drive and
+capture across the channel in one cycle. Links between levels carry valid
+pulses and credits, one bit a cycle per queue, and never a ready. Valid/ready
+is used only on the request lanes, and the AXI ports follow their protocols.
 
 The modes are ``func`` and ``shift``. The sign-off configurations hold one
 level each, and their limits are the specification's.
@@ -264,8 +266,10 @@ The bounds are 7 for a first-level hit and 12 for a chunk hit (figures
 ``first_level_latency`` and ``chunk_latency``), which leaves two edges of each
 for pipeline splits that timing may call for. They hold for uncontended
 lookups: one lookup in flight, a warm cache, and no install, invalidate or
-reset walk under way. A disabled lookup goes from the north input register to
-the disabled-result FIFO at edge 1 and to the north output register at edge 2.
+reset walk under way. Under load no bound is given beyond the arbiters' grant
+rules (sections Banks and Result return). A disabled lookup goes from the north
+input register to the disabled-result FIFO at edge 1 and to the north output
+register at edge 2.
 
 
 Queue depths
@@ -414,7 +418,8 @@ Throughput
 
 Both lanes at one lookup a cycle offer 2.0 lookups a cycle. The sustained
 all-hit random run must reach 1.8 (figure ``lookups_per_cycle``, a goal in the
-specification's limits).
+specification's limits). All-hit traffic may hold first-level and chunk hits,
+and the figure holds for both.
 
 - Each bank serves one lookup a cycle. With random addresses each bank gets
   half a lookup a cycle, so the banks run at 50% and do not set the limit.
@@ -509,9 +514,9 @@ The waiter walk and the merge stage share the waiter store's port, and a miss
 at the merge stage has it first. When the walk loses the port, the merge stage
 takes no miss in the next cycle, so the walk never waits more than two cycles
 for the port, even while misses arrive every cycle.
-At the ports, a returned line whose waiter is the first of its walk is
-answered within 20 cycles of its beat while the merge stage takes a miss in
-every cycle.
+At the ports, when a returned line's waiter is the first of its walk, its
+north output register is loaded within 20 edges after the edge that takes its
+beat, while the merge stage takes a miss in every cycle.
 
 A chunk slot is allocated when the chunk read is issued: first an invalid slot,
 else round robin, among slots that no live entry owns. The slot's CAM entry is
@@ -591,7 +596,8 @@ tenant, or all. A command goes through these steps.
    Lookups accepted before it belong to the old epoch, and the epoch bit flips.
    The OKAY response of ``INV_CMD`` is sent only after both lanes have closed,
    so every lookup accepted after the response is new-epoch. A core reset
-   while the response waits answers it SLVERR.
+   while the response waits answers it OKAY or SLVERR by the edge at which it
+   was accepted (Route lookup engine: interface, section Reset behaviour).
 2. The top sends the command to ``chunk_fill`` (``inv_valid``). It marks every
    in-scope merge entry stale, whether its data is still outstanding or has
    returned and waits for the fill bus. It clears the in-scope CAM entries
@@ -718,8 +724,8 @@ Results with every fix on:
 The covers are a stale read returned, a line fill queued ahead of an
 invalidate and an old-epoch lookup after the lanes reopen (message model),
 and a parked chunk miss, every waiter slot held, a stale chunk returned, a
-miss that joins a returned entry and a chunk miss sent back by the recheck
-(pipeline model).
+returned entry with more than one waiter and a chunk miss sent back by the
+recheck (pipeline model).
 
 Counterexamples with one fix off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -746,8 +752,8 @@ The models fixed these rules, which are stated in their sections above:
 
 - ``chunk_fill``'s own epoch bit and the stale allocation of every old-epoch
   miss, whatever the scope (Epochs and the stale rule).
-- Which entries a miss may join, a returned entry included, and the CAM
-  recheck that also sees a same-cycle install (Merge file and waiters).
+- Which entries a miss may join by its epoch and their stale marks, and the
+  CAM recheck that also sees a same-cycle install (Merge file and waiters).
 - A fill-buffer hit wins over the tags (Banks), the CAM compare sees the CAM
   of the last clock edge, and the chunk store is read before it is written
   within a cycle (Chunk stage).
@@ -773,7 +779,8 @@ Limits of the models
   or top FIFOs, and no waiter-store port conflicts. Its invalidates are of
   scope ALL only and never fall in a cycle with a new lookup. Every line entry
   is a pointer, there are no memory errors, and chunk data returns as one
-  event.
+  event. A miss may join an entry whose data has returned, which the design
+  never allows (Merge file and waiters).
 
 Together they cover rows R1, R3, S1, S2 and S6 of Design review of the
 architecture plan. Their runs, with the counterexamples and the testbench
@@ -821,11 +828,13 @@ controller. Only control state is reset. Data registers and macro contents are
 not.
 
 ``rst_n`` (south, beside ``clk``) resets the core. It is registered near the
-pin (``rst_pin_q``). The north port registers sample ``rst_pin_q`` directly,
-and the top's own logic is reset by one more register stage. The top drives
-each partition's ``rst_n`` from a further register, and each partition
-registers it once more before use, so the partitions enter and leave reset two
-cycles after the top's own logic, all at the same edges.
+pin (``rst_pin_q``). The north port registers, the two result valid registers
+among them, sample ``rst_pin_q`` directly, and the top's own logic is reset by
+one more register stage (``rst_top_q``), which the result valid registers
+take as well. The top drives each partition's ``rst_n`` from a further
+register, and each partition registers it once more before use, so the
+partitions enter and leave reset two cycles after the top's own logic, all at
+the same edges.
 
 - A handshake at the edge where ``rst_n`` is first sampled low, or the one
   after, is discarded with every lookup in flight.
@@ -836,18 +845,30 @@ cycles after the top's own logic, all at the same edges.
 - Tenant enables, ``INV_ARG``, the epoch, the in-flight counts and the
   invalidate state are cleared. The tenant table is not.
 - Misses waiting in the bank miss queues, the merge inputs and the chunk miss
-  queues are dropped with their lookups, and every merge entry and waiter list
-  is cleared. A command in progress is dropped as well, and ``chunk_fill``
-  sends no invalidate for it on the fill bus after the reset.
+  queues are dropped with their lookups, and every merge entry, waiter list
+  and CAM entry is cleared, so no line or chunk stays cached across the reset.
+  A command in progress is dropped as well, and ``chunk_fill`` sends no
+  invalidate for it on the fill bus after the reset.
 - During a core reset ``mem_rready`` is low. Afterwards the read master accepts
   and discards the beats of each abandoned read up to its RLAST before it
-  reuses that ARID, so old data never lands in a new read.
+  reuses that ARID, so old data never lands in a new read. A beat taken at the
+  pins while ``mem_rready`` is still high in the reset (up to R+4) reaches the
+  in-flight mask too, because the read data register is cleared by
+  ``mem_rst_n`` alone.
 - An AR that is pending at a core reset stays valid, with its payload, until
   accepted. Its mask bit is set and its data is discarded as an abandoned read.
 
 ``csr_rst_n`` (west) resets only the register port. ``mem_rst_n`` (south) is
 the memory network's own AXI reset, synchronous to ``clk``. It alone resets the
-read master's in-flight mask and its AR output register (valid and payload).
+read master's in-flight mask, its AR output register (valid and payload) and
+its read data register. The top passes it to ``chunk_fill``'s pin without a
+register. There it is registered once for the mask, the payload and the read
+data register, and the AR valid register also takes it straight from the pin,
+so that it clears at the first edge that samples the reset low. The read
+master takes no AR load while the registered copy is low, so a new read goes
+out only after the mask has been cleared. A load at the first edge that
+samples the reset is dropped, and only a fill engine whose own core reset
+follows within four edges can make one.
 
 Reset of each domain
 ~~~~~~~~~~~~~~~~~~~~
@@ -871,10 +892,12 @@ Reset of each domain
      - While both are low the divider's phase is held, so ``csr_clk`` stops
        low. This is the power-up case.
    * - ``mem_rst_n``
-     - Asserted only while ``rst_n`` is low, with the memory network's reset.
-       It clears the in-flight mask and the AR register, and ``mem_arvalid``
-       stays low until the first edge after it rises. Overlapping ``rst_n``
-       and ``csr_rst_n`` pulses leave the mask alone.
+     - Asserted only while ``rst_n`` is low, with the memory network's reset,
+       for any number of cycles. It clears the in-flight mask, the AR
+       register and the read data register. ``mem_arvalid`` is low from the
+       edge after the first that samples it low until at least the edge after
+       the first that samples it high.
+       Overlapping ``rst_n`` and ``csr_rst_n`` pulses leave the mask alone.
 
 The register port's own reset is generated in the ``clk`` domain. A counter,
 cleared while ``csr_rst_pin_q`` is low, counts the ``csr_clk`` rising edges
@@ -1469,6 +1492,11 @@ outside, of its 10 ns period.
      - 5,000 ps
      - 4,563 ps, ``scan_in[9]`` at ``u_bank0``
 
+``chunk_fill``'s ``mem_rst_n`` and ``mem_arready`` come from the die's south
+pins through the top's buffers alone, so the top's part of each is the die's
+outside share of 470 ps and the wire to the partition pin, within the 600 ps
+of every other port.
+
 Two things at the top decide whether these hold. First, the routed stage's
 hold repair keeps slack in hand at ends that already meet its margin, and it
 put a delay cell behind the port buffer of ``chunk_fill``'s read requests,
@@ -1528,10 +1556,10 @@ short boundary paths get their delay at the top's centre:
   the requirement.
 
 Paths between partitions (the ``miss_`` and ``fill_`` links of ``u_bank1`` and
-``u_bank2`` to ``chunk_fill``, a few tens of um at most) and from the die's AXI pins into
-``chunk_fill`` are covered by the partitions' own padding. The budgets must hold
-for every bank position, and the flat timing run checks them with all four
-banks placed. Hold buffers stay under 10% of cell area, and SLVT cells under
+``u_bank2`` to ``chunk_fill``, a few tens of um at most) and from the die's AXI
+pins and ``mem_rst_n`` into ``chunk_fill`` are covered by the partitions' own
+padding. The budgets must hold for every bank position, and the flat timing
+run checks them with all four banks placed. Hold buffers stay under 10% of cell area, and SLVT cells under
 25% of cells.
 
 The SRAM read stage is the longest inside a partition: 240 ps to the macro
