@@ -80,7 +80,10 @@
       "+test=reset_csr",
       "+test=reset_both",
       "+test=tenants",
-      "+test=registers"
+      "+test=registers",
+      "+test=reset_results",
+      "+test=reset_memory",
+      "+test=reset_beats"
     ],
     "instance": "dut.u_chunk_fill"
   },

@@ -83,7 +83,10 @@
       "+test=reset_csr",
       "+test=reset_both",
       "+test=tenants",
-      "+test=registers"
+      "+test=registers",
+      "+test=reset_results",
+      "+test=reset_memory",
+      "+test=reset_beats"
     ]
   },
   "spec": "doc/plan.rst",

@@ -81,6 +81,7 @@ module memory_slave
   int unsigned     late_beats = 0;
   int unsigned     outstanding = 0;
   int unsigned     chunks_outstanding = 0;
+  longint unsigned last_beat_edge = 0;              // clk edge of the last beat taken
   int unsigned     read_count [longint unsigned];   // reads per address, cleared by the bench
   logic [39:0]     lines_taken [$];                 // line reads in the order their data was taken, cleared by the bench
 
@@ -259,6 +260,7 @@ module memory_slave
       // R beat taken
       if (mem_rvalid && seen_rready) begin
         beats_sent++;
+        last_beat_edge = cycle;
         if (core_running && current.reset_mark != core_resets) begin
           late_beats++;
         end

@@ -290,6 +290,73 @@ module route_tb;
     rst_sampled = rst_n;
   end
 
+  // PORT RULES AT RESET EDGES
+  // R and H of the latest core reset and m and h of the latest memory reset, as cycle counts edges.
+  // Results must stop at R+2 and stay off until a lookup taken from then on can have completed.
+  longint unsigned core_low_edge = 0;
+  longint unsigned core_high_edge = 0;
+  longint unsigned memory_low_edge = 0;
+  longint unsigned memory_high_edge = 0;
+  bit              core_low_before = 1'b0;
+  bit              memory_low_before = 1'b0;
+  bit              results_closed = 1'b0;
+  int unsigned     results_at_second_edge = 0;   // results sampled at R+1 of the latest core reset
+
+  function automatic void reset_edge_rules();
+    bit core_closing;
+    bit memory_closing;
+    if (!rst_n && !core_low_before) begin
+      core_low_edge = cycle;
+      results_closed = 1'b1;
+      results_at_second_edge = 0;
+    end
+    if (rst_n && core_low_before) begin
+      core_high_edge = cycle;
+    end
+    if (!mem_rst_n && !memory_low_before) begin
+      memory_low_edge = cycle;
+    end
+    if (mem_rst_n && memory_low_before) begin
+      memory_high_edge = cycle;
+    end
+    core_low_before = !rst_n;
+    memory_low_before = !mem_rst_n;
+
+    core_closing = core_low_edge != 0 && cycle >= core_low_edge + 2
+                   && (!rst_n || (core_high_edge > core_low_edge && cycle <= core_high_edge + 1));
+    memory_closing = cycle >= memory_low_edge + 1
+                     && (!mem_rst_n || (memory_high_edge > memory_low_edge && cycle <= memory_high_edge + 1));
+
+    if (checks_on) begin
+      if (results_closed && cycle >= core_low_edge + 2 && seen_res_valid != 2'b00) begin
+        fail($sformatf("res_valid %b at R+%0d of a core reset (lane 0 ID %0d, lane 1 ID %0d)",
+                       seen_res_valid, cycle - core_low_edge, seen_res_id[0], seen_res_id[1]));
+      end
+      if (results_closed && cycle == core_low_edge + 1) begin
+        results_at_second_edge = int'(seen_res_valid[0]) + int'(seen_res_valid[1]);
+      end
+      if (core_closing && seen_req_ready != 2'b00) begin
+        fail($sformatf("req_ready %b at R+%0d of a core reset", seen_req_ready, cycle - core_low_edge));
+      end
+      if (core_low_edge != 0 && !rst_n && cycle >= core_low_edge + 5 && seen_mem_rready) begin
+        fail($sformatf("mem_rready high at R+%0d of a core reset", cycle - core_low_edge));
+      end
+      if (memory_closing && seen_mem_arvalid) begin
+        if (mem_rst_n) begin
+          fail($sformatf("mem_arvalid high at m+%0d of a memory reset of %0d cycles (h+%0d)", cycle - memory_low_edge,
+                         memory_high_edge - memory_low_edge, cycle - memory_high_edge));
+        end else begin
+          fail($sformatf("mem_arvalid high at m+%0d of a memory reset", cycle - memory_low_edge));
+        end
+      end
+    end
+
+    // a lookup taken from R+2 on is new
+    if (rst_n && cycle >= core_low_edge + 2 && (req_valid & seen_req_ready) != 2'b00) begin
+      results_closed = 1'b0;
+    end
+  endfunction
+
   // PORT RULES IN RESET
   always @(negedge clk) begin
     if (checks_on) begin
@@ -303,6 +370,7 @@ module route_tb;
         fail("mem_arvalid high in memory reset");
       end
     end
+    reset_edge_rules();
   end
 
   // REGISTER CLOCK RULES
@@ -2930,6 +2998,260 @@ module route_tb;
     finish_run();
   endtask
 
+  // RESETS AT THE PORTS
+  // A plain tenant whose lookups hit or miss at the first level only. The port rules at reset edges
+  // judge every edge of these runs.
+  localparam int PORT_TENANT    = 50;
+  localparam int CAPACITY_LINES = 40;
+  localparam int LINE_READS_MIN = MERGE_ENTRIES - MERGE_CHUNK_RESERVE - 2;
+
+  task automatic start_port_resets();
+    table_profile plain;
+    plain = new();
+    plain.pointer_percent = 0;
+    memory.use_profile(home_base(PORT_TENANT), memory.add_profile(plain));
+    settings.latency_min = 8;
+    settings.latency_max = 30;
+    settings.ar_stall_percent = 0;
+    settings.r_idle_percent = 0;
+    power_up();
+    configure_tenant(PORT_TENANT, home_base(PORT_TENANT), 14'd5050);
+    set_enable(PORT_TENANT, 1'b1);
+  endtask
+
+  task automatic reopen_tenant(int tenant);
+    wait_ready();
+    configure_all();
+    set_enable(tenant, 1'b1);
+  endtask
+
+  // A new line in bank index % 4 and set index * 13 + 1, so that 40 of them share no set.
+  function automatic logic [39:0] new_line_probe(int index);
+    return {8'(PORT_TENANT), 12'($urandom()), 8'(index * 13 + 1), 2'(index) ^ 2'(PORT_TENANT), 10'($urandom())};
+  endfunction
+
+  // READ ID CAPACITY
+  // With the read data held, line misses take ARIDs until only the chunk reserve and the margin of two
+  // allocations above it are left. Each ARID that the engine failed to free lowers the count reached.
+  task automatic expect_read_capacity(string where);
+    int unsigned most;
+    wait_idle();
+    wait_reads_quiet(50);
+    hold_data(3000);
+    for (int i = 0; i < CAPACITY_LINES; i++) begin
+      push_probe(new_line_probe(i));
+    end
+    wait_probes();
+    most = 0;
+    repeat (300) begin
+      @(negedge clk);
+      if (u_memory.outstanding > most) begin
+        most = u_memory.outstanding;
+      end
+    end
+    $display("read capacity %s: %0d line reads outstanding", where, most);
+    if (most < LINE_READS_MIN) begin
+      fail($sformatf("%s: %0d line reads outstanding with %0d line misses and the data held, at least %0d expected",
+                     where, most, CAPACITY_LINES, LINE_READS_MIN));
+    end
+    settings.r_hold = 1'b0;
+    wait_idle();
+  endtask
+
+  // RESULTS AT A CORE RESET
+  // Both lanes send hits every cycle into core resets of several lengths. Results sampled at R and R+1
+  // are checked as any other, and none may follow from R+2 on.
+  localparam int RESULT_ROUNDS = 8;
+
+  task automatic test_reset_results();
+    int lengths [RESULT_ROUNDS] = '{10, 10, 4, 6, 10, 5, 8, 4};
+    int busy_rounds;
+    start_port_resets();
+    add_work_lines(PORT_TENANT, 16);
+    warm_work_lines();
+    wait_idle();
+    rate_percent = 100;
+    traffic_on = 1'b1;
+    busy_rounds = 0;
+    for (int round = 0; round < RESULT_ROUNDS; round++) begin
+      wait_reads_quiet(100);
+      repeat (20) @(negedge clk);
+      core_reset(lengths[round]);
+      if (results_at_second_edge == 2) begin
+        busy_rounds++;
+      end
+      reopen_tenant(PORT_TENANT);
+    end
+    $display("results at a core reset: both lanes returned a result at R+1 in %0d of %0d resets", busy_rounds, RESULT_ROUNDS);
+    if (busy_rounds < RESULT_ROUNDS / 2) begin
+      fail($sformatf("bench: both lanes returned a result at R+1 in only %0d of %0d resets", busy_rounds, RESULT_ROUNDS));
+    end
+    traffic_on = 1'b0;
+    finish_run();
+  endtask
+
+  // MEMORY RESET IN A CORE RESET
+  // An address held by the memory network, with more misses queued behind it, meets a memory reset of
+  // one to eight cycles placed from R to R+6. The network takes no address in its reset, forgets its
+  // reads at it, and takes addresses again from h+1. The misses after the reset must then read under
+  // ARIDs that no read holds, and every read issued must finish.
+  localparam int MEMORY_ROUNDS = 10;
+
+  // The edges are driven from rising edges, so that R, m, h and H fall where planned.
+  task automatic memory_reset_in_core(int offset, int width);
+    longint unsigned low_edge;
+    longint unsigned memory_low;
+    longint unsigned memory_high;
+    longint unsigned high_edge;
+    @(posedge clk);
+    low_edge = cycle + 1;
+    memory_low = low_edge + longint'(offset);
+    memory_high = memory_low + longint'(width);
+    high_edge = low_edge + longint'((offset + width + 4 > 8) ? offset + width + 4 : 8);
+    forever begin
+      if (cycle + 1 == low_edge) begin
+        drive_rst_n = 1'b0;
+      end
+      if (cycle + 1 == memory_low) begin
+        drive_mem_rst_n = 1'b0;
+      end
+      if (cycle + 1 == memory_high) begin
+        drive_mem_rst_n = 1'b1;
+        settings.ar_hold = 1'b0;
+      end
+      if (cycle + 1 == high_edge) begin
+        drive_rst_n = 1'b1;
+        break;
+      end
+      @(posedge clk);
+    end
+    while (cycle <= high_edge) begin
+      @(negedge clk);
+    end
+    if (core_low_edge != low_edge || core_high_edge != high_edge || memory_low_edge != memory_low
+        || memory_high_edge != memory_high) begin
+      fail($sformatf("bench: resets at R %0d H %0d m %0d h %0d, planned at %0d %0d %0d %0d", core_low_edge, core_high_edge,
+                     memory_low_edge, memory_high_edge, low_edge, high_edge, memory_low, memory_high));
+    end
+  endtask
+
+  task automatic test_reset_memory();
+    int offsets [MEMORY_ROUNDS] = '{2, 0, 1, 4, 2, 0, 3, 0, 6, 1};
+    int widths [MEMORY_ROUNDS]  = '{1, 1, 1, 1, 2, 2, 3, 5, 1, 8};
+    int edges;
+    start_port_resets();
+    for (int round = 0; round < MEMORY_ROUNDS; round++) begin
+      wait_idle();
+      wait_reads_quiet(50);
+
+      // one address held, more misses behind it
+      settings.ar_hold = 1'b1;
+      hold_data(3000);
+      for (int i = 0; i < 6; i++) begin
+        push_probe(new_line_probe(i));
+      end
+      edges = 0;
+      while (!mem_arvalid && edges < 300) begin
+        @(negedge clk);
+        edges++;
+      end
+      if (!mem_arvalid) begin
+        fail("bench: no read address presented before the reset");
+      end
+      repeat (20) @(negedge clk);
+      memory_reset_in_core(offsets[round], widths[round]);
+
+      // new misses while the data is still held
+      reopen_tenant(PORT_TENANT);
+      for (int i = 0; i < 4; i++) begin
+        push_probe(new_line_probe(i + 8));
+      end
+      wait_probes();
+      repeat (100) @(negedge clk);
+      settings.r_hold = 1'b0;
+      wait_idle();
+      edges = 0;
+      while (u_memory.outstanding != 0 && edges < 1000) begin
+        @(negedge clk);
+        edges++;
+      end
+      if (u_memory.outstanding != 0) begin
+        fail($sformatf("%0d reads still outstanding 1000 cycles after a memory reset of %0d cycles at R+%0d",
+                       u_memory.outstanding, widths[round], offsets[round]));
+      end
+    end
+    expect_read_capacity("after the memory resets");
+    finish_run();
+  endtask
+
+  // BEATS TAKEN IN A CORE RESET
+  // The one beat of a held line read is placed at R+4 of a core reset, where mem_rready may still be
+  // high, and in a few rounds at R to R+3. Every beat taken at the pins must free its ARID, so the engine
+  // must still reach its full count of line reads, and still read a miss after more such resets than it
+  // has ARIDs.
+  localparam int BEAT_ROUNDS    = 40;
+  localparam int BEAT_RESET     = 8;
+  localparam int CAPACITY_ROUND = 11;
+
+  task automatic reset_with_beat(int offset);
+    longint unsigned low_edge;
+    @(posedge clk);
+    drive_rst_n = 1'b0;
+    low_edge = cycle + 1;
+    settings.beat_edge = low_edge + longint'(offset);
+    while (cycle <= low_edge + longint'(offset)) begin
+      @(negedge clk);
+    end
+    settings.beat_edge = 0;
+    if (u_memory.last_beat_edge != low_edge + longint'(offset)) begin
+      fail($sformatf("bench: the held beat was not taken at R+%0d (mem_rready low)", offset));
+    end
+    while (cycle + 1 < low_edge + BEAT_RESET) begin
+      @(posedge clk);
+    end
+    drive_rst_n = 1'b1;
+  endtask
+
+  task automatic test_reset_beats();
+    int offset;
+    int edges;
+    int late_resets;
+    start_port_resets();
+    expect_read_capacity("after power-up");
+    late_resets = 0;
+    for (int round = 0; round < BEAT_ROUNDS; round++) begin
+      offset = (round >= 4 && round < 8) ? round - 4 : 4;
+      wait_idle();
+      wait_reads_quiet(20);
+
+      // one line read held by the memory network
+      hold_data(2000);
+      push_probe(new_line_probe(round));
+      edges = 0;
+      while (u_memory.outstanding == 0 && edges < 600) begin
+        @(negedge clk);
+        edges++;
+      end
+      if (u_memory.outstanding == 0) begin
+        fail($sformatf("a line miss after %0d core resets with a beat taken at R+4 was not read within 600 cycles",
+                       late_resets));
+        end_run("");
+      end
+      repeat (5) @(negedge clk);
+      reset_with_beat(offset);
+      if (offset == 4) begin
+        late_resets++;
+      end
+      settings.r_hold = 1'b0;
+      reopen_tenant(PORT_TENANT);
+      if (round == CAPACITY_ROUND) begin
+        expect_read_capacity($sformatf("after %0d core resets with a beat taken at R+4", late_resets));
+      end
+    end
+    expect_read_capacity($sformatf("after %0d core resets with a beat taken at R+4", late_resets));
+    finish_run();
+  endtask
+
   // RUN SELECTION
   initial begin
     int unsigned seed;
@@ -2975,6 +3297,9 @@ module route_tb;
       "tenants":    test_tenants();
       "registers":  test_registers();
       "fills":      test_fills();
+      "reset_results": test_reset_results();
+      "reset_memory":  test_reset_memory();
+      "reset_beats":   test_reset_beats();
       default:      end_run($sformatf("unknown test %s", test_name));
     endcase
   end
