@@ -80,10 +80,7 @@
       "+test=reset_csr",
       "+test=reset_both",
       "+test=tenants",
-      "+test=registers",
-      "+test=reset_results",
-      "+test=reset_memory",
-      "+test=reset_beats"
+      "+test=registers"
     ],
     "instance": "dut.u_chunk_fill"
   },

@@ -19,6 +19,13 @@ to_ns = "window_end_ns"
 figure = "power_mw"
 max = 20
 
+# The bench allows twelve runs, which the earlier tests fill. The runs on resets at the ports stand in a
+# second bench of the same top and files, which the mutant and coverage checks count too.
+[[extra_bench]]
+top = "route_tb"
+files = ["tb/route_model_pkg.sv", "tb/memory_slave.sv", "tb/route_tb.sv"]
+plusargs = ["+test=reset_results", "+test=reset_memory", "+test=reset_beats"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
