@@ -23,6 +23,9 @@ if {![info exists eco_setup_margin]} {
 if {![info exists eco_trim_margin]} {
   set eco_trim_margin $eco_setup_margin
 }
+if {![info exists eco_slew_margin]} {
+  set eco_slew_margin 10                 ;# percent of the slew and load limits
+}
 set block [ord::get_db_block]
 
 proc setup_misses {margin} {
@@ -219,9 +222,11 @@ if {[llength $misses] > 0 || $electrical > 0 || [dict size $port_cells] > 0} {
     puts "ECO: [llength $left] endpoints still under the margin, repaired"
     repair_timing -setup -setup_margin $eco_setup_margin -few_cells
   }
+  # The nets routed again read slower than their estimates here: on run 24's top, a scan_en buffer that
+  # repair placed 103 um from its flip-flop read 0.333 ns at SS after routing against the limit of 0.32.
   if {$electrical > 0} {
     unset_case_analysis [get_ports scan_en]
-    repair_design
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
     set_case_analysis 0 [get_ports scan_en]
     puts "ECO: [electrical_misses] slew and load violations left"
   }
@@ -248,4 +253,5 @@ puts "ECO: [llength $removed] hold cells taken out"
 
 save_stage 5_2_eco
 load_routed_parasitics
+puts "ECO: [electrical_misses] slew and load violations with scan_en switching after routing"
 report_timed_stage 5_2_eco
