@@ -108,13 +108,12 @@ ci:
 
 # SIGN-OFF
 # Every level from its sources to GDS, the two partitions side by side and then the top, which reads
-# their views and their sign-off reports. Then the project's own checks. Outside CI. SIGNOFF_FLAGS
-# passes --release or --record to every level's run.
+# their views and their sign-off reports. Then the project's own checks, every one of them whatever failed
+# before it. Outside CI. SIGNOFF_FLAGS passes --release or --record to every level's run.
 SIGNOFF_PARTITIONS := lookup_bank chunk_fill
 SIGNOFF_FLAGS ?=
 
-# The top's files.synth is its changed RTL synthesized, which its layout (release 1.1's base plus a
-# metal-only change) does not read, so it is made here.
+# files.synth is named beside the layout, since the layout's make does not ask for it by that name.
 signoff-level-%: FORCE
 	$(MAKE) --no-print-directory gds-$* $(BUILD)/$*/synth/netlist.v $(if $(filter $*,$(SIGNOFF_PARTITIONS)),views-$*)
 	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/$*.toml --out $(BUILD)/signoff/$*
@@ -123,5 +122,5 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -j 2 --output-sync=target $(addprefix signoff-level-,$(SIGNOFF_PARTITIONS)) || status=1; \
 	$(MAKE) --no-print-directory signoff-level-route_lookup || status=1; \
-	$(MAKE) --no-print-directory checks proofs || status=1; \
+	$(MAKE) --no-print-directory -k checks proofs || status=1; \
 	exit $$status
