@@ -20,10 +20,35 @@ figure = "power_mw"
 max = 27
 
 # The bench allows twelve runs, which the earlier tests fill. The runs on resets at the ports stand in a
-# second bench of the same top and files, which the mutant and coverage checks count too.
+# second bench of the same top and files (the levels around this one among them), which the mutant and coverage checks count too.
 [[extra_bench]]
 top = "route_tb"
-files = ["tb/route_model_pkg.sv", "tb/memory_slave.sv", "tb/route_tb.sv"]
+files = [
+  "rtl/bank_engine.sv",
+  "rtl/bank_fill_buffer.sv",
+  "rtl/bank_issue.sv",
+  "rtl/bank_result.sv",
+  "rtl/lookup_bank.sv",
+  "rtl/sram_256x128.sv",
+  "rtl/sram_256x32.sv",
+  "rtl/top_csr_clock.sv",
+  "rtl/top_invalidate_control.sv",
+  "rtl/top_north_port.sv",
+  "rtl/top_register_file.sv",
+  "rtl/top_register_port.sv",
+  "rtl/top_reset_tree.sv",
+  "rtl/top_result_fifo.sv",
+  "rtl/top_result_return.sv",
+  "rtl/top_round_robin.sv",
+  "rtl/top_tenant_enables.sv",
+  "rtl/top_tenant_table.sv",
+  "rtl/route_lookup.sv",
+  "tb/models/fakeram_256x128.v",
+  "tb/models/fakeram7_256x32.v",
+  "tb/route_model_pkg.sv",
+  "tb/memory_slave.sv",
+  "tb/route_tb.sv",
+]
 plusargs = ["+test=reset_results", "+test=reset_memory", "+test=reset_beats"]
 
 [[macro]]
