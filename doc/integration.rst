@@ -218,10 +218,12 @@ Clocks
 ``clk`` enters at the middle of the south edge and has a period of 941 ps
 (10 ns in ``shift``). The block owns its tree from that pin. The chip's tree
 must deliver ``clk`` to the pin. From there the latest arrival at any register
-of either level is 562.4 ps at SS and 347.2 ps at FF, against a limit of
-595 ps, and the skew across both levels is 89.4 ps at SS and 60.0 ps at FF,
-against 100 ps (clock table, run 19). The latest sink is the tenant table's
-SRAM; the latest flop is at about 517 ps at SS. Each partition's clock pin is
+of either level is 594.7 ps at SS and 369.1 ps at FF, against a limit of
+595 ps, and the skew across both levels is 133.7 ps at SS and 96.9 ps at FF,
+against 100 ps, so it is missed at SS (clock table, run 24). The latest sinks
+are the top's gated result FIFO registers (587 to 594.7 ps at SS) and the
+earliest the banks' gated SRAMs (461.1 ps at SS); the top's registers have a
+median of 555 ps at SS. Each partition's clock pin is
 reached at the top's mean register arrival less the partition's own mean
 latency (``chunk_fill`` 15 ps later on purpose, for its early SRAMs):
 

@@ -432,3 +432,33 @@ rests on typical-only views, so every figure that crosses an SRAM is an estimate
      - not run
      - 2,969.4
      - `r23 <records/r23_release_1_3_recovery.rst>`_
+   * - 24
+     - lookup_bank
+     - main at ``a7c37d2`` (reset faults mended; RTL of this level unchanged, layout as run 23); sign-off PASS with --record; 19.30 mW over the window
+     - +2.3; +2.8 *signoff*
+     - 0
+     - +6.7; +6.9 *signoff*
+     - 0
+     - 0
+     - 2,223.9
+     - `r24 <records/r24_reset_faults.rst>`_
+   * - 24
+     - chunk_fill
+     - main at ``a7c37d2``: memory reset straight into the AR valid register, read data register on the memory reset alone; sign-off PASS with --record; 26.92 mW over the window
+     - +9.6; +10.5 *signoff*
+     - 0
+     - +10.1; +10.0 *signoff*
+     - 0
+     - 0
+     - 4,925.4
+     - `r24 <records/r24_reset_faults.rst>`_
+   * - 24
+     - route_lookup
+     - main at ``a7c37d2``: result valids reset from the pin reset, memory reset unregistered, ECO slew margin on the scan_en tree; sign-off PASS with --record; whole engine 112.52 mW over the window; clock table misses the skew over both levels at SS (133.7 ps)
+     - +9.8; +9.9 *signoff*
+     - 0
+     - +16.0; +16.0 *signoff*
+     - 0
+     - 0
+     - 2,975.8
+     - `r24 <records/r24_reset_faults.rst>`_
