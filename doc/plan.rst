@@ -1744,8 +1744,14 @@ by sign-off's power run of each level (record r23):
 The SRAMs' dynamic power fell from 14.42 to 5.52 mW in a bank and from 28.69
 to 1.36 mW in ``chunk_fill``; the tenant table's is 0, its gate never opening
 in the window. The estimate of item 1 (65.8 mW) held: the whole figure fell
-by 66.3 mW. The top's figure comes from a layout that does not yet meet setup,
-so it may still move a little.
+by 66.3 mW. On the signed-off layouts of run 24, with the reset mends, the
+whole engine takes 112.52 mW (−37.2%) and ``chunk_fill`` 26.92 mW.
+
+The gates move the clock's sinks apart. The banks' gated SRAMs are clocked
+135 ps into the bank, ahead of its flops, and the top's gated result FIFO rows
+come up to 40 ps after the median of the top's registers, so the skew over both
+levels is 133.7 ps at SS against the limit of 100 ps (96.9 ps at FF; clock
+table, run 24). It stays open with release 1.3.
 
 Item 2 took the bank's hold cells that feed a scan input directly from 1,736
 to 188, but its hold cells as a whole only from 225.6 to 118.2 um², against the target
@@ -1754,7 +1760,8 @@ FF to cover the port registers' insertion. HB delay cells in the bank's hold
 repair gave 62.3 to 66.1 um², but each of the two such layouts left one path
 that the repair could not close (a ``scan_in`` hold 1.1 ps short at sign-off;
 ``hit_valid`` 5.1 ps short of setup in the router), so the bank keeps
-buffers. ``chunk_fill``'s hold cells fell from 393.2 to 253.1 um².
+buffers. ``chunk_fill``'s hold cells fell from 393.2 to 287.5 um² (run 24). The
+top's are 207.4 um² (run 24), against release 1.2's 76.5 um².
 
 The outline stays release 1.2's: both partitions keep its core width
 (``outline_core_width``), since sized from their cells the clock gates would
