@@ -457,8 +457,8 @@ again.
        ungated, or are gated at their leaf with the gate's earlier clock
        counted in the budget table. Release 1.3 gates none of them.
      - The partition budget table of ``make handoff`` in every bank position
-       and the flat timing check of both levels; not yet run on release 1.3,
-       whose top is not closed (record r23)
+       and the flat timing check of both levels, both met on main's layouts of
+       run 24 (record r24)
    * - Q3
      - Area recovery under a fixed outline moves the ratio targets: fewer
        cells lower the utilization below the starting 54% and 52%, and a 5%

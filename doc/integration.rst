@@ -482,15 +482,17 @@ hand-off's bad cases and the models pass at the same commit. The SHA-256 of
 every level's routed database, DEF and GDS are in the runs folder's release
 hash lists (release 1.1's and release 1.2's).
 
-Release 1.3 is in progress on main and not yet for integration (run 23):
+Release 1.3 is in progress on main and not yet for integration. Main is
+signed off at every level (run 24), with these open:
 
-- Both partitions are signed off on release 1.3's layouts, at release 1.2's
-  outline and pins, with power over the workload's window of 19.30 mW a bank
-  and 26.90 mW for ``chunk_fill`` (28.45 and 54.43 in release 1.2). Their
-  SRAM clocks pass clock gates at the macros' pins.
-- The top's layout does not yet meet setup, so release 1.3's partition budget
-  table, clock table and flat timing are not made; the whole engine's power,
-  112.85 mW over the window against 179.18, is taken from that layout.
+- Power over the workload's window is 19.30 mW a bank, 26.92 mW for
+  ``chunk_fill`` and 112.52 mW for the whole engine (28.45, 54.43 and 179.18
+  in release 1.2). The partitions' SRAM clocks pass clock gates at the
+  macros' pins.
+- The skew of ``clk`` over both levels is 133.7 ps at SS, over the limit of
+  100 ps, and the hold cells of the bank and the top are over release 1.3's
+  targets, so ``make checks`` and ``make handoff`` end with status 2. Every
+  partition pin meets its budget in every bank position (run 24).
 - STATUS.MEM_ERROR's three flip-flops are scan flip-flops from release 1.3,
   and no spare cell is in use.
 

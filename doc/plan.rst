@@ -1328,11 +1328,11 @@ clock input moved up the tree while that brings them nearer, since the tree
 builder hangs a gate on a leaf and builds the gate's own subtree below it. A
 partition pin's buffer moves up the tree only onto a net whose driver stands
 within 60 um, since a bank's pin moved onto a net driven from 145 um away saw
-13.8 to 16.0 ps at its buffer's input against bounds of 7 to 13 ps. The top is
-not yet closed: its tree took 11, 14 or 15 levels as the placement moved (the
-builder's reserve takes the whole 50 ps bound in every run), and at 15 levels
-the far bank's lane valid misses setup by 20.9 ps, launched from the north
-port's payload-gated registers 48 ps after the registers' mean.
+13.8 to 16.0 ps at its buffer's input against bounds of 7 to 13 ps. The tree
+took 11, 14 or 15 levels as the placement moved (the builder's reserve takes
+the whole 50 ps bound in every run). The path that binds at the top runs from
+the north port's payload-gated registers to the far bank's lane valid, and it
+meets setup by 9.9 ps on the signed-off layout of run 24.
 
 
 Timing budgets
