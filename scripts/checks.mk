@@ -202,8 +202,9 @@ $(addprefix power-breakdown-,$(POWER_LEVELS)): power-breakdown-%:
 	$(PYTHON) scripts/power_breakdown.py $(POWER_OUT)/$* --level $* > $(POWER_OUT)/$*.rst
 	@grep -E '^(Sign-off|Clock|Flip-flops)' $(POWER_OUT)/$*.rst
 
-# The report must stop on an activity line that it cannot read and on a missing power table.
-power-breakdown-cases:
+# The report must stop on an activity line that it cannot read and on a missing power table. The cases
+# are copies of the bank's power run, which is made first.
+power-breakdown-cases: power-breakdown-lookup_bank
 	rm -rf $(CHECK_CASES)/power && mkdir -p $(CHECK_CASES)/power
 	cp -r $(POWER_OUT)/lookup_bank $(CHECK_CASES)/power/unparsed
 	sed -i '3s/.*/set "::so::activity(clk)" {2.1e+09}/' $(CHECK_CASES)/power/unparsed/activity/activity.tcl
