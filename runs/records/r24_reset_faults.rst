@@ -151,5 +151,8 @@ Weaknesses
 Not run
 -------
 
-A release run from a fresh clone, and hashes: release 1.3 is not released. ``make checks-cases`` and
-``make handoff-cases`` were not run on this commit (CI runs the four-state cases).
+A release run from a fresh clone, and hashes: release 1.3 is not released.
+
+On the same layouts, ``make checks-cases`` saw every bad case of scan shift, targets, clock table, flat
+timing, power breakdown and the four-state check fail as it should (the power cases once their power run
+was made first, ``8eb809d``), and ``make handoff-cases`` saw every hand-off script fail on its bad input.
