@@ -3252,6 +3252,63 @@ module route_tb;
     finish_run();
   endtask
 
+  // CORE RESET WITH A RETURNED LINE AT THE HEAD
+  // A tag walk keeps the fill buffer of the port tenant's bank from draining while one more line miss
+  // of that bank than the buffer holds returns. The last line's waiter is answered, and the line then
+  // waits at the head of the return queue for a fill credit until the walk ends. A core reset meets it
+  // there, with INV_BUSY still set after every lookup has been answered. After the reset, each new line
+  // is looked up four times at once, so that its read has several waiters: every waiter of the first
+  // line that returns must be answered with its own entry before the line leaves the return queue.
+  localparam int WALK_ROUNDS = 4;
+  localparam int WALK_LINES  = 4;
+
+  task automatic test_reset_walk();
+    logic [31:0] data;
+    logic [1:0]  response;
+    logic [39:0] line;
+    int unsigned reads;
+    start_port_resets();
+    for (int round = 0; round < WALK_ROUNDS; round++) begin
+      wait_idle();
+      wait_reads_quiet(20);
+
+      // one line more than the fill buffer holds, all in one bank, with the data held
+      hold_data(3000);
+      for (int i = 0; i <= FILL_BUFFER_ENTRIES; i++) begin
+        push_probe(new_line_probe(4 * i));
+      end
+      wait_probes();
+      wait_outstanding(FILL_BUFFER_ENTRIES + 1, 600);
+      write_expect(INV_CMD, {16'b0, 8'(IDLE_TENANT), 6'b0, SCOPE_TENANT}, OKAY);
+      repeat (30) @(negedge clk);
+      u_memory.lines_taken.delete();
+      settings.r_hold = 1'b0;
+      wait_lines_taken(FILL_BUFFER_ENTRIES + 1, 600);
+      wait_idle();
+      csr_read(STATUS, data, response);
+      if (response != OKAY || !data[1]) begin
+        fail($sformatf("bench: STATUS %h (response %b) once every lookup was answered, INV_BUSY expected", data, response));
+      end
+      core_reset(8);
+      reopen_tenant(PORT_TENANT);
+
+      // new lines, each looked up at its four entries at once
+      reads = u_memory.line_reads;
+      for (int i = 0; i < WALK_LINES; i++) begin
+        line = new_line_probe(4 * i + 1);
+        for (int entry = 0; entry < 4; entry++) begin
+          push_probe({line[39:10], 2'(entry), 8'($urandom())});
+        end
+      end
+      wait_idle();
+      if (u_memory.line_reads - reads < WALK_LINES) begin
+        fail($sformatf("bench: %0d line reads for %0d new lines after the reset", u_memory.line_reads - reads, WALK_LINES));
+      end
+    end
+    $display("reset with a returned line at the head: %0d rounds, INV_BUSY at every reset", WALK_ROUNDS);
+    finish_run();
+  endtask
+
   // RUN SELECTION
   initial begin
     int unsigned seed;
@@ -3300,6 +3357,7 @@ module route_tb;
       "reset_results": test_reset_results();
       "reset_memory":  test_reset_memory();
       "reset_beats":   test_reset_beats();
+      "reset_walk":    test_reset_walk();
       default:      end_run($sformatf("unknown test %s", test_name));
     endcase
   end
