@@ -2177,3 +2177,13 @@ handshake to its response. A run is chosen with ``+test=NAME``.
        400 cycles of the 12,000-cycle traffic window.
      - MEM_ERROR matches the model among the random error beats of the
        traffic.
+   * - ``reset_walk``
+     - In each of four rounds, a TENANT command for an idle tenant walks the
+       tags while 25 line misses of one bank return, one more than its fill
+       buffer holds. The last line's waiter is answered and the line waits at
+       the head of the return queue for a fill credit. A core reset of eight
+       cycles meets it there (INV_BUSY still set once every lookup has been
+       answered). Four new lines then each get four lookups at once.
+     - Every lookup after the reset returns its own entry, so the first line
+       that returns after the reset leaves the return queue only once all its
+       waiters have been walked.
