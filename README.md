@@ -29,8 +29,13 @@ mends of three reset faults at the ports (record r24):
   data register follows `mem_rst_n` alone.
 
 The bench has three runs for these (`reset_results`, `reset_memory`, `reset_beats`), each seen to fail
-on the RTL before the mend, and every run checks the port rules at the reset edges. The four-state
-simulation of the top now runs in `make checks` and in CI.
+on the RTL before the mend, and every run checks the port rules at the reset edges. A fourth,
+`reset_walk`, resets the core while a returned line whose waiters have been answered waits at the head of
+the return queue for a fill credit, and then sends lines with four waiters each; it fails on a copy of the
+fill engine whose walked flag has no reset. The four-state simulation of the top runs in `make checks`
+and in CI; it does not see that fault (the flag's unknown start is taken as false by the if-statements
+that read it, and its memory network answers reads four cycles apart, so no returned read waits behind
+the first while the flag is still unknown).
 
 **Release 1.2.1 (`4860032`, run 21) is the current release**; its layouts are release 1.2's, signed
 off with `--release` from a fresh clone, with the hashes in `runs/release_1_2_hashes.txt`. Release 1.2
@@ -46,7 +51,7 @@ What is open on main (`signoff/pending`):
   release 1.2's 76.5). Insertion at SS is 594.7 ps, under the check's 595 but over release 1.3's 580.
 - Release 1.3 is not released: no release run from a fresh clone and no hashes. Gating `chunk_fill`'s
   low-rate registers and downsizing after routing are not built.
-- At a release, sign-off counts coverage and mutants by the design's first bench alone, and the three
+- At a release, sign-off counts coverage and mutants by the design's first bench alone, and the four
   reset runs stand in a second bench (sign-off allows twelve runs to a bench). Every bar was met by the
   first bench alone in run 24.
 - Every figure that crosses an SRAM rests on a typical-only view derated 10%, and every SRAM power figure
