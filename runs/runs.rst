@@ -462,3 +462,33 @@ rests on typical-only views, so every figure that crosses an SRAM is an estimate
      - 0
      - 2,975.8
      - `r24 <records/r24_reset_faults.rst>`_
+   * - 25
+     - lookup_bank
+     - main at ``030d97e`` (bench run ``reset_walk`` added; RTL, constraints and flow as run 24), rebuilt in a build folder without synthesis or layout; sign-off PASS with --record; 19.30 mW over the window
+     - +2.3; +2.8 *signoff*
+     - 0
+     - +6.7; +6.9 *signoff*
+     - 0
+     - 0
+     - 2,223.9
+     - `r25 <records/r25_reset_walk.rst>`_
+   * - 25
+     - chunk_fill
+     - main at ``030d97e``, rebuilt in a build folder without synthesis or layout; sign-off PASS with --record; 26.92 mW over the window
+     - +9.6; +10.5 *signoff*
+     - 0
+     - +10.1; +10.0 *signoff*
+     - 0
+     - 0
+     - 4,925.4
+     - `r25 <records/r25_reset_walk.rst>`_
+   * - 25
+     - route_lookup
+     - main at ``030d97e``, rebuilt in a build folder without synthesis or layout; sign-off PASS with --record; whole engine 112.52 mW over the window; clock table misses the skew over both levels at SS (133.7 ps) as in run 24
+     - +9.8; +9.9 *signoff*
+     - 0
+     - +16.0; +16.0 *signoff*
+     - 0
+     - 0
+     - 2,975.8
+     - `r25 <records/r25_reset_walk.rst>`_

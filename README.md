@@ -15,10 +15,12 @@ records are in `runs/`.
 
 ## Status
 
-**Main (`a7c37d2`, run 24) is signed off at every level: SIGNOFF PASS** for `lookup_bank`, `chunk_fill`
-and the top with `make signoff SIGNOFF_FLAGS=--record` in the working build (record r24). It is not a
-release. It holds release 1.3's power and area recovery as far as it has gone (record r23) and the
-mends of three reset faults at the ports (record r24):
+**Main (`030d97e`, run 25) is signed off at every level: SIGNOFF PASS** for `lookup_bank`, `chunk_fill`
+and the top with `make signoff SIGNOFF_FLAGS=--record` in a working build that held no synthesis or layout
+(record r25). Its RTL, constraints and flow are those of run 24 (`a7c37d2`, record r24), and every
+recorded figure came out as in run 24; run 25 adds the bench run `reset_walk`. It is not a release. It
+holds release 1.3's power and area recovery as far as it has gone (record r23) and the mends of three
+reset faults at the ports (record r24):
 
 - Results stop at R+2 of a core reset: both north result valid registers are also reset from the
   registered pin reset.
@@ -65,10 +67,13 @@ release 1.3) and `990f923` (the reset faults at the result lanes and the read ma
 ## Targets and results
 
 The table gives main at `a7c37d2` (run 24, `runs/runs.rst`). SS is 0.63 V and 100 C with 5% OCV; hold is
-judged at FF too. Sign-off figures come from the `--record` run of run 24 (excerpted in
-`runs/signoff_*.txt`, recorded in `runs/signoff.csv`); the project's own checks (`make checks`) and `make
-handoff` ran on the same layouts. `make checks` ends with status 2 on the skew over both levels at SS
-and the two hold-cell targets, and `make handoff` on the skew. Power is taken over the workload's window at TT.
+judged at FF too. Sign-off figures come from the `--record` run of run 24 (recorded in
+`runs/signoff.csv`); the project's own checks (`make checks`) and `make handoff` ran on the same layouts.
+Run 25 (`030d97e`, the same RTL, constraints and flow with one more bench run) rebuilt the layouts in a
+build folder without them and gave every sign-off figure and every project check's verdict of run 24 again
+(its sign-off is excerpted in `runs/signoff_*.txt`); `make handoff` was not run on it. `make checks` ends
+with status 2 on the skew over both levels at SS and the two hold-cell targets, and `make handoff` on the
+skew. Power is taken over the workload's window at TT.
 
 | target | limit | measured | source |
 |---|---|---|---|
