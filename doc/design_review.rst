@@ -393,7 +393,8 @@ again.
        that lost the port for as long as misses came went unseen.
      - minor
      - The specification bounds the walk's first answer at the ports: within
-       20 cycles of the line's beat while a miss arrives in every cycle.
+       20 cycles of the line's beat while a miss arrives in every cycle and no
+       other returned read waits ahead of the line in the return queue.
      - ``+test=misses`` (six rounds, the line's data released one cycle later
        in each)
    * - T9

@@ -514,9 +514,13 @@ The waiter walk and the merge stage share the waiter store's port, and a miss
 at the merge stage has it first. When the walk loses the port, the merge stage
 takes no miss in the next cycle, so the walk never waits more than two cycles
 for the port, even while misses arrive every cycle.
-At the ports, when a returned line's waiter is the first of its walk, its
-north output register is loaded within 20 edges after the edge that takes its
-beat, while the merge stage takes a miss in every cycle.
+A walk starts only when its read reaches the head of the return queue, so
+the reads ahead of it add the time they spend at the head, and a line at the
+head that waits for a fill credit (during a tag walk, for example) holds every
+read behind it. At the ports, when a returned line's waiter is the first of its
+walk and no other returned read waits ahead of the line in the return queue,
+its north output register is loaded within 20 edges after the edge that takes
+its beat, while the merge stage takes a miss in every cycle.
 
 A chunk slot is allocated when the chunk read is issued: first an invalid slot,
 else round robin, among slots that no live entry owns. The slot's CAM entry is
@@ -2091,7 +2095,7 @@ handshake to its response. A run is chosen with ``+test=NAME``.
      - The memory network holds ARREADY low, so the reads of lines A0 to A2
        (banks 0 to 2) stay in the read master while 60 lookups of them join
        their entries. The data of line B (bank 3), read earlier, returns
-       during that stream.
+       during that stream, with no other returned read ahead of it.
      - The waiter of line B is answered within 30 cycles of its beat, so the
        walk still gets the waiter store port. The ``misses`` run measures 9.
    * - ``misses``
@@ -2099,7 +2103,8 @@ handshake to its response. A run is chosen with ``+test=NAME``.
        send 60 misses each of lines C0 to C2 (banks 0 to 2), the lanes one
        bank apart, so the merge stage takes a miss in every cycle. The data of
        line D (bank 3) is released 16 to 21 cycles into the stream, one cycle
-       later in each round.
+       later in each round. Lines C0 to C2 are not yet read, so no other
+       returned read waits ahead of line D in the return queue.
      - The waiter of line D is answered within 20 cycles of its beat in every
        round, so the walk's first read does not wait behind the stream. The
        ``misses`` run measures 9 in every round.
@@ -2177,6 +2182,29 @@ handshake to its response. A run is chosen with ``+test=NAME``.
        400 cycles of the 12,000-cycle traffic window.
      - MEM_ERROR matches the model among the random error beats of the
        traffic.
+   * - ``reset_results``
+     - Both lanes send hits on 16 warmed lines of one tenant in every cycle
+       into eight core resets of 4 to 10 cycles.
+     - Results sampled at R and R+1 are checked as any other result, and none
+       is sampled from R+2 on until new lookups complete. Both lanes return a
+       result at R+1 in at least half of the resets.
+   * - ``reset_memory``
+     - In each of ten rounds, the memory network holds the address of one
+       line read, with five more line misses behind it and the data held, and
+       a memory reset of one to eight cycles falls from R to R+6 of a core
+       reset. The network takes no address in its reset and forgets its reads
+       there. Four new line misses follow before the data is released.
+     - The new misses read under ARIDs that no read holds, and every read
+       issued finishes within 1,000 cycles. Afterwards, 40 line misses with
+       the data held still keep at least 26 line reads outstanding.
+   * - ``reset_beats``
+     - In each of 40 rounds, the single beat of a held line read is taken at
+       R+4 of an eight-cycle core reset, where ``mem_rready`` may still be
+       high, and at R to R+3 in four of the rounds.
+     - Every taken beat frees its ARID. A new line miss is read within 600
+       cycles in every round, and 40 line misses with the data held keep at
+       least 26 line reads outstanding after power-up, after 8 such resets
+       and after 36, more resets than there are ARIDs.
    * - ``reset_walk``
      - In each of four rounds, a TENANT command for an idle tenant walks the
        tags while 25 line misses of one bank return, one more than its fill
