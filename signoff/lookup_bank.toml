@@ -54,7 +54,7 @@ files = [
   "tb/memory_slave.sv",
   "tb/route_tb.sv",
 ]
-plusargs = ["+test=reset_results", "+test=reset_memory", "+test=reset_beats", "+test=reset_walk"]
+plusargs = ["+test=reset_results", "+test=reset_memory", "+test=reset_beats", "+test=reset_walk", "+test=chunk_flood"]
 
 [[macro]]
 name = "fakeram_256x64"

@@ -84,6 +84,7 @@ module memory_slave
   longint unsigned last_beat_edge = 0;              // clk edge of the last beat taken
   int unsigned     read_count [longint unsigned];   // reads per address, cleared by the bench
   logic [39:0]     lines_taken [$];                 // line reads in the order their data was taken, cleared by the bench
+  bit              in_order = 1'b0;                 // reads answered in the order of their AR handshakes
 
   // ACCEPT AND CHECK A READ
   task automatic accept_read();
@@ -166,11 +167,16 @@ module memory_slave
   // CHOOSE THE NEXT BEAT
   function automatic memory_read next_read();
     memory_read candidates [$];
+    memory_read oldest;
     if (settings.r_hold || $urandom_range(99) < settings.r_idle_percent) begin
       return null;
     end
     if (!settings.interleave && current != null && current.sent < current.beats && current.sent > 0) begin
       return current;
+    end
+    if (in_order) begin
+      oldest = placed_read();
+      return (oldest != null && oldest.ready_cycle <= cycle) ? oldest : null;
     end
     foreach (reads[i]) begin
       if (reads[i].ready_cycle <= cycle && reads[i].sent < reads[i].beats) begin

@@ -493,6 +493,7 @@ module route_tb;
   int unsigned            chunk_lane_max [2] = '{0, 0};
   logic [39:0]            watched = '0;              // {tenant, address} of a lookup whose result is timed
   longint unsigned        watched_cycle = 0;
+  int                     timed [logic [39:0]];      // latency of each listed {tenant, address}, -1 until answered
 
   initial begin
     for (int lane = 0; lane < 2; lane++) begin
@@ -634,6 +635,9 @@ module route_tb;
           end
           if ({lookup.tenant, lookup.address} == watched) begin
             watched_cycle = cycle;
+          end
+          if (timed.exists({lookup.tenant, lookup.address})) begin
+            timed[{lookup.tenant, lookup.address}] = latency;
           end
           inflight[lane][seen_res_id[lane]].active = 1'b0;
           free_ids[lane].push_back(seen_res_id[lane]);
@@ -3309,6 +3313,105 @@ module route_tb;
     finish_run();
   endtask
 
+  // CHUNK FLOOD
+  // Both lanes look up sixteen lines of one tenant in every cycle, four lines in each bank. Each of their
+  // 64 entries points to a chunk of its own, twice as many chunks as the chunk store holds, so chunk misses
+  // take merge entries as fast as reads free them. A lookup of a new line in each bank then joins the
+  // flood, and its line read must be issued and answered while the flood goes on. The memory network
+  // answers in AR order at one beat a cycle, so a read waits at most about 1,100 cycles for its data, and
+  // the merge entries turn over about ten times in the window.
+  localparam int FLOOD_TENANT  = 22;
+  localparam int FLOOD_POINTER = 9000;
+  localparam int FLOOD_START   = 2000;
+  localparam int FLOOD_WINDOW  = 10000;
+
+  task automatic test_chunk_flood();
+    logic [31:0] lines [$];
+    logic [31:0] bank_set [$];
+    logic [39:0] fresh [4];
+    int unsigned reads;
+    int          full;
+    int          answered;
+    int          worst;
+    settings.latency_min = 5;
+    settings.latency_max = 80;
+    settings.ar_stall_percent = 0;
+    settings.r_idle_percent = 0;
+    settings.interleave = 1'b0;
+    u_memory.in_order = 1'b1;
+    power_up();
+    configure_tenant(FLOOD_TENANT, home_base(FLOOD_TENANT), 14'd2222);
+
+    // sixteen flood lines of pointers and four new lines of next hops
+    model.open_change();
+    for (int bank = 0; bank < 4; bank++) begin
+      set_lines(4, bank ^ (FLOOD_TENANT % 4), 20, bank_set);
+      lines = {lines, bank_set};
+    end
+    foreach (lines[i]) begin
+      for (int entry = 0; entry < 4; entry++) begin
+        model.write_entry(model.entry_address(FLOOD_TENANT, {lines[i][31:10], 2'(entry), 8'b0}, model.version),
+                          flagged_entry(14'(FLOOD_POINTER + 4 * i + entry)));
+      end
+      work_tenant.push_back(8'(FLOOD_TENANT));
+      work_line.push_back(lines[i]);
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [31:0] line;
+      line = {12'($urandom()), 8'(60 + bank), 2'(bank ^ (FLOOD_TENANT % 4)), 10'b0};
+      for (int entry = 0; entry < 4; entry++) begin
+        model.write_entry(model.entry_address(FLOOD_TENANT, {line[31:10], 2'(entry), 8'b0}, model.version),
+                          hop_entry(14'($urandom_range(16383, 1))));
+      end
+      fresh[bank] = {8'(FLOOD_TENANT), line[31:10], 10'($urandom())};
+      timed[fresh[bank]] = -1;
+    end
+    model.close_change();
+    set_enable(FLOOD_TENANT, 1'b1);
+
+    rate_percent = 100;
+    measure_latency = 1'b1;
+    traffic_on = 1'b1;
+    repeat (FLOOD_START) @(negedge clk);
+    for (int bank = 0; bank < 4; bank++) begin
+      probes[bank % 2].push_back(fresh[bank]);
+    end
+    reads = u_memory.chunk_reads;
+    full = 0;
+    repeat (FLOOD_WINDOW) begin
+      @(negedge clk);
+      if (u_memory.outstanding >= LINE_READS_MIN) begin
+        full++;
+      end
+    end
+    reads = u_memory.chunk_reads - reads;
+    if (full * 2 < FLOOD_WINDOW) begin
+      fail($sformatf("bench: %0d reads outstanding, the line read limit, in only %0d of %0d cycles of the flood",
+                     LINE_READS_MIN, full, FLOOD_WINDOW));
+    end
+    answered = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      if (timed[fresh[bank]] < 0) begin
+        fail($sformatf("no result for the lookup of a new line in bank %0d (tenant %0d address %h) in %0d cycles of chunk misses",
+                       bank, FLOOD_TENANT, fresh[bank][31:0], FLOOD_WINDOW));
+      end else begin
+        answered++;
+      end
+    end
+    traffic_on = 1'b0;
+    wait_idle();
+    measure_latency = 1'b0;
+    worst = 0;
+    foreach (fresh[bank]) begin
+      if (timed[fresh[bank]] > worst) begin
+        worst = timed[fresh[bank]];
+      end
+    end
+    $display("chunk flood: %0d chunk reads, reads at the line read limit in %0d of %0d cycles, %0d of 4 new lines answered, the slowest after %0d cycles, chunk lookups within %0d cycles",
+             reads, full, FLOOD_WINDOW, answered, worst, chunk_max);
+    finish_run();
+  endtask
+
   // RUN SELECTION
   initial begin
     int unsigned seed;
@@ -3358,6 +3461,7 @@ module route_tb;
       "reset_memory":  test_reset_memory();
       "reset_beats":   test_reset_beats();
       "reset_walk":    test_reset_walk();
+      "chunk_flood":   test_chunk_flood();
       default:      end_run($sformatf("unknown test %s", test_name));
     endcase
   end
