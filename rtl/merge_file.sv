@@ -100,7 +100,11 @@ module merge_file
   logic [SOURCES-1:0]       grant;
   logic [2:0]               turn;
   logic                     global_ok;
+  logic                     entries_ok;
   logic                     line_ok;
+  logic                     line_refused;
+  logic                     line_turn;
+  logic                     chunk_served;
   logic                     walk_denied;
   logic                     next_chunk;
   logic                     next_has_slot;
@@ -172,7 +176,33 @@ module merge_file
                   && ((address_count + (m1_valid ? 3'd1 : 3'd0)) < 3'd4);
 
   // Two allocations may still be on their way, so a line read also keeps that margin above the reserve.
-  assign line_ok = (usable_count > COUNT_BITS'(MERGE_CHUNK_RESERVE + 2)) && (spare != '0);
+  assign entries_ok = usable_count > COUNT_BITS'(MERGE_CHUNK_RESERVE + 2);
+  assign line_ok = entries_ok && (spare != '0);
+
+  // LINE TURN
+  // Chunk reads would otherwise take every entry that frees while a bank miss waits for entries. Once a
+  // chunk read has allocated since the last bank grant, a bank miss that waits for entries takes the turn,
+  // and chunk misses park instead of allocating until a bank miss is granted. A bank miss without a spare
+  // waiter slot takes no turn, because only completing waiters free one. Top pointers always leave a slot
+  // spare, so the turn keeps one.
+  assign line_refused = (bank_valid != '0) && !entries_ok && (spare != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_turn <= 1'b0;
+      chunk_served <= 1'b0;
+    end else if (bank_reserve) begin
+      line_turn <= 1'b0;
+      chunk_served <= 1'b0;
+    end else begin
+      if (m1_alloc && m1_chunk) begin
+        chunk_served <= 1'b1;
+      end
+      if (line_refused && chunk_served) begin
+        line_turn <= 1'b1;
+      end
+    end
+  end
 
   assign request = {chunk_valid, bank_valid & {BANKS{line_ok}}} & {SOURCES{global_ok}};
 
@@ -286,8 +316,8 @@ module merge_file
   assign usable = ~live & ~in_flight;
   assign m1_join = m1_valid && (joinable != '0);
   assign m1_replay = m1_valid && (joinable == '0) && m1_chunk && check_hit;
-  assign m1_alloc = m1_valid && (joinable == '0) && !(m1_chunk && check_hit) && (!m1_chunk || (usable != '0));
-  assign m1_park = m1_valid && (joinable == '0) && m1_chunk && !check_hit && (usable == '0);
+  assign m1_alloc = m1_valid && (joinable == '0) && !(m1_chunk && check_hit) && (!m1_chunk || ((usable != '0) && !line_turn));
+  assign m1_park = m1_valid && (joinable == '0) && m1_chunk && !check_hit && ((usable == '0) || line_turn);
 
   assign waiter = m1_has_slot ? m1_slot : free_slot;
   assign take_free = m1_valid && !m1_has_slot;
