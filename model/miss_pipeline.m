@@ -2,6 +2,8 @@
 const
   FIX_TOP_SLOT_RESERVE : true;  -- top pointers reserve a waiter slot, replays have their own input
   FIX_CHUNK_RECHECK    : true;  -- a chunk allocation rechecks the CAM, same-cycle install included
+  FIX_LINE_TURN        : true;  -- a bank miss refused for entries takes a turn from chunk reads
+  FIX_LANE_SPARE_SLOT  : true;  -- a top pointer enters only while it leaves a waiter slot spare
 
 -- SIZES
   LOOKUPS       : 4;
@@ -92,6 +94,9 @@ var
   store       : array[chunk_slot] of chunk_id;
   victim      : chunk_slot;
   lane_turn   : boolean;        -- shared input without the reserve
+  line_turn   : boolean;        -- chunk misses park instead of allocating
+  chunk_served : boolean;       -- a chunk read allocated since the bank last took a miss
+  passed      : 0..2;           -- chunk reads allocated while the bank miss waited for entries
 
 -- LISTS
 
@@ -121,6 +126,16 @@ end;
 function FreeWaiterSlot() : boolean;
 begin
   return exists s : waiter_slot do !owners[s].valid end;
+end;
+
+function FreeWaiterSlots() : 0..WAITER_SLOTS;
+var n : 0..WAITER_SLOTS;
+begin
+  n := 0;
+  for s : waiter_slot do
+    if !owners[s].valid then n := n + 1; end;
+  end;
+  return n;
 end;
 
 procedure TakeWaiterSlot(id : lookup_id);
@@ -236,6 +251,24 @@ end;
 
 -- MERGE FILE
 
+function CanTakeLineMiss(id : lookup_id) : boolean;
+var e : entry_id;
+begin
+  if !FreeWaiterSlot() then return false; end;
+  return FindJoin(id, LINE_READ, e) | FreeEntries() > CHUNK_RESERVE;
+end;
+
+-- The bank miss has a waiter slot but no entries.
+function LineRefused() : boolean;
+begin
+  return bank_queue.valid & FreeWaiterSlot() & !CanTakeLineMiss(bank_queue.id);
+end;
+
+function ChunkHold() : boolean;
+begin
+  return FIX_LINE_TURN & line_turn;
+end;
+
 -- False only for a top pointer that has no waiter slot and finds none.
 function TakeChunkMiss(id : lookup_id) : boolean;
 var e : entry_id;
@@ -247,24 +280,18 @@ begin
 
   if FindJoin(id, CHUNK_READ, e) then
     Append(entries[e].waiters, id);
-  elsif FreeEntries() > 0 then
-    if FIX_CHUNK_RECHECK & CamHas(lookups[id].chunk) then
-      cover "recheck sends a chunk miss back" true;
-      Append(retry, id);
-    else
-      Allocate(id, CHUNK_READ);
-    end;
+  elsif FreeEntries() > 0 & FIX_CHUNK_RECHECK & CamHas(lookups[id].chunk) then
+    cover "recheck sends a chunk miss back" true;
+    Append(retry, id);
+  elsif FreeEntries() > 0 & !ChunkHold() then
+    if LineRefused() & passed < 2 then passed := passed + 1; end;
+    Allocate(id, CHUNK_READ);
+    chunk_served := true;
   else
+    cover "chunk miss parked with a free entry" FreeEntries() > 0;
     Append(parked, id);
   end;
   return true;
-end;
-
-function CanTakeLineMiss(id : lookup_id) : boolean;
-var e : entry_id;
-begin
-  if !FreeWaiterSlot() then return false; end;
-  return FindJoin(id, LINE_READ, e) | FreeEntries() > CHUNK_RESERVE;
 end;
 
 procedure TakeLineMiss(id : lookup_id);
@@ -290,7 +317,7 @@ begin
     end;
   end;
 
-  if parked.count > 0 & FreeEntries() > 0 then
+  if parked.count > 0 & FreeEntries() > 0 & !ChunkHold() then
     id := Head(parked);
     PopHead(parked);
     if !TakeChunkMiss(id) then error "parked waiter without a slot"; end;
@@ -302,6 +329,9 @@ begin
       TakeLineMiss(bank_queue.id);
       undefine bank_queue;
       bank_queue.valid := false;
+      line_turn := false;
+      chunk_served := false;
+      passed := 0;
     end;
   end;
 end;
@@ -420,6 +450,9 @@ begin
   end;
 
   Merge();
+  if FIX_LINE_TURN & LineRefused() & chunk_served then
+    line_turn := true;
+  end;
 
   -- match register to read or miss register
   if match_stage.valid then
@@ -462,7 +495,7 @@ begin
     if FIX_TOP_SLOT_RESERVE then
       if WalkReady() then
         Walk();
-      elsif lane_queue.valid & FreeWaiterSlot() then
+      elsif lane_queue.valid & (FIX_LANE_SPARE_SLOT ? FreeWaiterSlots() >= 2 : FreeWaiterSlot()) then
         LaneEnters();
       end;
     else
@@ -561,6 +594,9 @@ begin
   undefine store;
   victim := 0;
   lane_turn := false;
+  line_turn := false;
+  chunk_served := false;
+  passed := 0;
 end;
 
 -- CLOCK
@@ -724,6 +760,9 @@ invariant "merge entry without a waiter"
 
 invariant "new-epoch waiter on a stale entry"
   forall e : entry_id do (entries[e].valid & entries[e].stale) -> ListAllOld(entries[e].waiters) end;
+
+invariant "line miss passed over by two chunk reads"
+  passed < 2;
 
 liveness "every lookup answered"
   forall i : lookup_id do !lookups[i].busy end;

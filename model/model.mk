@@ -9,11 +9,13 @@ MODEL_CFLAGS ?= -O2 -mcx16
 .PHONY: model model-fixes-off
 .PHONY: model-invalidate model-miss-pipeline
 .PHONY: model-no-old-epoch-stale model-no-top-slot-reserve model-no-chunk-recheck
+.PHONY: model-no-line-turn model-no-lane-spare-slot
 .PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.verifier
 
 model: model-invalidate model-miss-pipeline
 
 model-fixes-off: model-no-old-epoch-stale model-no-top-slot-reserve model-no-chunk-recheck
+model-fixes-off: model-no-line-turn model-no-lane-spare-slot
 
 # BUILD
 $(MODEL_BUILD):
@@ -33,6 +35,12 @@ $(MODEL_BUILD)/miss_pipeline_no_top_slot_reserve.m: $(MODEL_DIR)/miss_pipeline.m
 
 $(MODEL_BUILD)/miss_pipeline_no_chunk_recheck.m: $(MODEL_DIR)/miss_pipeline.m | $(MODEL_BUILD)
 	$(call switch_off,FIX_CHUNK_RECHECK)
+
+$(MODEL_BUILD)/miss_pipeline_no_line_turn.m: $(MODEL_DIR)/miss_pipeline.m | $(MODEL_BUILD)
+	$(call switch_off,FIX_LINE_TURN)
+
+$(MODEL_BUILD)/miss_pipeline_no_lane_spare_slot.m: $(MODEL_DIR)/miss_pipeline.m | $(MODEL_BUILD)
+	$(call switch_off,FIX_LANE_SPARE_SLOT)
 
 # The model checker is a Debian package, installed on first use.
 $(MODEL_BUILD)/rumur.installed: | $(MODEL_BUILD)
@@ -66,3 +74,9 @@ model-no-top-slot-reserve: $(MODEL_BUILD)/miss_pipeline_no_top_slot_reserve.veri
 
 model-no-chunk-recheck: $(MODEL_BUILD)/miss_pipeline_no_chunk_recheck.verifier
 	$(call must_fail,$<,$(MODEL_BUILD)/miss_pipeline_no_chunk_recheck.log,double CAM match)
+
+model-no-line-turn: $(MODEL_BUILD)/miss_pipeline_no_line_turn.verifier
+	$(call must_fail,$<,$(MODEL_BUILD)/miss_pipeline_no_line_turn.log,passed over)
+
+model-no-lane-spare-slot: $(MODEL_BUILD)/miss_pipeline_no_lane_spare_slot.verifier
+	$(call must_fail,$<,$(MODEL_BUILD)/miss_pipeline_no_lane_spare_slot.log,deadlock|liveness)
