@@ -5,6 +5,7 @@ set min_clock_layer M4
 set clock_skew_limit 30          ;# ps
 set sram_clock_lateness 0        ;# ps after the registers' mean at ss
 set scan_leaf_order tree         ;# chains follow a walk of the clock tree, ordered after setup repair, as the top's
+set scan_chain_end leaf          ;# the walk ends in the subtree with the leaf nearest scan_out
 
 # TIMING REPAIR
 set setup_margin 10              ;# ps

@@ -294,7 +294,9 @@ proc flop_centre {flops} {
 # nearest first, from where the walk stands (x_name, y_name), and the walk's place moves with it. Given
 # an end {x y} (the chain's scan_out pin), the subtree nearest to it is kept for last at every node on
 # the way, so that the chain ends beside its port: taken nearest first alone, chains of chunk_fill ended
-# up to 150 um from scan_out and missed its output budget by 23 ps.
+# up to 150 um from scan_out and missed its output budget by 23 ps. With scan_chain_end set to leaf, a
+# subtree counts as near as its nearest leaf. By the centre of the whole subtree, a gated subtree spread
+# over chunk_fill was kept for last, and a chain ended 141 um from its port with a leaf 19 um from it.
 proc group_centre {members} {
   set sum_x 0.0
   set sum_y 0.0
@@ -320,6 +322,22 @@ proc nearest_group {groups x y} {
   return $best
 }
 
+proc nearest_leaf_group {groups x y} {
+  set best ""
+  set best_distance ""
+  dict for {key members} $groups {
+    foreach member $members {
+      lassign [lindex $member 2] member_x member_y
+      set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $key
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
 proc tree_walk {entries depth x_name y_name {end {}}} {
   upvar $x_name x $y_name y
   set groups {}
@@ -330,7 +348,11 @@ proc tree_walk {entries depth x_name y_name {end {}}} {
   }
   set last ""
   if {$end ne "" && [dict size $groups] > 1} {
-    set last [nearest_group $groups {*}$end]
+    if {[info exists ::scan_chain_end] && $::scan_chain_end eq "leaf"} {
+      set last [nearest_leaf_group $groups {*}$end]
+    } else {
+      set last [nearest_group $groups {*}$end]
+    }
     set last_members [dict get $groups $last]
     dict unset groups $last
   }
