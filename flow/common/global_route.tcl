@@ -15,9 +15,14 @@ global_route -congestion_report_file $layout_dir/5_1_congestion.rpt -allow_conge
   -verbose
 
 # TIMING REPAIR ON THE ROUTES
+# Setup repair guards hold, and takes itself back whole when a hold miss that it finds stays open. Where
+# the level's settings ask for it, hold is repaired first.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
+if {[info exists grt_hold_first] && $grt_hold_first} {
+  repair_hold $hold_margin
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement

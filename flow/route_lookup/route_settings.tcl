@@ -34,6 +34,11 @@ set hold_margin 10               ;# ps
 set routed_hold_margin 10        ;# ps, sign-off has read hold up to 9 ps worse than the router
 set eco_setup_margin 10          ;# ps, sign-off has read setup 5.5 ps worse than the router (run 11)
 set eco_trim_margin 40           ;# ps, the flat run counts port budgets from both levels' mean, up to 30 ps later
+# The top's setup repair on the global routes was once taken back whole, from -240 to -65 ps, for a 37 ps
+# hold miss behind a result FIFO row's clock gate that it could not mend, and the routed top then missed
+# by 37 ps. Hold repaired first leaves it nothing to take back. The partitions keep the plain order: with
+# hold first, the bank's routed hold fell from 6.7 to 3.1 ps.
+set grt_hold_first 1
 
 # ROUTING
 # With a reserve of 25% the global router stopped on a few dozen gcell edges west of the north
