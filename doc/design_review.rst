@@ -14,7 +14,8 @@ Tests are testbench runs named by their plusarg: ``+test=workload``,
 ``invalidate`` run is made with seeds 1 and 2. Rows L1 to L14 were found later,
 by the layout, sign-off and hand-off runs, and name the runs of the runs record. Rows T1 to T9 come
 from mutants that survived the bench, each a case that no run exercised. Rows P1
-and P2 concern the MEM_ERROR flag of release 1.2. The two
+and P2 concern the MEM_ERROR flag of release 1.2. Row C1 was found under
+sustained chunk traffic, after the design was laid out. The two
 Murphi models (the message model and the pipeline model of Route lookup
 engine: specification, section Model checking) run with ``make model``, and
 ``make model-fixes-off`` shows the failing case of each model-checked row
@@ -39,7 +40,7 @@ again.
        until a chunk entry frees. Line reads take an entry only while more
        than 4 are free. The pipeline model shows that parking is what
        prevents the deadlock (it passes with a reserve of 0), and the reserve
-       keeps chunk reads moving under load.
+       keeps chunk reads moving under load. Row C1 adds the line turn.
      - pipeline model (deadlock); ``+test=misses`` with a cold cache, pointer
        entries, 40 or more waiters on one line and uncached chunks
    * - R2
@@ -432,6 +433,22 @@ again.
        apart, and ``chunk_fill`` does not change in a metal-only release.
      - ``+test=reset_core`` (a core reset inside a 32-beat burst of error
        beats, the first read after it and the first abandoned beat taken)
+   * - C1
+     - Lookups need more chunks than the chunk store holds, and both lanes
+       send one in every cycle. Chunk misses take every merge entry that
+       frees, so the free count never reaches the line reserve, and a line
+       miss waits at the head of its bank's miss queue for as long as the
+       traffic lasts. Holding every chunk read back while a line miss waits
+       ends that, but deadlocks once chunk waiters hold every waiter slot.
+     - serious
+     - A bank miss that waits for entries with a waiter slot spare takes the
+       line turn once a chunk read has taken an entry since the last bank
+       grant. Chunk misses then park instead of allocating until a bank miss
+       is granted. Pointers from the top leave a slot spare, so the turn
+       keeps one (Route lookup engine: specification, sections Merge file
+       and waiters and Deadlock rules).
+     - pipeline model (no bank miss passed over by two chunk reads, and
+       deadlock); ``+test=chunk_flood``
    * - Q1
      - Power recovery of release 1.3. A new clock gate drops a synchronous
        reset: a register that changes only on a write strobe, gated by that

@@ -463,7 +463,16 @@ bank miss queues, the chunk misses and the parked waiters.
 - An old-epoch miss that joins no entry allocates its entry stale, whatever the
   scope of the command. Its data answers its waiters but is never installed.
 - A line read takes an entry only while more than ``MERGE_CHUNK_RESERVE`` (4)
-  entries are free. A chunk read takes any free entry.
+  entries are free and a waiter slot is spare. A chunk read takes any free
+  entry, except while a bank miss has the line turn.
+- A bank miss takes the line turn when it waits for entries with a waiter
+  slot spare and a chunk read has taken an entry since the last bank miss was
+  granted. While a bank miss has the turn, a chunk miss that joins no entry
+  and finds no installed chunk parks, even with entries free. The entries
+  that free then gather until a bank miss is granted, which ends the turn.
+  When line and chunk reads both wait for entries, they therefore take turns,
+  and a waiting line miss is granted once the reads in flight have freed
+  enough entries.
 - When a chunk miss allocates an entry, the CAM is checked again. Unlike the
   compare of the chunk stage, this check also sees an install made in the same
   cycle. On a match the lookup goes back to the chunk stage instead of
@@ -575,10 +584,17 @@ Deadlock rules
 - A waiter that needs a chunk read and finds no free entry parks in the store
   and keeps its slot, and a chunk read needs nothing but a tenant read and
   memory to complete. Parking is what prevents deadlock: the pipeline model
-  passes with a reserve of 0. Line reads leave ``MERGE_CHUNK_RESERVE`` entries
-  to chunk reads so that chunk reads keep moving under load.
+  finds none with a reserve of 0. Line reads leave ``MERGE_CHUNK_RESERVE`` entries
+  to chunk reads so that chunk reads keep moving under load, and the line turn
+  keeps line reads moving.
+- The line turn holds chunk reads back only for a bank miss that has a waiter
+  slot spare. A bank miss without one takes no turn, because only completing
+  waiters free a slot, and they may need chunk reads. Pointers from the top
+  always leave a slot spare (below), so a bank miss keeps its slot through the
+  turn, and the entries it needs free as the reads in flight complete.
 - A pointer from the top enters the chunk pipeline only after a waiter slot is
-  reserved for it (it may miss) and a result credit is held. Waiters that
+  reserved for it (it may miss) and a result credit is held. It is admitted
+  only while another slot stays spare, for a bank miss. Waiters that
   already hold slots (line waiters whose entry is a pointer, and chunk waiters
   after their install) enter through the replay input, which has priority and
   which pointers from the top can never block. When all 64 slots are held,
@@ -701,10 +717,12 @@ the counterexample that the fix removes.
   ALL. Its invariants are no double CAM match, no lookup lost or held twice,
   no waiter slot leaked or owned twice, no waiter in the store without a slot,
   no chunk slot owned by two entries, no merge entry without a waiter, no
-  new-epoch waiter on a stale entry, and no chunk read that returns another
-  chunk. Its liveness property is that every lookup can still be answered,
-  which is how it checks for deadlock. It does not check starvation. Switches
-  ``FIX_TOP_SLOT_RESERVE`` and ``FIX_CHUNK_RECHECK``.
+  new-epoch waiter on a stale entry, no chunk read that returns another
+  chunk, and no bank miss that waits for entries passed over by two chunk
+  reads. Its liveness property is that every lookup can still be answered,
+  which is how it checks for deadlock. Beyond that invariant it does not check
+  starvation. Switches ``FIX_TOP_SLOT_RESERVE``, ``FIX_CHUNK_RECHECK``,
+  ``FIX_LINE_TURN`` and ``FIX_LANE_SPARE_SLOT``.
 
 Results with every fix on:
 
@@ -721,15 +739,15 @@ Results with every fix on:
      - 14 s
      - no error, every cover reached
    * - pipeline model
-     - 1,946,073
-     - 214 s on 2 threads
+     - 1,678,212
+     - 165 s on 2 threads
      - no error, every cover reached
 
 The covers are a stale read returned, a line fill queued ahead of an
 invalidate and an old-epoch lookup after the lanes reopen (message model),
-and a parked chunk miss, every waiter slot held, a stale chunk returned, a
-returned entry with more than one waiter and a chunk miss sent back by the
-recheck (pipeline model).
+and a parked chunk miss, a chunk miss parked with an entry free, every waiter
+slot held, a stale chunk returned, a returned entry with more than one waiter
+and a chunk miss sent back by the recheck (pipeline model).
 
 Counterexamples with one fix off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -748,6 +766,15 @@ Counterexamples with one fix off
   slot 0, and pointer B misses chunk c in cycle 6. A's read completes in cycle
   7 (slot valid, entry freed). B reaches the merge file in cycle 8 and starts
   a second read into slot 1, so both slots hold chunk c.
+- Line turn off (pipeline model). Bank miss A allocates a line read, and bank
+  miss B of another line waits for both entries. Pointer T's chunk read takes
+  the other entry. A's line returns and frees its entry, A's waiter misses in
+  the chunk stage, and its chunk read takes that entry, so B is passed over
+  twice in 8 cycles.
+- Lane spare slot off (pipeline model). Bank miss B waits for entries with one
+  waiter slot spare and takes the line turn. A pointer from the top then takes
+  that slot, and the three waiters that hold slots miss their chunks and park
+  under the turn. B never gets a slot and the parked waiters never allocate.
 
 Rules and findings
 ~~~~~~~~~~~~~~~~~~
@@ -785,8 +812,17 @@ Limits of the models
   is a pointer, there are no memory errors, and chunk data returns as one
   event. A miss may join an entry whose data has returned, which the design
   never allows (Merge file and waiters).
+- The pipeline model's merge stage takes the chunk miss first, then a parked
+  waiter, then the bank miss, and takes the bank miss as soon as it has the
+  entries. The design grants the four banks and two lanes round robin, and
+  its turn is set and read through registers. A bank miss that waits for
+  entries there may be passed over by up to two chunk reads before the turn
+  holds them back, and by the other sources' grants of one round robin once
+  it has its entries. Parked waiters retry in the
+  model only outside the turn, and in the design at every freed entry or
+  completed read, parking again under the turn.
 
-Together they cover rows R1, R3, S1, S2 and S6 of Design review of the
+Together they cover rows R1, R3, S1, S2, S6 and C1 of Design review of the
 architecture plan. Their runs, with the counterexamples and the testbench
 cases made from them, are in the runs record.
 
@@ -1825,8 +1861,13 @@ pin is kept for last, so that the chain ends beside its port. Taken by the
 buffers' names, the walk made the partitions' scan wires 1.6 to 1.8 times as
 long as the leaf order of release 1.2 and left a ``chunk_fill`` chain ending
 150 um from its port, 23 ps short of its output budget at global route
-(release 1.3's trials). Chains keep their length (at most 300 flops) and
-ports.
+(release 1.3's trials). In ``chunk_fill`` a subtree counts as near to the
+port as its nearest leaf: by the centre of the whole subtree, a gated subtree
+spread over the partition was kept for last, and a chain ended 141 um from
+its port, 8 ps short of its output budget, with a leaf 19 um from the port
+(run 26's trials). The bank and the top keep the subtrees' centres, because
+the nearest leaf moved the bank's chains enough to leave 4 overflows at its
+global route. Chains keep their length (at most 300 flops) and ports.
 
 
 Spare cells
@@ -2215,3 +2256,14 @@ handshake to its response. A run is chosen with ``+test=NAME``.
      - Every lookup after the reset returns its own entry, so the first line
        that returns after the reset leaves the return queue only once all its
        waiters have been walked.
+   * - ``chunk_flood``
+     - Both lanes look up 16 lines of one tenant in every cycle, four in each
+       bank, whose 64 entries point to 64 chunks, twice as many as the chunk
+       store holds. The memory network returns reads in AR order, 5 to 80
+       cycles after the AR, one beat a cycle. After 2,000 cycles a lookup of
+       a new line in each bank joins the flood, which goes on for 10,000 more
+       cycles.
+     - Each new line's lookup is answered while the chunk misses go on, and
+       every lookup returns the model's result once the flood stops. At least
+       26 reads are outstanding in at least half of the flood's cycles, or
+       the run fails as too light.
