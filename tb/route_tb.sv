@@ -1792,9 +1792,10 @@ module route_tb;
     wait_idle();
     wait_reads_quiet(50);
 
-    // line reads up to the reserve, then chunk reads
+    // Line reads up to the reserve, then chunk reads. No more line misses come than take an entry, because
+    // a line miss left waiting for entries would take the line turn and park the chunk misses.
     hold_data(4000);
-    for (int i = 0; i < 28; i++) begin
+    for (int i = 0; i < MERGE_ENTRIES - MERGE_CHUNK_RESERVE - 2; i++) begin
       push_probe({8'(FAILED_TENANT), 12'($urandom()), 8'(i * 7 + 2), 2'(i), 10'($urandom())});
     end
     wait_probes();
