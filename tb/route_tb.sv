@@ -1397,6 +1397,14 @@ module route_tb;
   endtask
 
   // MISSES AND MERGES
+  function automatic void expect_chunks_read_once();
+    foreach (u_memory.read_count[key]) begin
+      if (key[25] && u_memory.read_count[key] > 1) begin
+        fail($sformatf("chunk at %h read %0d times while it stayed cached", 40'(key), u_memory.read_count[key]));
+      end
+    end
+  endfunction
+
   task automatic test_misses();
     table_profile storm;
     table_profile mixed;
@@ -1500,11 +1508,20 @@ module route_tb;
     repeat (3000) @(negedge clk);
     traffic_on = 1'b0;
     wait_idle();
-    foreach (u_memory.read_count[key]) begin
-      if (key[25] && u_memory.read_count[key] > 1) begin
-        fail($sformatf("chunk at %h read %0d times while it stayed cached", 40'(key), u_memory.read_count[key]));
-      end
+    expect_chunks_read_once();
+
+    // The same chunks again with their lines cached, so that no line miss waits and takes the line turn,
+    // and chunk misses meet their chunks' installs at the merge file's check.
+    for (int pointer = 700; pointer < 716; pointer++) begin
+      model.open_change();
+      invalidate(SCOPE_CHUNK, 11, 22'(pointer));
     end
+    u_memory.read_count.delete();
+    traffic_on = 1'b1;
+    repeat (3000) @(negedge clk);
+    traffic_on = 1'b0;
+    wait_idle();
+    expect_chunks_read_once();
 
     alias_tenants();
     macro_clash();
