@@ -12,7 +12,7 @@ Tests are testbench runs named by their plusarg: ``+test=workload``,
 ``latency``, ``misses``, ``errors``, ``invalidate``, ``reset_core``,
 ``fills``, ``reset_csr``, ``reset_both``, ``tenants`` and ``registers``. The
 ``invalidate`` run is made with seeds 1 and 2. Rows L1 to L14 were found later,
-by the layout, sign-off and hand-off runs, and name the runs of the runs record. Rows T1 to T9 come
+by the layout, sign-off and hand-off runs, and name the runs of the runs record. Rows T1 to T10 come
 from mutants that survived the bench, each a case that no run exercised. Rows P1
 and P2 concern the MEM_ERROR flag of release 1.2. Row C1 was found under
 sustained chunk traffic, after the design was laid out. The two
@@ -407,6 +407,16 @@ again.
        through every cycle of it, then bounds a burst of installs.
      - ``+test=reset_core`` (offsets 0 to 36, a 32-line burst within 300
        cycles)
+   * - T10
+     - Mutant of ``chunk_cam`` (the CAM check at allocation never hits). With
+       the line turn, the line misses that waited at the start of the
+       ``misses`` case of sixteen chunks parked the chunk misses, and no run
+       brought a chunk miss to the allocation check while its chunk installed.
+     - serious
+     - The specification requires the check (Merge file and waiters), and the
+       pipeline model shows the double CAM match without it.
+     - ``+test=misses`` (the sixteen chunks invalidated and met again with
+       their lines cached)
    * - P1
      - MEM_ERROR in release 1.2. If the command's start strobe is registered
        on its way to the flag beside the south AXI4 pins and the set is not,

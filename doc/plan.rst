@@ -2149,6 +2149,14 @@ handshake to its response. A run is chosen with ``+test=NAME``.
      - The waiter of line D is answered within 20 cycles of its beat in every
        round, so the walk's first read does not wait behind the stream. The
        ``misses`` run measures 9 in every round.
+   * - ``misses``
+     - After the sixteen chunks of tenant 11 have been met by lookups as their
+       reads complete, they are invalidated with CHUNK commands and met again
+       for 3,000 cycles by lookups whose lines are cached, so that no line
+       miss waits and takes the line turn.
+     - No chunk is read twice while it stays cached, and every result
+       matches. Chunk misses meet their chunks' installs at the merge file's
+       CAM check, which a check that never hits fails with wrong next hops.
    * - ``errors``
      - Every chunk of tenant 15 fails. Held line reads and chunk reads take
        merge entries 0 to 29, so one failed chunk is read under ARID 30. From
