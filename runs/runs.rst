@@ -492,3 +492,33 @@ rests on typical-only views, so every figure that crosses an SRAM is an estimate
      - 0
      - 2,975.8
      - `r25 <records/r25_reset_walk.rst>`_
+   * - 26
+     - lookup_bank
+     - main at ``8b85e7b`` (the line turn in chunk_fill's merge file, bench runs chunk_flood and two changed cases); layout byte for byte as run 25; sign-off PASS with --record; 19.30 mW over the window
+     - +2.3; +2.8 *signoff*
+     - 0
+     - +6.7; +6.9 *signoff*
+     - 0
+     - 0
+     - 2,223.9
+     - `r26 <records/r26_line_turn.rst>`_
+   * - 26
+     - chunk_fill
+     - main at ``8b85e7b``: line turn (two registers); chains end in the subtree with the leaf nearest scan_out; sign-off PASS with --record; 26.89 mW over the window
+     - +10.1; +9.3 *signoff*
+     - 0
+     - +11.9; +11.8 *signoff*
+     - 0
+     - 0
+     - 4,965.0
+     - `r26 <records/r26_line_turn.rst>`_
+   * - 26
+     - route_lookup
+     - main at ``8b85e7b``: hold repair ahead of setup repair at global route; sign-off PASS with --record; whole engine 112.47 mW over the window; hold cells 133.5 um2; clock table misses the skew over both levels at SS (127.6 ps)
+     - +12.0; +14.6 *signoff*
+     - 0
+     - +15.5; +15.5 *signoff*
+     - 0
+     - 0
+     - 2,938.9
+     - `r26 <records/r26_line_turn.rst>`_
