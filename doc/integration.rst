@@ -218,12 +218,11 @@ Clocks
 ``clk`` enters at the middle of the south edge and has a period of 941 ps
 (10 ns in ``shift``). The block owns its tree from that pin. The chip's tree
 must deliver ``clk`` to the pin. From there the latest arrival at any register
-of either level is 594.7 ps at SS and 369.1 ps at FF, against a limit of
-595 ps, and the skew across both levels is 133.7 ps at SS and 96.9 ps at FF,
-against 100 ps, so it is missed at SS (clock table, run 24). The latest sinks
-are the top's gated result FIFO registers (587 to 594.7 ps at SS) and the
-earliest the banks' gated SRAMs (461.1 ps at SS); the top's registers have a
-median of 555 ps at SS. Each partition's clock pin is
+of either level is 572.5 ps at SS and 347.5 ps at FF, against a limit of
+595 ps, and the skew across both levels is 127.6 ps at SS and 88.4 ps at FF,
+against 100 ps, so it is missed at SS (clock table, run 26). The latest sink
+is in ``chunk_fill`` (572.5 ps at SS) and the earliest are the banks' gated
+SRAMs (444.9 ps at SS); the top's own registers reach 562.5 ps at SS. Each partition's clock pin is
 reached at the top's mean register arrival less the partition's own mean
 latency (``chunk_fill`` 15 ps later on purpose, for its early SRAMs):
 
@@ -483,16 +482,17 @@ every level's routed database, DEF and GDS are in the runs folder's release
 hash lists (release 1.1's and release 1.2's).
 
 Release 1.3 is in progress on main and not yet for integration. Main is
-signed off at every level (run 24), with these open:
+signed off at every level (run 26), with these open:
 
-- Power over the workload's window is 19.30 mW a bank, 26.92 mW for
-  ``chunk_fill`` and 112.52 mW for the whole engine (28.45, 54.43 and 179.18
+- Power over the workload's window is 19.30 mW a bank, 26.89 mW for
+  ``chunk_fill`` and 112.47 mW for the whole engine (28.45, 54.43 and 179.18
   in release 1.2). The partitions' SRAM clocks pass clock gates at the
   macros' pins.
-- The skew of ``clk`` over both levels is 133.7 ps at SS, over the limit of
+- The skew of ``clk`` over both levels is 127.6 ps at SS, over the limit of
   100 ps, and the hold cells of the bank and the top are over release 1.3's
-  targets, so ``make checks`` and ``make handoff`` end with status 2. Every
-  partition pin meets its budget in every bank position (run 24).
+  targets, so ``make checks`` ends with status 2. Every partition pin met its
+  budget in every bank position on run 24's layouts; the table has not been
+  made on run 26's, whose ``chunk_fill`` and top were laid out again.
 - STATUS.MEM_ERROR's three flip-flops are scan flip-flops from release 1.3,
   and no spare cell is in use.
 
