@@ -118,7 +118,7 @@ Causes and fixes:
   leaf``). The bank and the top keep the centre, since the bank's chains then moved enough to overflow
   its global route.
 - At the top, the setup repair on the global routes went from -240 to -65 ps and was then taken back
-  whole (``RSZ-9930 ... it cost hold slack``) for a 37 ps hold miss behind a result FIFO row's clock gate
+  whole, as costing hold slack, for a 37 ps hold miss behind a result FIFO row's clock gate
   that it could not mend; without the repair, the routed ECO left -37.1 ps. Hold repaired first leaves
   nothing to take back (``73541f2``, ``grt_hold_first`` in the top's settings). Applied at every level it
   took the bank's routed hold from 6.7 to 3.1 ps, so the partitions keep the plain order.
